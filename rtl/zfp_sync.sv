@@ -1,0 +1,16 @@
+module zfp_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] stage1;
+
+  always_ff @(posedge clock) begin
+    stage1 <= async_in;
+    sync_out <= stage1;
+  end
+
+endmodule
