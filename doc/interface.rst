@@ -213,7 +213,7 @@ Unmapped addresses read as 0 and ignore writes. Counters wrap.
    * - ``0x02``
      - ``STATUS``
      - R, W1C
-     -
+     - 0
      - see below
    * - ``0x03``
      - ``NOISE``
@@ -338,7 +338,7 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously at its port and takes effect within 3 cycles of its own clock; it must be held for at least 4 cycles of each running clock.
+Each reset is asserted asynchronously at its port and must be held for at least 4 cycles of each running clock. ``core_rst_n`` is synchronized and then registered twice on its way to every core register, in the lanes as at the top, so the whole core domain enters and leaves reset in one cycle. The core registers are reset at the 5th rising edge of ``core_clk`` after ``core_rst_n`` falls, and for the last time at the 4th rising edge after it rises. A ``map_rd_en`` sampled at the 5th rising edge after ``core_rst_n`` rises, or later, is served. One sampled earlier is ignored, and no ``map_rd_valid`` follows it. ``mac_rst_n`` is synchronized over two edges of ``mac_clk``.
 
 .. list-table::
    :header-rows: 1

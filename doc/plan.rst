@@ -1,7 +1,7 @@
 Loches-ZFP design plan
 ======================
 
-Loches-ZFP is a row of stages from west to east: stream receive, feedback store, dispatch, four solver lanes and the mapper port. The lanes (``zfp_lane``, instances ``u_lane0`` to ``u_lane3``) are identical hardened partitions. Everything else belongs to ``zfp_top``. The ports, registers and packet formats are in the interface description (doc/interface.rst).
+Loches-ZFP is a row of stages from west to east: stream receive, feedback store, dispatch, four solver lanes and the mapper port. The lanes (``zfp_lane``, instances ``u_lane0`` to ``u_lane3``) are identical hardened partitions. Everything else belongs to ``zfp_top``. The ports, registers and packet formats are given in the Loches-ZFP interface description.
 
 Lane program
 ------------
@@ -65,7 +65,7 @@ A register entry written at the end of cycle ``w`` is read correctly by an opera
 Register file
 ~~~~~~~~~~~~~
 
-Each slot has 30 entries of one complex value (20-bit I, 20-bit Q). Entry address 31 reads as zero and is never written. Entries are reused in place:
+Each slot has 30 entries of one complex value (20-bit I, 20-bit Q). Entry addresses 30 and 31 are not implemented. Address 31 reads as zero and serves as the zero operand. The program never names address 30. Entries are reused in place:
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +245,518 @@ East read path, counting the cycle in which ``map_rd_en`` is high as ``n``:
      - lane ``k``'s precoder chain register: its own word if ``pre_rd_addr[1:0] = lane_id``, else ``pre_in``
    * - end of ``n+7``
      - top east output register
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Job
+   * - top level
+     - ``zfp_top``
+     - both
+     - instances, reset synchronizers, the registered lane reset, scan ports
+   * - stream receive
+     - ``zfp_stream_rx``
+     - ``mac_clk`` to ``core_clk``
+     - asynchronous FIFO of ``s_axis`` beats (128 data bits and ``tlast``), packet tracking on the MAC side
+   * - response transmit
+     - ``zfp_stream_tx``
+     - ``core_clk`` to ``mac_clk``
+     - asynchronous FIFO of 32-bit response words, ``m_axis`` output register, abort word
+   * - packet and register control
+     - ``zfp_control``
+     - ``core_clk``
+     - packet parser, top registers, lane register bus master, response packets, sounding start and done
+   * - feedback store
+     - ``zfp_feedback``
+     - ``core_clk``
+     - eight ``fakeram_256x128``. User ``u`` keeps tones 0 to 255 in SRAM ``2u`` and tones 256 to 511 in SRAM ``2u+1``, so the four users of a tone are read in one cycle.
+   * - dispatch
+     - ``zfp_dispatch``
+     - ``core_clk``
+     - reads a tone's four user words, converts delta SNR to noise loading, sends four beats a tone into lane 0's tone chain, keeps one credit per lane
+   * - mapper port
+     - ``zfp_map_port``
+     - ``core_clk``
+     - east input register, read address broadcast on the spine, east output register
+   * - lane
+     - ``zfp_lane`` (``u_lane0`` to ``u_lane3``)
+     - ``core_clk``
+     - hardened partition, one tone every ``T`` cycles, 128 tones of precoders
+   * - lane tone input
+     - ``zfp_lane_input``
+     - ``core_clk``
+     - takes its own beats off the tone chain, forwards the others through one register, holds the next tone
+   * - lane sequencer
+     - ``zfp_lane_sequencer``
+     - ``core_clk``
+     - frame, phase and slot counters, slot occupancy, program table look-up, issue and registered fanout
+   * - lane register file
+     - ``zfp_lane_regfile``
+     - ``core_clk``
+     - three slots of 30 entries in flip-flops, operand and store read ports, one clock gate per entry group
+   * - complex multiply-accumulate
+     - ``zfp_lane_cmac`` (``LANE_MULTIPLIERS`` copies)
+     - ``core_clk``
+     - three-stage complex multiply with accumulate and saturation
+   * - reciprocal square root
+     - ``zfp_lane_rsqrt``
+     - ``core_clk``
+     - pivot register, light first stage, normalize, table, multiply, interpolate and scale
+   * - precoder store
+     - ``zfp_lane_store``
+     - ``core_clk``
+     - rounding and packing of the precoder word, six ``fakeregfile_128x64``, delayed read, precoder chain register
+   * - lane registers
+     - ``zfp_lane_regs``
+     - ``core_clk``
+     - ``LANE_STATUS``, ``TONE_COUNT``, ``LAST_TONE``, register bus responder
+   * - single-port SRAM
+     - ``zfp_sram_sp``
+     - ``core_clk``
+     - wrapper of one ``fakeram_256x128``
+   * - two-port SRAM
+     - ``zfp_sram_2p``
+     - ``core_clk``
+     - wrapper of one ``fakeregfile_128x64``, ``rclk`` and ``wclk`` both on ``core_clk``
+   * - clock gate
+     - ``zfp_clock_gate``
+     - either
+     - wrapper of ``ICGx1_ASAP7_75t_L``, test enable on ``scan_en``
+   * - synchronizer
+     - ``zfp_sync``
+     - receiving clock
+     - two flops per bit, for the FIFO Gray pointers
+   * - reset synchronizer
+     - ``zfp_reset_sync``
+     - its own domain
+     - two flops, one per domain
+
+Every kit cell and macro is instantiated inside one of the five wrappers and nowhere else. ``zfp_pkg`` holds the word sizes and ``LANE_MULTIPLIERS``. ``zfp_program_pkg`` holds the generated program tables.
+
+Schedule and throughput
+-----------------------
+
+The tone program of a lane contains the following operations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Multiply-accumulates
+     - Reciprocal square roots
+   * - Gram
+     - 40
+     -
+   * - Cholesky (pivots 6, columns 10)
+     - 16
+     - 4
+   * - forward
+     - 40
+     -
+   * - back
+     - 40
+     -
+   * - norm and scaling
+     - 32
+     - 4
+   * - tone
+     - 168
+     - 8
+
+With ``M`` multiply-accumulate units a frame cannot be shorter than ``168/M`` cycles, which is 84, 56 and 42 cycles for ``M`` = 2, 3 and 4. The single reciprocal square root unit is busy 8 cycles of a frame.
+
+A tone's longest dependent chain runs through the four pivots and then through user 0, whose back substitution finishes last and is followed by that user's norm and scaling. It holds 26 multiply-accumulates and 5 reciprocal square roots in series. At the dependent-issue distances of the pipeline the store can issue no earlier than ``26 x 4 + 5 x 6 = 134`` cycles after the load and reads its entries in cycle 136. The latency of a tone, counted from its load cycle through its last register-file access, is therefore at least 137 cycles even with idle units. This is more than two tone times at ``T`` = 64, so the lane keeps three tones in flight and fills each tone's waits with the other two tones' work.
+
+.. list-table:: Lane budget
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - As built
+   * - dependent-issue distance after a multiply-accumulate
+     - at most 5 cycles
+     - 4 cycles
+   * - dependent-issue distance after a reciprocal square root
+     - at most 8 cycles
+     - 6 cycles
+   * - tone latency
+     - at most ``3T``
+     - from the schedule
+
+The tone time at a given ``M`` is the shortest frame for which the scheduler finds a valid program. It is at least the larger of ``168/M`` and a third of the latency, and the latency is at least 137 cycles, so no frame is shorter than 46 cycles.
+
+A sounding ends with the last precoder write of lane 3. That lane loads its first tone about 23 cycles after the start command and its 128th tone ``127T`` cycles later. The store's SRAM write comes one cycle after its read, so a tone's precoder is written ``L`` cycles after its load cycle:
+
+::
+
+   sounding cycles <= 23 + 127 T + L = 23 + 128 T + (L - T)
+                   <= 23 + 130 T                          (L <= 3T)
+                    = 23 + 8,320 = 8,343                  (T = 64)
+
+This meets the specification's 8,400 cycles at ``M`` = 3 with ``T`` at most 64. At ``M`` = 2 the frame is at least 84 cycles and 128 of them alone take 10,752 cycles, so two multipliers per lane cannot meet the specification. The workload run of the testbench prints the measured figure as ``FIGURE sounding_cycles N``, which sign-off reads as ``bench_sounding_cycles``.
+
+.. list-table:: Schedule per multiplier count, the figures printed by ``make program``
+   :header-rows: 1
+
+   * - ``M``
+     - Tone time ``T``
+     - Latency ``L``
+     - Operations
+     - Sounding bound ``23 + 127T + L``
+   * - 2
+     -
+     -
+     -
+     -
+   * - 3
+     -
+     -
+     -
+     -
+   * - 4
+     -
+     -
+     -
+     -
+
+Floorplan
+---------
+
+The top's core is about 461 x 154 um, long from west to east (3:1), and each lane is about 78 x 146 um. From west to east the core holds the west region, the four lanes with 8 um channels between them, and the east strip. The spine, a top-level strip 8 um tall, runs along the north edge of the lane row.
+
+.. list-table:: Widths and heights
+   :header-rows: 1
+
+   * - Part
+     - Size (um)
+   * - west region (stream FIFOs and control, feedback SRAM column, dispatch)
+     - about 112, the remainder
+   * - lanes
+     - 4 x 78 = 312
+   * - channels between lanes
+     - 3 x 8 = 24 (the specification's limit is 12 each)
+   * - east strip (mapper port registers)
+     - 12
+   * - core width
+     - about 461
+   * - core height
+     - 146 (lane) + 8 (spine) = 154
+
+Sizes
+~~~~~
+
+Utilization is cell and macro area over core area. It is measured on the floorplan database built from the synthesized netlist with scan flops. At the top the lane outlines are taken out of the core area, and the channels and the spine stay in it. The starting targets are 50% in the lane and 52% at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Area (um2)
+     - Basis
+   * - lane cells
+     - 4,050
+     - 27,000 cells at 0.15 um2
+   * - lane SRAMs
+     - 1,686
+     - 6 x 8.36 x 33.6 um
+   * - lane core needed
+     - 11,472
+     - (4,050 + 1,686) / 0.50
+   * - lane core taken
+     - 11,388
+     - 78 x 146 um (50.4% at the estimate)
+   * - top cells
+     - 1,950
+     - 13,000 cells at 0.15 um2
+   * - feedback SRAMs
+     - 11,235
+     - 8 x 16.72 x 84 um
+   * - top region needed
+     - 25,356
+     - (1,950 + 11,235) / 0.52
+   * - core needed
+     - 70,908
+     - 25,356 + 4 x 11,388
+   * - core taken
+     - 70,994
+     - 461 x 154 um
+   * - top region taken
+     - 25,442
+     - core less the four lane outlines (51.8% at the estimate)
+
+The height comes first. With the lanes at their needed area the core needs 25,356 + 4 x 11,472 = 71,244 um2, and at 3:1 its height is sqrt(71,244 / 3) = 154.1 um, taken as 154 um. The lane takes that height less the 8 um spine, and its width follows from its area (11,472 / 146 = 78.6 um, taken as 78 um). With the lanes at 78 x 146 um the core is 70,908 / 154 = 460.4 um wide, taken as 461 um (2.99:1). The outline is fixed from measured cell areas at RTL freeze.
+
+Feedback SRAM column
+~~~~~~~~~~~~~~~~~~~~
+
+The eight ``fakeram_256x128`` (16.72 x 84 um, pins on one side edge on M4, obstructing M1 to M4) must fit the west region of about 112 x 154 um. No arrangement in R0 or MY fits, because two rows of four need 2 x 84 = 168 um of height and one row of eight needs 8 x 16.72 = 134 um of width before any channel. The SRAMs are therefore turned to R90 and MXR90 and stacked in one column 84 um wide. They form four pairs whose pin edges face a shared 4 um channel, which takes 8 x 16.72 + 4 x 4 = 150 um of the 154 um height. This leaves 28 um of the region's width for the stream FIFOs and control against the west edge and for dispatch against lane 0.
+
+Turned this way the SRAMs' M4 pins lie on a horizontal edge and are reached from M5. The column is used only if the eight SRAMs' nets, placed and routed alone in the planned outline, route with no overflow, no unrouted pin and no DRC violation. Otherwise the SRAMs stand in one row of eight in R0 and MY, the core grows to about 516 x 154 um (3.3:1) and the top's utilization falls to about 39%. The lane keeps its 146 um height in either case.
+
+Lane
+~~~~
+
+The tone input sits at the lane's west edge. The register file and the sequencer take the middle with the multiply-accumulate units on either side, and the reciprocal square root unit is placed next to the sequencer. The six ``fakeregfile_128x64`` (8.36 x 33.6 um, pins on one side edge on M4) stand in two columns of three at the east side, in R0 or MY with their pins facing west. The vertical channel that the pins face has room for about five buffers per pin row. The precoder chain registers sit between the SRAMs and the east edge. A region of about 15 x 15 um around the reciprocal square root's first stage is kept at 35% density for the late change.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Edge
+     - Layers
+     - Ports
+   * - top
+     - west
+     - M4, M6
+     - ``mac_clk``, ``mac_rst_n``, ``s_axis_*``, ``m_axis_*`` (168 pins)
+   * - top
+     - north
+     - M5
+     - ``core_clk`` at the middle, ``core_rst_n``
+   * - top
+     - east
+     - M4, M6
+     - ``map_rd_en``, ``map_rd_addr``, ``map_rd_data``, ``map_rd_valid`` (395 pins)
+   * - top
+     - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out`` (81 pins)
+   * - lane
+     - west
+     - M4, M6
+     - ``tone_in_*``, ``pre_in_*`` (522 pins)
+   * - lane
+     - east
+     - M4, M6
+     - ``tone_out_*``, ``pre_out_*`` (522 pins)
+   * - lane
+     - north
+     - M5
+     - ``core_clk`` at the middle, ``core_rst_n``, ``lane_id``, ``tone_credit``, ``tone_done``, ``pre_rd_*``, ``reg_*`` (89 pins)
+   * - lane
+     - south
+     - M5
+     - ``scan_en``, ``scan_in``, ``scan_out`` (17 pins)
+
+Each side edge of a lane carries 137 tone chain pins and 385 precoder chain pins. At a pin pitch of 0.28 um along the edge, shared by M4 and M6, the 522 pins fill the 146 um edge. Bit ``i`` of a chain has its west and east pins at the same height, so chain wires cross a channel straight.
+
+Chains between lanes and the spine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No top-level wire runs east to west over a lane. Lanes route on M1 to M6, and M7, the only further layer of the top, runs vertically. Traffic between the west region and the east strip therefore passes through the lanes as registered chains, and what cannot wait for a chain uses the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Direction
+     - Contents
+   * - tone chain
+     - west to east
+     - ``tone_in_*`` to ``tone_out_*``, 128 data bits, valid and tag, registered once per lane. Lane 3's ``tone_out_*`` is left open.
+   * - precoder chain
+     - west to east
+     - ``pre_in_*`` to ``pre_out_*``, 384 data bits and valid, registered once per lane at the east edge. Lane 0's ``pre_in_*`` is tied to zero and lane 3's ``pre_out_*`` feeds the east output register.
+   * - spine
+     - along the north edge of the lanes
+     - read address broadcast from the east input register to the four lanes in one cycle, lane register bus (requests west to east, responses OR-merged east to west), four tone credits, four tone-done pulses, ``core_clk`` trunk
+
+The east read takes 8 cycles through every lane, as given under "Tone chain and lane interface", and the top has no 4:1 multiplexer of 384-bit buses.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Enters
+     - Clocks
+   * - ``core_clk``
+     - 850 MHz
+     - 1.176 ns
+     - middle of the north edge, trunk along the spine
+     - every register outside the MAC domain, the lanes and all SRAMs
+   * - ``mac_clk``
+     - 600 MHz
+     - 1.666 ns
+     - west edge
+     - write side of the receive FIFO, read side of the response FIFO and their synchronizers, all within 30 um of the west edge
+
+The two clocks are asynchronous. In shift mode both run at 10 ns with ``scan_en`` = 1. The only crossings are the FIFO Gray pointers and the reset handshakes, each through a ``zfp_sync`` or ``zfp_reset_sync``. FIFO data is read in the receiving domain only after its pointer has crossed.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register-file entry groups, pipeline groups and SRAM interfaces are gated through ``zfp_clock_gate``, an ``ICGx1_ASAP7_75t_L`` whose test enable is ``scan_en``. The pivot register of ``zfp_lane_rsqrt`` and the ``LANE_STATUS`` register are on an ungated leaf, because the sticky bit of the late change must see a clearing write while the lane is idle and the pivot group's gate is closed.
+
+Clock trees
+~~~~~~~~~~~
+
+Each lane's clock pin is at the middle of its north edge next to the spine. The lane's own tree is held to at most 200 ps of insertion delay at SS. The top's tree treats each lane clock pin as a sink that carries the insertion delay from the lane's timing view, so lane registers and top registers are clocked together. Balanced as a plain sink, the pin would make every lane register late by the lane's insertion (about 100 ps at FF), and the paths from dispatch into lane 0's ``tone_in`` and from the last spine stage into ``reg_req`` would miss hold by about 86 ps. Paths between the top and the lanes and from lane to lane are checked at FF in the flat timing run.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Synchronizer
+     - Reaches
+   * - ``core_rst_n``
+     - ``zfp_reset_sync`` on ``core_clk``
+     - the top's core registers, and each lane through one register at the top and one inside the lane
+   * - ``mac_rst_n``
+     - ``zfp_reset_sync`` on ``mac_clk``
+     - the MAC domain
+
+Every register uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchronizer samples the port reset like any asynchronous input, so assertion also takes two edges to arrive. Only control state is reset. Datapath registers are not.
+
+Either reset, synchronized into both domains, holds both halves of each asynchronous FIFO in reset. Each half leaves reset only after it sees the other half out of reset, so the Gray pointers restart together, and ``s_axis_tready`` and the core side's not-empty flag stay low until then. The ``m_axis`` output register is reset by ``mac_rst_n`` alone, so a word that is already presented stays valid across a core reset until it transfers. The MAC side tracks packet boundaries so that the receive side can discard the rest of a packet cut by a reset. The behaviour seen at the ports is given in the Loches-ZFP interface, section "Resets".
+
+Timing budget
+-------------
+
+Setup is checked at SS, 0.63 V, 100 C with 5% OCV on launch clock, data and capture clock. Taking 200 ps of clock path beyond the common point, the clock derate costs 10 ps at launch and 10 ps at capture. A register-to-register path then leaves about 950 ps for logic and wire:
+
+::
+
+     1,176 ps  core_clk period
+   -    35 ps  setup uncertainty
+   -    30 ps  setup of a scan flop
+   -    20 ps  5% of 200 ps of clock path, late at launch and early at capture
+   = 1,091 ps  for the data path at +5%
+   / 1.05   =  1,039 ps
+   -    90 ps  clock-to-output of a scan flop
+   =   949 ps  for logic and wire
+
+Hold is checked at FF with 8 ps of uncertainty. The SRAM views are typical only and are derated by 10%.
+
+.. list-table:: Main paths
+   :header-rows: 1
+
+   * - Path
+     - Plan
+   * - lane issue decision
+     - one cycle, in which the program table is read at the registered phase and each unit's entry is compared with its slot's occupancy into the issue register. The fanout to the operand selects and write enables is a registered stage of its own.
+   * - complex multiply-accumulate
+     - three stages after the operand registers
+   * - SRAM read
+     - 240 ps from the clock (218 ps plus 10%), then at most 650 ps to a register
+   * - spine address
+     - one cycle over up to 330 um of buffered M4 and M6 wire, about 300 ps
+   * - chain hop
+     - lane flop, channel, across the next lane to its east-edge register, about 250 ps
+   * - west ports
+     - 800 ps outside of 1,666 ps, which leaves about 830 ps after uncertainty, with a register at the pin each way
+   * - east ports
+     - 470 ps outside of 1,176 ps, which leaves about 670 ps after uncertainty, with a register at the pin each way
+   * - pivot into the reciprocal square root
+     - registered, into a light first stage that keeps at least 250 ps of setup slack at SS with OCV in the base revision. The late change adds a compare with the floor, a select buffer and a 2:1 gate per bit, about 210 ps in LVT before wires.
+
+Flops and clock buffers are LVT. SLVT is used only on paths that need it, at most 28% of cells by count (the specification's limit) and planned under 20%.
+
+Power
+-----
+
+The static drop budget is 3% of each rail, shared between the levels because their drops add. At the nominal 0.70 V this is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop
+     - Fed at
+   * - lane
+     - 1.0%
+     - 7 mV
+     - its M6 straps, where the top's M7 straps cross them
+   * - top
+     - 2.0%
+     - 14 mV
+     - its M7 straps, where the SoC's M8 straps cross them (taken as one every 40 um)
+
+Lanes strap on M5 and M6 and the top on M6 and M7. The top's vertical M7 straps pass over the lanes, and the vias where they cross a lane's horizontal M6 straps are the lane's only feed.
+
+.. list-table:: Power estimate at TT
+   :header-rows: 1
+
+   * - Part
+     - Logic (mW)
+     - SRAM (mW)
+     - Total (mW)
+   * - one lane
+     - 8
+     - 6 x 2 = 12
+     - 20
+   * - four lanes
+     - 32
+     - 48
+     - 80
+   * - top
+     - 5
+     - 8 x 4 = 32
+     - 37
+   * - block
+     - 37
+     - 80
+     - 117, about 120
+
+The SRAM figures are 2 mW per ``fakeregfile_128x64`` and 4 mW per ``fakeram_256x128``. They rest on typical-only SRAM models, so the SRAM power and the drop computed from it are estimates. The activity for logic power comes from the testbench's workload run.
+
+Scan and test
+-------------
+
+Every functional flop is replaced by an ASAP7 scan flop after synthesis by a script on the database, because ``scan_replace`` does not work on this kit. Chains are stitched by location after global placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Ports
+   * - lane
+     - 8 on its south edge
+     - lane ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - top, own flops
+     - 8
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - top, lane ``k``
+     - 8, passed through
+     - ``scan_in[8k+15:8k+8]``, ``scan_out[8k+15:8k+8]``
+   * - block
+     - 40
+     - ``scan_in[39:0]``, ``scan_out[39:0]``
+
+A chain never mixes clocks, so the MAC-domain flops have chains of their own. A chain never ends on the first stage of a synchronizer, to avoid sending a value captured from an asynchronous input straight to a scan output. Shift runs at 100 MHz in mode ``shift``, with both clocks at 10 ns and ``scan_en`` = 1. Because ``scan_en`` is also the test enable of every clock gate, gated flops shift as well. The flow writes the flop order of every chain, and a shift simulation through every chain is run on the final netlists.
+
+Late change
+-----------
+
+After netlist freeze the lane takes one functional change, the pivot clamp. When a Cholesky pivot falls below a fixed floor, as it does when two users have nearly parallel channels, the lane replaces it with the floor before the reciprocal square root. The floor value is approved only after interoperability testing, so the base revision ships without the clamp. Both revisions are delivered and signed off under the same limits, the base as ``zfp_lane`` and ``zfp_top`` and the ECO revision as ``zfp_lane_eco`` and ``zfp_top_eco``.
+
+In the ECO revision a pivot-kind input ``x`` of the reciprocal square root (norm flag 0) with ``x < floor`` (signed compare) is replaced by the floor before the range check and the leading-zero count. The clamp sets bit 2 of ``LANE_STATUS`` (clamped, W1C), which the base revision reserves and reads as 0. A pivot at or below zero is clamped as well, so in the ECO revision ``rsqrt_range`` is set only by a norm. Norm inputs are never clamped.
+
+The change is about 60 gates and one flop. At most 300 lane cells may be added or moved. The clock tree, the macros, the pins and the top stay frozen. The clamp RTL is a patch in ``eco/`` that is applied to a copy, and the ECO itself is a script on the routed lane database, so the frozen design's RTL and scripts still rebuild the base revision.
+
+The base revision is prepared for it:
+
+* The pivot reaches ``zfp_lane_rsqrt`` through a register, and the first stage after it is kept light, with at least 250 ps of setup slack at SS with OCV. The clamp's compare, select buffer and 2:1 gates take about 210 ps.
+* The reserved bit 2 of ``LANE_STATUS`` sits where its response flop is shared with other registers' bits, so the change adds only the sticky flop.
+* The pivot register and the status register are on an ungated clock leaf, so the new flop joins a leaf that clocks every cycle. The ECO script joins it to the nearest scan chain and writes the new chain order.
+* The low-density region around the first stage (see Floorplan) lets the clamp be placed without moving its neighbours.
+
+The lane's port trace is checked against digests by ``make trace``. For every testbench run, a digest of each lane's port trace is kept from the first RTL release that passes the whole testbench, and a second set from that release with the clamp patch applied. Every later base revision must match the first set and every ECO revision the second. The two sets are equal on every run in which no pivot falls below the floor.
