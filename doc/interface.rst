@@ -141,7 +141,7 @@ Each beat after the header carries one tone of user ``u``, for tones ``t0``, ``t
    * - 99:96
      - delta SNR code ``s`` (0 to 15)
 
-A header beat with ``tlast`` writes nothing. When the packet's last beat transfers, the user's feedback flag is set (``STATUS.feedback``). A beat is written into the feedback store within 16 ``core_clk`` cycles of leaving the receive FIFO.
+When the packet's last beat transfers, the user's feedback flag is set (``STATUS.feedback``). A header beat with ``tlast`` writes nothing but still sets the flag. A beat is written into the feedback store within 16 ``core_clk`` cycles of leaving the receive FIFO.
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +284,7 @@ Lane registers
    * - 2
      - ``LAST_TONE``
      - R
-     - bits 8:0 tone number of the last precoder written, bits 15:12 its sounding number modulo 16
+     - bits 8:0 tone number of the last precoder written, bits 15:12 its sounding number
    * - others
      -
      -
@@ -293,7 +293,9 @@ Lane registers
 Sounding
 --------
 
-A write of 1 to ``CTRL`` bit 0 while idle starts a sounding: ``NOISE`` is taken, the missing field and the done header's missing bits are set to the users whose flag is clear, the flags are cleared, and tones 0 to 511 are solved in order, tone ``t`` by lane ``t mod 4``. Tones whose feedback was never written give undefined precoders. When all 512 precoders are written, ``SOUNDING_COUNT`` increments, ``SOUNDING_CYCLES`` is updated, busy clears and a sounding done packet is sent. A sounding completes within 8,400 ``core_clk`` cycles of its start.
+A write of 1 to ``CTRL`` bit 0 while idle starts a sounding: ``NOISE`` is taken, the missing field and the done header's missing bits are set to the users whose flag is clear, the flags are cleared, and tones 0 to 511 are solved in order, tone ``t`` by lane ``t mod 4``. Tones whose feedback was never written give undefined precoders. When all 512 precoders are written, ``SOUNDING_COUNT`` increments, ``SOUNDING_CYCLES`` is updated, busy clears and a sounding done packet is sent. A sounding completes within 8,400 ``core_clk`` cycles of its start. Its sounding number is ``(SOUNDING_COUNT + 1) mod 16``, taken at the start, which equals the low four bits of the count in its done header. ``SOUNDING_CYCLES`` counts from the cycle in which the start command executes to the cycle of the last precoder write.
+
+A command's response word shows only that command's own effect. A start written in the cycle in which a sounding completes counts as a start while busy. If a sounding completes while the done packet of the previous one is still waiting, only the newer done packet is sent.
 
 Noise loading
 ~~~~~~~~~~~~~
@@ -338,7 +340,7 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously at its port and must be held for at least 4 cycles of each running clock. ``core_rst_n`` is synchronized and then registered twice on its way to every core register, in the lanes as at the top, so the whole core domain enters and leaves reset in one cycle. The core registers are reset at the 5th rising edge of ``core_clk`` after ``core_rst_n`` falls, and for the last time at the 4th rising edge after it rises. A ``map_rd_en`` sampled at the 5th rising edge after ``core_rst_n`` rises, or later, is served. One sampled earlier is ignored, and no ``map_rd_valid`` follows it. ``mac_rst_n`` is synchronized over two edges of ``mac_clk``.
+Each reset is asserted asynchronously at its port and must be held for at least 4 cycles of each running clock. ``core_rst_n`` is synchronized over two edges of ``core_clk``. The top's core registers are reset from the 3rd rising edge after ``core_rst_n`` falls to the 2nd after it rises. The lanes and the mapper port get the synchronized reset through two more registers, so they are reset from the 5th rising edge after ``core_rst_n`` falls to the 4th after it rises. A ``map_rd_en`` sampled at the 5th rising edge after ``core_rst_n`` rises, or later, is served. One sampled earlier is ignored, no ``map_rd_valid`` follows it, and reads in flight when the reset arrives are dropped. ``mac_rst_n`` is synchronized over two edges of ``mac_clk``: ``m_axis_tvalid`` drops and ``s_axis_tready`` is low from the 3rd ``mac_clk`` edge after either reset falls (after a ``core_rst_n``, once the reset has crossed), and ``s_axis_tready`` rises again within 10 ``mac_clk`` cycles of the later reset's release.
 
 .. list-table::
    :header-rows: 1
@@ -348,10 +350,10 @@ Each reset is asserted asynchronously at its port and must be held for at least 
    * - ``core_rst_n``
      - every core register returns to its reset value, a running sounding is abandoned (no done packet), response words not yet presented on ``m_axis`` are discarded. The feedback and precoder SRAMs keep their contents.
    * - ``mac_rst_n``
-     - both FIFOs are emptied, ``m_axis_tvalid`` drops at once, and the core side abandons the packet it was parsing (commands already executed stay executed). Core registers and a running sounding are not affected; a sounding done packet that falls due while the stream is in reset is lost.
+     - both FIFOs are emptied, ``m_axis_tvalid`` drops, and the core side abandons the packet it was parsing (commands already executed stay executed). Core registers and a running sounding are not affected; a sounding done packet that falls due while the stream is in reset is lost.
    * - either
      - both halves of each FIFO are held in reset until both domains are out of reset; until then ``s_axis_tready`` is low and nothing is read from the receive FIFO.
 
-A response word already presented on ``m_axis`` stays presented across a core reset until it transfers. If that word did not carry ``tlast``, the abort word follows it, so that every response packet ends with ``tlast``. After a core reset alone, the receive side discards beats up to and including the next ``tlast`` if the reset cut a packet on ``s_axis``; a packet that starts after the reset is taken whole. After ``mac_rst_n`` the next beat starts a new packet.
+A response word already presented on ``m_axis`` stays presented across a core reset until it transfers. If a core reset leaves a response packet open on ``m_axis`` (its last transferred or presented word had no ``tlast``), the abort word follows, so that every response packet ends with ``tlast``. A done packet is lost if it falls due while either FIFO is held in reset, or if it was waiting behind a response packet that a ``mac_rst_n`` abandons. After a core reset alone, the receive side discards beats up to and including the next ``tlast`` if the reset cut a packet on ``s_axis``; a packet that starts after the reset is taken whole. After ``mac_rst_n`` the next beat starts a new packet.
 
 The first beat after a reset ends may be presented in the first cycle: it transfers once ``s_axis_tready`` rises.

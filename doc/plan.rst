@@ -410,20 +410,22 @@ This meets the specification's 8,400 cycles at ``M`` = 3 with ``T`` at most 64. 
      - Operations
      - Sounding bound ``23 + 127T + L``
    * - 2
-     -
-     -
-     -
-     -
+     - 84
+     - 242
+     - 177
+     - 10,933
    * - 3
-     -
-     -
-     -
-     -
+     - 57
+     - 167
+     - 177
+     - 7,429
    * - 4
-     -
-     -
-     -
-     -
+     - 51
+     - 153
+     - 177
+     - 6,653
+
+Operations count the 168 multiply-accumulates, 8 reciprocal square roots and the store of one tone. The scheduler found no valid program one cycle shorter at ``M`` = 3 or 4, though it does not prove that none exists. ``LANE_MULTIPLIERS`` is 3: two multipliers miss the sounding limit, and three give a tone every 57 cycles.
 
 Floorplan
 ---------
