@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench bench-top bench-lane early clean
+.PHONY: all ci bench bench-top bench-lane early clean trace trace-fault
 
 all: ci
 
@@ -18,7 +18,15 @@ bench-top:
 bench-lane:
 	signoff run signoff/zfp_lane.toml --only lock,design,bench --out build/signoff/ci_lane_function
 
-ci: model-check bench lane-place early
+# lane port trace digests of every bench run against the first RTL release
+trace:
+	python3 scripts/lane_trace.py check tests/trace/base.digests
+
+# the trace check must fail on a deliberately altered trace
+trace-fault:
+	! python3 scripts/lane_trace.py check tests/trace/base.digests --corrupt
+
+ci: model-check bench trace trace-fault lane-place early
 
 clean:
 	rm -rf build/*

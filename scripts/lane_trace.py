@@ -44,7 +44,8 @@ def collect(binary, plusargs, source_root, build_dir, corrupt):
         log = os.path.join(build_dir, f"run{index}.log")
         run(argv, source_root, log)
         lines = open(log).read().splitlines()
-        if not lines or lines[-1].strip() != "BENCH PASS":
+        results = [line.strip() for line in lines if line.strip() in ("BENCH PASS", "BENCH FAIL")]
+        if results != ["BENCH PASS"]:
             sys.exit(f"lane_trace: run '{args}' did not pass, see {log}")
         lanes = {}
         for line in lines:
