@@ -1,0 +1,34 @@
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and top straps
+# M7 pairs alternate every 5.4 um, so the SoC's M8 straps (every 40 um) cross
+# several of each net. The rails reach M7 by stacked vias because M6 runs
+# parallel to them.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+
+# feedback sram grid
+# The macro's M4 rails run along its width, so M5 straps pick them up and M6
+# straps carry them to M7. The M5 straps stay 1.5 um clear of the pin edge,
+# so that no via lands next to a pin.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
+  -orient {R0 MY} -halo {2.1 2.1 2.1 2.1}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.55
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.466
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# lane grid
+# The lanes' M6 straps are their supply pins, fed only where the top's M7
+# straps cross them.
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells zfp_lane -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}

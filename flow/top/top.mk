@@ -1,0 +1,67 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+TOP_FLOW := flow/top
+TOP_BUILD = $(CURDIR)/build/top
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/zfp_top/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/zfp_top/base
+LANE_VIEWS ?= $(CURDIR)/build/lane/views
+
+# The platform sets DONT_USE_CELLS with '=', so it is given on the command
+# line. DFFHQx4 has no scan twin, and the RVT cells are loaded for the SDC's
+# port driver alone.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+	WORK_HOME=$(TOP_BUILD) \
+	NUM_CORES=4 \
+	DONT_USE_CELLS='$(TOP_DONT_USE)' \
+	LANE_VIEWS=$(LANE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-clean \
+	top-r7-column top-r7-row
+
+# synthesis reads the lane's port list only
+$(TOP_BUILD)/zfp_lane_ports.sv: rtl/zfp_lane.sv
+	mkdir -p $(@D)
+	sed -n '/^module zfp_lane$$/,/^);/p' $< > $@
+	echo endmodule >> $@
+
+top-synth: $(TOP_BUILD)/zfp_lane_ports.sv
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(MAKE) --no-print-directory -f $(TOP_FLOW)/top.mk top-report top-picture top-check
+
+top-check:
+	FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb PLACED_ODB=$(TOP_RESULTS)/3_place.odb \
+		openroad -no_splash -no_init -exit scripts/check_top_floorplan.tcl \
+		> $(TOP_REPORTS)/check_floorplan.log; \
+		status=$$?; cat $(TOP_REPORTS)/check_floorplan.log; exit $$status
+
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+		TOP_SDC=$(CURDIR)/constraints/zfp_top_func.sdc
+
+# The GUI's save_image writes nothing on this machine, so the picture is
+# drawn from the placed instances.
+top-picture:
+	TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_BOXES=$(TOP_REPORTS)/top_place.boxes \
+		openroad -no_splash -no_init -exit $(TOP_FLOW)/picture.tcl > /dev/null
+	python3 $(TOP_FLOW)/picture.py $(TOP_REPORTS)/top_place.boxes $(TOP_REPORTS)/top_place.png
+
+top-clean:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
+
+# feedback sram pin-access trial, one arrangement each
+top-r7-column top-r7-row: top-r7-%:
+	mkdir -p $(TOP_BUILD)/r7_$*
+	python3 $(TOP_FLOW)/r7_trial_netlist.py $(TOP_BUILD)/r7_$*/r7_trial.v
+	ARRANGEMENT=$* FLOW_HOME=$(FLOW_HOME) TOP_FLOW=$(TOP_FLOW) TRIAL_DIR=$(TOP_BUILD)/r7_$* \
+	  openroad -no_init -exit $(TOP_FLOW)/r7_trial.tcl > $(TOP_BUILD)/r7_$*/r7_trial.log 2>&1 \
+	  || (tail -5 $(TOP_BUILD)/r7_$*/r7_trial.log; exit 1)
+	grep '^r7:' $(TOP_BUILD)/r7_$*/r7_trial.log

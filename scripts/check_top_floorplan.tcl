@@ -1,0 +1,230 @@
+# openroad -exit scripts/check_top_floorplan.tcl, with FLOORPLAN_ODB and
+# PLACED_ODB set, exits 1 on any miss
+source [file join [file dirname [info script]] .. flow common checks.tcl]
+source [file join [file dirname [info script]] .. flow common scan.tcl]
+source [file join [file dirname [info script]] .. flow top floorplan.tcl]
+
+foreach name {FLOORPLAN_ODB PLACED_ODB} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    puts "FAIL: $name is not set or names no file"
+    exit 1
+  }
+}
+
+set channel_band {7.5 12.0}
+set aspect_band {2.8 3.6}
+set utilization_band {0.30 0.60}
+set cell_ceiling 26000
+set sides {
+  west  {s_axis_* m_axis_* mac_clk mac_rst_n}
+  north {core_clk core_rst_n}
+  east  {map_*}
+  south {scan_en scan_in* scan_out*}
+}
+
+proc inst_area {inst} {
+  return [netlist::area [list $inst]]
+}
+
+proc is_physical {inst} {
+  return [regexp {WELLTAP|ENDCAP|SPACER} [[$inst getMaster] getType]]
+}
+
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {netlist::microns $value}]
+}
+
+read_db $::env(PLACED_ODB)
+
+# utilization on the floorplan database, scan flops in, taps out, lane
+# outlines out of the core and channels and spine left in
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set floorplan [[$floorplan_db getChip] getBlock]
+set cells 0.0
+set srams 0.0
+set lanes 0.0
+set flops 0
+set scan_flops 0
+foreach inst [$floorplan getInsts] {
+  if {[is_physical $inst]} {
+    continue
+  }
+  set master [$inst getMaster]
+  if {[$master getName] eq $top::lane_master} {
+    set lanes [expr {$lanes + [inst_area $inst]}]
+  } elseif {[$master isBlock]} {
+    set srams [expr {$srams + [inst_area $inst]}]
+  } else {
+    set cells [expr {$cells + [inst_area $inst]}]
+  }
+  if {![$master isBlock] && [$master isSequential] && ![scan::is_clock_gate $inst]} {
+    incr flops
+    if {[scan::is_scan_flop $inst]} {
+      incr scan_flops
+    }
+  }
+}
+lassign [box_um [$floorplan getCoreArea]] core_lx core_ly core_ux core_uy
+set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
+set utilization [expr {($cells + $srams) / ($core_area - $lanes)}]
+set message [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2 less %.0f um2 of lanes)" \
+  [expr {100 * $utilization}] $cells $srams $core_area $lanes]
+lassign $utilization_band low high
+if {$utilization < $low || $utilization > $high} {
+  checks::fail "$message, outside [expr {100 * $low}] to [expr {100 * $high}]%"
+} else {
+  checks::pass $message
+}
+if {$scan_flops != $flops} {
+  checks::fail "[expr {$flops - $scan_flops}] of $flops flops are not scan flops"
+} else {
+  checks::pass "all $flops flops are scan flops"
+}
+
+# outline aspect
+set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
+set message [format "core %.1f x %.1f um, aspect %.2f:1" [expr {$core_ux - $core_lx}] [expr {$core_uy - $core_ly}] $aspect]
+lassign $aspect_band low high
+if {$aspect < $low || $aspect > $high} {
+  checks::fail "$message, outside $low to $high"
+} else {
+  checks::pass $message
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+
+# macros: legal, lanes in name order west to east in R0, srams in R0 and MY
+checks::macros_legal {R0 MY}
+set previous ""
+set channels {}
+for {set index 0} {$index < $top::lanes} {incr index} {
+  set lane [$block findInst u_lane$index]
+  if {$lane eq "NULL"} {
+    checks::fail "no instance u_lane$index"
+    continue
+  }
+  if {[$lane getOrient] ne "R0"} {
+    checks::fail "u_lane$index is in [$lane getOrient], not R0"
+  }
+  set box [box_um [$lane getBBox]]
+  if {$previous ne ""} {
+    set channel [expr {[lindex $box 0] - [lindex $previous 2]}]
+    lappend channels [format %.3f $channel]
+    if {[lindex $box 1] != [lindex $previous 1]} {
+      checks::fail "u_lane$index is not level with the lane west of it"
+    }
+  }
+  set previous $box
+}
+lassign $channel_band low high
+set outside 0
+foreach channel $channels {
+  if {$channel < $low || $channel > $high} {
+    incr outside
+  }
+}
+if {[llength $channels] != $top::lanes - 1 || $outside} {
+  checks::fail "channels between lanes $channels um, outside $low to $high"
+} else {
+  checks::pass "channels between lanes $channels um, within $low to $high"
+}
+set turned 0
+foreach inst [netlist::masters_named $top::sram_master] {
+  if {[$inst getOrient] ni {R0 MY}} {
+    incr turned
+  }
+}
+if {$turned} {
+  checks::fail "$turned feedback SRAMs are not in R0 or MY"
+} else {
+  checks::pass "feedback SRAMs in R0 and MY"
+}
+
+# pins: side, clock in the middle of the north edge
+set misplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set side ""
+  if {[$box xMin] == [$die xMin]} {set side west}
+  if {[$box xMax] == [$die xMax]} {set side east}
+  if {[$box yMax] == [$die yMax]} {set side north}
+  if {[$box yMin] == [$die yMin]} {set side south}
+  set expected ""
+  foreach {edge patterns} $sides {
+    foreach pattern $patterns {
+      if {$expected eq "" && [string match $pattern $name]} {
+        set expected $edge
+      }
+    }
+  }
+  if {$expected eq "" || $side ne $expected} {
+    checks::fail "pin $name is on the '$side' edge, planned '$expected'"
+    incr misplaced
+  }
+}
+if {!$misplaced} {
+  checks::pass "[llength [$block getBTerms]] pins on their planned sides"
+}
+set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set offset [netlist::microns [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
+if {$offset > 2.0} {
+  checks::fail [format "core_clk lies %.2f um from the middle of the north edge" $offset]
+} else {
+  checks::pass [format "core_clk within %.2f um of the middle of the north edge" $offset]
+}
+
+# mac domain registers and clock gates within the strip along the west edge
+set limit [expr {$core_lx + $top::mac_width}]
+set far 0
+set count 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {!([netlist::is_register $inst] || [scan::is_clock_gate $inst])} {
+    continue
+  }
+  if {[scan::clock_root [$inst findITerm CLK]] ne "mac_clk"} {
+    continue
+  }
+  incr count
+  if {[netlist::microns [[$inst getBBox] xMax]] > $limit} {
+    if {$far < 5} {
+      puts "  [$inst getName] ends at x = [format %.2f [netlist::microns [[$inst getBBox] xMax]]] um"
+    }
+    incr far
+  }
+}
+if {$far || !$count} {
+  checks::fail "$far of $count mac_clk registers lie beyond $top::mac_width um of the west core edge"
+} else {
+  checks::pass "all $count mac_clk registers within $top::mac_width um of the west core edge"
+}
+
+# the top's own cells against the specification's ceiling
+set own 0
+foreach inst [$block getInsts] {
+  if {![is_physical $inst] && ![[$inst getMaster] isBlock]} {
+    incr own
+  }
+}
+if {$own > $cell_ceiling} {
+  checks::fail "$own cells at the top, over the ceiling of $cell_ceiling"
+} else {
+  checks::pass "$own cells at the top, within the ceiling of $cell_ceiling"
+}
+
+# check_placement stops with an error on a violation here
+if {[catch {check_placement -verbose} message]} {
+  checks::fail "check_placement: $message"
+} else {
+  checks::pass "check_placement is clean"
+}
+checks::supplies
+checks::finish
