@@ -1,0 +1,62 @@
+FLOW_HOME ?= /opt/orfs/flow
+
+LANE_BUILD = $(CURDIR)/build/lane
+LANE_RESULTS = $(LANE_BUILD)/results/asap7/zfp_lane/base
+LANE_REPORTS = $(LANE_BUILD)/reports/asap7/zfp_lane/base
+
+# The platform sets DONT_USE_CELLS with '=', so it is given on the command
+# line. DFFHQx4 has no scan twin, and the RVT cells are loaded only for the
+# SDC's port driver.
+LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+	WORK_HOME=$(LANE_BUILD) \
+	NUM_CORES=6 \
+	DONT_USE_CELLS='$(LANE_DONT_USE)'
+
+LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-report lane-picture lane-views lane-early lane-clean
+
+lane-synth:
+	$(LANE_ORFS) synth
+
+lane-floorplan: lane-synth
+	$(LANE_ORFS) floorplan
+
+lane-place: lane-floorplan
+	$(LANE_ORFS) place
+	$(MAKE) --no-print-directory lane-check
+
+lane-check:
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/check_place.tcl RUN_LOG_NAME_STEM=check_func \
+		LANE_MODE=func LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/check_place.tcl RUN_LOG_NAME_STEM=check_shift \
+		LANE_MODE=shift LANE_SDC=$(CURDIR)/constraints/zfp_lane_shift.sdc
+	FLOORPLAN_ODB=$(LANE_RESULTS)/2_1_floorplan.odb PLACED_ODB=$(LANE_RESULTS)/3_place.odb \
+		SCAN_CHAINS=$(LANE_RESULTS)/scan_chains.txt \
+		openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
+
+lane-report:
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+		LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc
+
+lane-picture: lane-report
+	klayout -zz -r flow/lane/picture.py -rd def_path=$(LANE_RESULTS)/3_place.def \
+		-rd lefs="$(LANE_LEFS)" -rd png=$(LANE_REPORTS)/lane_place.png
+
+# one corner a session, so that each view keeps its own clock-to-output
+lane-views:
+	for corner in slow fast; do \
+		$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc LANE_TIMING_VIEW=1 \
+			LANE_VIEWS=$(LANE_BUILD)/views || exit 1; \
+	done
+
+lane-early:
+	signoff run signoff/zfp_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(LANE_BUILD)/early
+
+lane-clean:
+	rm -rf $(LANE_BUILD)/results $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/objects $(LANE_BUILD)/views

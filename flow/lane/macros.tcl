@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] floorplan.tcl]
+
+set block [ord::get_db_block]
+set srams [netlist::masters_named $lane::sram_master]
+if {[llength $srams] != 6} {
+  error "macros: [llength $srams] $lane::sram_master found, 6 expected"
+}
+
+# order the SRAMs by the precoder chain bits that their read data reaches
+set ranked {}
+foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+  lassign [netlist::forward_cone [list $sram]] logic registers
+  set bits {}
+  foreach register $registers {
+    foreach port [netlist::driven_ports $register] {
+      if {[regexp {^pre_out_data\[(\d+)\]$} $port -> bit]} {
+        lappend bits $bit
+      }
+    }
+  }
+  if {![llength $bits]} {
+    error "macros: the read data of [$sram getName] reaches no pre_out_data bit"
+  }
+  lappend ranked [list [tcl::mathfunc::min {*}$bits] $sram]
+  utl::info FLW 910 "macros: [$sram getName] feeds pre_out_data\[[tcl::mathfunc::min {*}$bits]:[tcl::mathfunc::max {*}$bits]\]"
+}
+set ranked [lsort -integer -index 0 $ranked]
+
+# two columns of three, lowest bits at the bottom, pins facing west
+lassign [lane::columns] west east
+set index 0
+foreach y [lane::rows] {
+  foreach x [list $west $east] {
+    set sram [lindex $ranked $index 1]
+    place_macro -macro_name [$sram getName] -location [list $x $y] -orientation $lane::sram_orient
+    incr index
+  }
+}
+
+# keep logic out of the channels that the SRAM pins face, so that repair and
+# hold buffers find room next to the pins later
+lassign [lane::sram_size] width height
+set bottom [lindex [lane::rows] 0]
+set top [lane::stack_top]
+create_blockage -region [list [expr {$west + $width}] $bottom $east $top] -soft
+create_blockage -region [list [expr {$west - $lane::pin_channel}] $bottom $west $top] -soft

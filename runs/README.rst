@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of a level's flow. Slack is at the corner named, with the 5% derates and ideal clocks before the tree. Area is cell area without taps, with the SRAM area after the plus sign. The record named in the last column gives the tool's lines, the cause and what changed after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS / TNS, SS (ps)
+     - Hold WNS, FF (ps)
+     - Placer overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - lane synthesis
+     - as first elaborated
+     - synthesis
+     -
+     -
+     -
+     -
+     - 12,260 + 1,651
+     - lane_synthesis_size
+   * - lane, 200 x 146 um
+     - interim
+     - global placement, stopped (GPL-0305)
+     -
+     -
+     -
+     -
+     -
+     - lane_first_placement
+   * - lane, 157 x 146 um
+     - interim
+     - detailed placement
+     - +86.7 / 0
+     - -12.5
+     - 134.7 (congestion 1.18)
+     -
+     - 9,518 + 1,685
+     - lane_first_placement
+   * - lane, 157 x 146 um, pins paired
+     - interim
+     - detailed placement
+     - +92.1 / 0
+     - -12.7
+     - 112.1 (congestion 1.17)
+     -
+     - 9,528 + 1,685
+     - lane_first_placement
+   * - lane, 159 x 146 um
+     - 5653b23
+     - detailed placement
+     - +63.1 / 0
+     - -13.0
+     - 232.8 (congestion 1.22)
+     -
+     - 9,708 + 1,685
+     - lane_first_placement
