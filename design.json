@@ -80,7 +80,8 @@
   "model": "model/zfp_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "zfp_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -35,7 +35,8 @@ module zfp_lane
   assign scan_out = 8'd0;
 
   // register file ports are built only for the age and entry pairs that the
-  // program reads, and the write ports only for the entries it writes
+  // program reads, the write ports only for the entries it writes, and each
+  // multiply-accumulate unit only for the shifts it is given
   localparam int FRAME = LANE_MULTIPLIERS == 2 ? FRAME_M2 : LANE_MULTIPLIERS == 3 ? FRAME_M3 : FRAME_M4;
 
   function automatic logic [CMAC_ENTRY_BITS-1:0] cmac_entry(int unit, int phase);
@@ -65,21 +66,26 @@ module zfp_lane
       return STORE_M4[phase];
   endfunction
 
+  // a field of a table entry: valid bit, age, or entry number
+  function automatic int field(logic [CMAC_ENTRY_BITS-1:0] entry, int low, int width);
+    return int'(32'(entry) >> low) & ((1 << width) - 1);
+  endfunction
+
   // the age of the tone when the operands are read, two cycles after issue
-  function automatic int read_age(logic [1:0] age, int phase);
-    return int'(age) + (phase >= FRAME - 2 ? 1 : 0);
+  function automatic int read_age(int age, int phase);
+    return age + (phase >= FRAME - 2 ? 1 : 0);
   endfunction
 
   function automatic logic [LANE_MULTIPLIERS*3*3*32-1:0] cmac_reads();
     logic [LANE_MULTIPLIERS*3*3*32-1:0] used;
-    logic [CMAC_ENTRY_BITS-1:0] entry;
+    logic [CMAC_ENTRY_BITS-1:0]         entry;
     used = '0;
     for (int unit = 0; unit < LANE_MULTIPLIERS; unit++) begin
       for (int phase = 0; phase < FRAME; phase++) begin
         entry = cmac_entry(unit, phase);
         for (int operand = 0; operand < 3; operand++) begin
-          if (entry[29] && entry[22-5*operand+:5] != ENTRY_ADDR_BITS'(ZERO_ENTRY))
-            used[((unit*3+operand)*3+read_age(entry[28:27], phase))*32+int'(entry[22-5*operand+:5])] = 1'b1;
+          if (field(entry, 29, 1) == 1 && field(entry, 22 - 5 * operand, 5) != ZERO_ENTRY)
+            used[((unit*3+operand)*3+read_age(field(entry, 27, 2), phase))*32+field(entry, 22 - 5 * operand, 5)] = 1'b1;
         end
       end
     end
@@ -88,56 +94,71 @@ module zfp_lane
 
   function automatic logic [LANE_MULTIPLIERS*32-1:0] cmac_writes();
     logic [LANE_MULTIPLIERS*32-1:0] used;
-    logic [CMAC_ENTRY_BITS-1:0] entry;
+    logic [CMAC_ENTRY_BITS-1:0]     entry;
     used = '0;
     for (int unit = 0; unit < LANE_MULTIPLIERS; unit++) begin
       for (int phase = 0; phase < FRAME; phase++) begin
         entry = cmac_entry(unit, phase);
-        if (entry[29])
-          used[unit*32+int'(entry[11:7])] = 1'b1;
+        if (field(entry, 29, 1) == 1)
+          used[unit*32+field(entry, 7, 5)] = 1'b1;
+      end
+    end
+    return used;
+  endfunction
+
+  function automatic logic [LANE_MULTIPLIERS*32-1:0] cmac_shifts();
+    logic [LANE_MULTIPLIERS*32-1:0] used;
+    logic [CMAC_ENTRY_BITS-1:0]     entry;
+    used = '0;
+    for (int unit = 0; unit < LANE_MULTIPLIERS; unit++) begin
+      for (int phase = 0; phase < FRAME; phase++) begin
+        entry = cmac_entry(unit, phase);
+        if (field(entry, 29, 1) == 1)
+          used[unit*32+field(entry, 0, 5)] = 1'b1;
       end
     end
     return used;
   endfunction
 
   function automatic logic [3*32-1:0] rsqrt_reads();
-    logic [3*32-1:0] used;
-    logic [RSQRT_ENTRY_BITS-1:0] entry;
+    logic [3*32-1:0]            used;
+    logic [CMAC_ENTRY_BITS-1:0] entry;
     used = '0;
     for (int phase = 0; phase < FRAME; phase++) begin
-      entry = rsqrt_entry(phase);
-      if (entry[13])
-        used[read_age(entry[12:11], phase)*32+int'(entry[10:6])] = 1'b1;
+      entry = CMAC_ENTRY_BITS'(rsqrt_entry(phase));
+      if (field(entry, 13, 1) == 1)
+        used[read_age(field(entry, 11, 2), phase)*32+field(entry, 6, 5)] = 1'b1;
     end
     return used;
   endfunction
 
   function automatic logic [31:0] rsqrt_writes();
-    logic [31:0] used;
-    logic [RSQRT_ENTRY_BITS-1:0] entry;
+    logic [31:0]                used;
+    logic [CMAC_ENTRY_BITS-1:0] entry;
     used = '0;
     for (int phase = 0; phase < FRAME; phase++) begin
-      entry = rsqrt_entry(phase);
-      if (entry[13])
-        used[entry[5:1]] = 1'b1;
+      entry = CMAC_ENTRY_BITS'(rsqrt_entry(phase));
+      if (field(entry, 13, 1) == 1)
+        used[field(entry, 1, 5)] = 1'b1;
     end
     return used;
   endfunction
 
   function automatic logic [2:0] store_ages();
-    logic [2:0] used;
-    logic [STORE_ENTRY_BITS-1:0] entry;
+    logic [2:0]                 used;
+    logic [CMAC_ENTRY_BITS-1:0] entry;
     used = '0;
     for (int phase = 0; phase < FRAME; phase++) begin
-      entry = store_entry(phase);
-      if (entry[2])
-        used[read_age(entry[1:0], phase)] = 1'b1;
+      entry = CMAC_ENTRY_BITS'(store_entry(phase));
+      if (field(entry, 2, 1) == 1)
+        used[read_age(field(entry, 0, 2), phase)] = 1'b1;
     end
     return used;
   endfunction
 
   localparam logic [LANE_MULTIPLIERS*3*3*32-1:0] CMAC_READS = cmac_reads();
   localparam logic [LANE_MULTIPLIERS*32-1:0]     CMAC_WRITES = cmac_writes();
+  localparam logic [LANE_MULTIPLIERS*32-1:0]     CMAC_SHIFTS = cmac_shifts();
   localparam logic [3*32-1:0]                    RSQRT_READS = rsqrt_reads();
   localparam logic [31:0]                        RSQRT_WRITES = rsqrt_writes();
   localparam logic [2:0]                         STORE_AGES = store_ages();
@@ -281,7 +302,9 @@ module zfp_lane
 
   // multiply-accumulate units
   for (genvar unit = 0; unit < LANE_MULTIPLIERS; unit++) begin : g_cmac
-    zfp_lane_cmac u_cmac (
+    zfp_lane_cmac #(
+      .SHIFTS (CMAC_SHIFTS[unit*32+:32])
+    ) u_cmac (
       .clock             (core_clk),
       .reset_n           (reset_n),
       .scan_en           (scan_en),

@@ -1,6 +1,8 @@
 module zfp_lane_cmac
   import zfp_pkg::*;
-(
+#(
+  parameter logic [31:0] SHIFTS = '1
+) (
   input  logic                           clock,
   input  logic                           reset_n,
   input  logic                           scan_en,
@@ -20,12 +22,22 @@ module zfp_lane_cmac
   output logic                           saturated
 );
 
+  // the datapath is as wide as c * 2^s needs for the largest shift in SHIFTS
+  function automatic int largest_shift();
+    int largest;
+    largest = 0;
+    for (int shift = 0; shift < 32; shift++) begin
+      if (SHIFTS[shift])
+        largest = shift;
+    end
+    return largest;
+  endfunction
+
   localparam int DIGITS = PART_BITS / 2;
-  localparam int SUM_BITS = 2 * PART_BITS + 2;
-  localparam int ROWS = 2 * (DIGITS + 1) + 2;
+  localparam int SUM_BITS = (2 * PART_BITS + 1 > PART_BITS + largest_shift() ? 2 * PART_BITS + 1 : PART_BITS + largest_shift()) + 1;
+  localparam int ROWS = 2 * (DIGITS + 1) + 3;
   localparam int KEPT_ROWS = 4;
   localparam int SHIFTED_BITS = 2 * PART_BITS;
-  localparam int NEAR_BITS = PART_BITS + 2;
 
   typedef logic [SUM_BITS-1:0] row_t;
 
@@ -73,15 +85,14 @@ module zfp_lane_cmac
     return rows;
   endfunction
 
-  // carry-save reduction to KEPT_ROWS rows
-  function automatic logic [KEPT_ROWS*SUM_BITS-1:0] compress(input logic [ROWS*SUM_BITS-1:0] rows);
+  // carry-save reduction of count rows to target rows; the last rows skip the
+  // first levels
+  function automatic logic [ROWS*SUM_BITS-1:0] compress(input logic [ROWS*SUM_BITS-1:0] rows, input int count, input int target);
     logic [ROWS*SUM_BITS-1:0] next;
     row_t                     first;
     row_t                     second;
     row_t                     third;
-    int                       count;
-    count = ROWS;
-    while (count > KEPT_ROWS) begin
+    while (count > target) begin
       next = '0;
       for (int group = 0; group < count / 3; group++) begin
         first = rows[3*group*SUM_BITS+:SUM_BITS];
@@ -96,39 +107,34 @@ module zfp_lane_cmac
       rows = next;
       count = 2 * (count / 3) + count % 3;
     end
-    return rows[KEPT_ROWS*SUM_BITS-1:0];
+    return rows;
   endfunction
 
-  logic                           operand_clock;
-  logic                           product_clock;
-  logic                           sum_clock;
+  logic                              operand_clock;
+  logic                              product_clock;
+  logic                              sum_clock;
 
-  logic                           operand_valid;
-  logic [1:0]                     operand_slot;
-  logic [ENTRY_ADDR_BITS-1:0]     operand_destination;
-  logic                           operand_conj;
-  logic                           operand_neg;
-  logic [4:0]                     operand_shift;
-  logic [ENTRY_BITS-1:0]          operand_a;
-  logic [ENTRY_BITS-1:0]          operand_b;
-  logic [ENTRY_BITS-1:0]          operand_c;
+  logic                              operand_valid;
+  logic [1:0]                        operand_slot;
+  logic [ENTRY_ADDR_BITS-1:0]        operand_destination;
+  logic                              operand_conj;
+  logic                              operand_neg;
+  logic [4:0]                        operand_shift;
+  logic [ENTRY_BITS-1:0]             operand_a;
+  logic [ENTRY_BITS-1:0]             operand_b;
+  logic [ENTRY_BITS-1:0]             operand_c;
 
-  logic                           product_valid;
-  logic [1:0]                     product_slot;
-  logic [ENTRY_ADDR_BITS-1:0]     product_destination;
-  logic                           product_neg;
-  logic [4:0]                     product_shift;
-  logic [ENTRY_BITS-1:0]          product_c;
-  logic [KEPT_ROWS*SUM_BITS-1:0] product_i;
-  logic [KEPT_ROWS*SUM_BITS-1:0] product_q;
+  logic                              product_valid;
+  logic [1:0]                        product_slot;
+  logic [ENTRY_ADDR_BITS-1:0]        product_destination;
+  logic [31:0]                       product_shift;
+  logic [KEPT_ROWS*SUM_BITS-1:0]     product_i;
+  logic [KEPT_ROWS*SUM_BITS-1:0]     product_q;
 
-  logic                           sum_valid;
-  logic [1:0]                     sum_slot;
-  logic [ENTRY_ADDR_BITS-1:0]     sum_destination;
-  logic                           sum_neg;
-  logic [ENTRY_BITS-1:0]          sum_c;
-  logic signed [SHIFTED_BITS-1:0] sum_i;
-  logic signed [SHIFTED_BITS-1:0] sum_q;
+  logic                              sum_valid;
+  logic [1:0]                        sum_slot;
+  logic [ENTRY_ADDR_BITS-1:0]        sum_destination;
+  logic [1:0][SHIFTED_BITS-1:0]      sum;
 
   // operand registers, read at t+2
   zfp_clock_gate u_operand_gate (
@@ -149,16 +155,42 @@ module zfp_lane_cmac
     operand_c <= read_data[2];
   end
 
-  // stage 1: booth rows of both products of each part, with the rounding
-  // constant, compressed to four rows
-  // P.I = a.I b.I - a.Q b'.Q and P.Q = a.Q b.I + a.I b'.Q, b'.Q = -b.Q under conj
+  // stage 1: c * 2^s +/- P + rounding as booth rows, compressed to four
+  // c - ((P + h) >> s) equals (c * 2^s - P + h - 1) >> s with h = 2^(s-1), so
+  // neg only flips the booth signs and lowers the rounding constant by one
+  logic [31:0]              shift;
+  row_t                     round;
+  row_t                     constants;
+  row_t                     accumulator_i;
+  row_t                     accumulator_q;
   logic [ROWS*SUM_BITS-1:0] rows_i;
   logic [ROWS*SUM_BITS-1:0] rows_q;
-  row_t                     round;
 
-  assign round = (row_t'(1) << operand_shift) >> 1;
-  assign rows_i = {round, OFFSETS, booth(operand_a[ENTRY_BITS-1:PART_BITS], operand_b[ENTRY_BITS-1:PART_BITS], !operand_conj), booth(operand_a[PART_BITS-1:0], operand_b[PART_BITS-1:0], 1'b0)};
-  assign rows_q = {round, OFFSETS, booth(operand_a[PART_BITS-1:0], operand_b[ENTRY_BITS-1:PART_BITS], operand_conj), booth(operand_a[ENTRY_BITS-1:PART_BITS], operand_b[PART_BITS-1:0], 1'b0)};
+  // one-hot shift over the values in SHIFTS; rounding below bit s, and the
+  // offset of the c row from bit s + 19 up
+  always_comb begin
+    round = '0;
+    constants = '0;
+    accumulator_i = '0;
+    accumulator_q = '0;
+    for (int value = 0; value < 32; value++) begin
+      shift[value] = SHIFTS[value] && operand_shift == 5'(value);
+      if (SHIFTS[value]) begin
+        round = round | ({SUM_BITS{shift[value]}} & (operand_neg ? ((row_t'(1) << value) - 1'b1) >> 1 : (row_t'(1) << value) >> 1));
+        constants = constants | ({SUM_BITS{shift[value]}} & ~((row_t'(1) << (PART_BITS - 1 + value)) - 1'b1));
+        accumulator_i = accumulator_i | ({SUM_BITS{shift[value]}} & (row_t'({!operand_c[PART_BITS-1], operand_c[PART_BITS-2:0]}) << value));
+        accumulator_q = accumulator_q | ({SUM_BITS{shift[value]}} & (row_t'({!operand_c[ENTRY_BITS-1], operand_c[ENTRY_BITS-2:PART_BITS]}) << value));
+      end
+    end
+    constants = constants | round;
+  end
+
+  assign rows_i = {accumulator_i, constants, OFFSETS,
+                   booth(operand_a[ENTRY_BITS-1:PART_BITS], operand_b[ENTRY_BITS-1:PART_BITS], !operand_conj ^ operand_neg),
+                   booth(operand_a[PART_BITS-1:0], operand_b[PART_BITS-1:0], operand_neg)};
+  assign rows_q = {accumulator_q, constants, OFFSETS,
+                   booth(operand_a[PART_BITS-1:0], operand_b[ENTRY_BITS-1:PART_BITS], operand_conj ^ operand_neg),
+                   booth(operand_a[ENTRY_BITS-1:PART_BITS], operand_b[PART_BITS-1:0], operand_neg)};
 
   zfp_clock_gate u_product_gate (
     .clock       (clock),
@@ -170,23 +202,34 @@ module zfp_lane_cmac
   always_ff @(posedge product_clock) begin
     product_slot <= operand_slot;
     product_destination <= operand_destination;
-    product_neg <= operand_neg;
-    product_shift <= operand_shift;
-    product_c <= operand_c;
-    product_i <= compress(rows_i);
-    product_q <= compress(rows_q);
+    product_shift <= shift;
+    product_i <= (KEPT_ROWS*SUM_BITS)'(compress(rows_i, ROWS, KEPT_ROWS));
+    product_q <= (KEPT_ROWS*SUM_BITS)'(compress(rows_q, ROWS, KEPT_ROWS));
   end
 
   // stage 2: last carry-save levels, carry-propagate add and arithmetic shift
-  logic signed [SUM_BITS-1:0]     total_i;
-  logic signed [SUM_BITS-1:0]     total_q;
-  logic signed [SHIFTED_BITS-1:0] shifted_i;
-  logic signed [SHIFTED_BITS-1:0] shifted_q;
+  logic [2*SUM_BITS-1:0]      pair_i;
+  logic [2*SUM_BITS-1:0]      pair_q;
+  logic signed [SUM_BITS-1:0] total_i;
+  logic signed [SUM_BITS-1:0] total_q;
+  logic [SHIFTED_BITS-1:0]    shifted_i;
+  logic [SHIFTED_BITS-1:0]    shifted_q;
 
-  assign total_i = product_i[0+:SUM_BITS] + product_i[SUM_BITS+:SUM_BITS] + product_i[2*SUM_BITS+:SUM_BITS] + product_i[3*SUM_BITS+:SUM_BITS];
-  assign total_q = product_q[0+:SUM_BITS] + product_q[SUM_BITS+:SUM_BITS] + product_q[2*SUM_BITS+:SUM_BITS] + product_q[3*SUM_BITS+:SUM_BITS];
-  assign shifted_i = SHIFTED_BITS'(total_i >>> product_shift);
-  assign shifted_q = SHIFTED_BITS'(total_q >>> product_shift);
+  assign pair_i = (2*SUM_BITS)'(compress((ROWS*SUM_BITS)'(product_i), KEPT_ROWS, 2));
+  assign pair_q = (2*SUM_BITS)'(compress((ROWS*SUM_BITS)'(product_q), KEPT_ROWS, 2));
+  assign total_i = pair_i[0+:SUM_BITS] + pair_i[SUM_BITS+:SUM_BITS];
+  assign total_q = pair_q[0+:SUM_BITS] + pair_q[SUM_BITS+:SUM_BITS];
+
+  always_comb begin
+    shifted_i = '0;
+    shifted_q = '0;
+    for (int value = 0; value < 32; value++) begin
+      if (SHIFTS[value]) begin
+        shifted_i = shifted_i | ({SHIFTED_BITS{product_shift[value]}} & SHIFTED_BITS'(total_i >>> value));
+        shifted_q = shifted_q | ({SHIFTED_BITS{product_shift[value]}} & SHIFTED_BITS'(total_q >>> value));
+      end
+    end
+  end
 
   zfp_clock_gate u_sum_gate (
     .clock       (clock),
@@ -198,36 +241,20 @@ module zfp_lane_cmac
   always_ff @(posedge sum_clock) begin
     sum_slot <= product_slot;
     sum_destination <= product_destination;
-    sum_neg <= product_neg;
-    sum_c <= product_c;
-    sum_i <= shifted_i;
-    sum_q <= shifted_q;
+    sum[0] <= shifted_i;
+    sum[1] <= shifted_q;
   end
 
-  // stage 3: accumulate and saturate
-  // a shifted product outside 22 bits saturates whatever c is, so only its
-  // low 22 bits enter the adder
-  logic [1:0]                    part_saturated;
-  logic [1:0][PART_BITS-1:0]     result;
-  logic [1:0][SHIFTED_BITS-1:0]  shifted;
-
-  assign shifted[0] = sum_i;
-  assign shifted[1] = sum_q;
+  // stage 3: saturate, written at the end of t+5
+  logic [1:0]                part_saturated;
+  logic [1:0][PART_BITS-1:0] result;
 
   for (genvar part = 0; part < 2; part++) begin : g_part
-    logic signed [PART_BITS-1:0] accumulator;
-    logic signed [NEAR_BITS-1:0] near;
-    logic signed [NEAR_BITS+1:0] total;
-    logic                        far;
-    logic                        high;
-    logic                        low;
+    logic high;
+    logic low;
 
-    assign accumulator = sum_c[PART_BITS*part+:PART_BITS];
-    assign near = shifted[part][NEAR_BITS-1:0];
-    assign far = shifted[part][SHIFTED_BITS-1:NEAR_BITS-1] != '0 && shifted[part][SHIFTED_BITS-1:NEAR_BITS-1] != '1;
-    assign total = sum_neg ? (NEAR_BITS+2)'(accumulator) - (NEAR_BITS+2)'(near) : (NEAR_BITS+2)'(accumulator) + (NEAR_BITS+2)'(near);
-    assign high = far ? shifted[part][SHIFTED_BITS-1] == sum_neg : total > (2**(PART_BITS-1) - 1);
-    assign low = far ? shifted[part][SHIFTED_BITS-1] != sum_neg : total < -(2**(PART_BITS-1));
+    assign high = !sum[part][SHIFTED_BITS-1] && sum[part][SHIFTED_BITS-2:PART_BITS-1] != '0;
+    assign low = sum[part][SHIFTED_BITS-1] && sum[part][SHIFTED_BITS-2:PART_BITS-1] != '1;
 
     always_comb begin
       if (high)
@@ -235,7 +262,7 @@ module zfp_lane_cmac
       else if (low)
         result[part] = {1'b1, {(PART_BITS-1){1'b0}}};
       else
-        result[part] = total[PART_BITS-1:0];
+        result[part] = sum[part][PART_BITS-1:0];
     end
 
     assign part_saturated[part] = high || low;

@@ -51,6 +51,9 @@ module zfp_lane_input (
 
   // holding buffer, one gated group per user
   for (genvar user = 0; user < 4; user++) begin : g_user
+    logic [95:0] user_channel;
+    logic [19:0] user_loading;
+
     assign user_enable[user] = own_beat && tone_in_tag[3:2] == user;
 
     zfp_clock_gate u_user_gate (
@@ -59,9 +62,6 @@ module zfp_lane_input (
       .scan_en     (scan_en),
       .gated_clock (user_clock[user])
     );
-
-    logic [95:0] user_channel;
-    logic [19:0] user_loading;
 
     always_ff @(posedge user_clock[user]) begin
       user_channel <= tone_in_data[95:0];

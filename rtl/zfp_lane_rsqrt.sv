@@ -145,7 +145,8 @@ module zfp_lane_rsqrt
     third_fraction <= second_mantissa[FRACTION_BITS-1:0];
   end
 
-  // stage 4: interpolation product
+  // stage 4: interpolation product, and the rounding of a right shift (k < 0)
+  // added to the base ahead of time
   logic                 fourth_clock;
   logic                 fourth_valid;
   target_t              fourth_target;
@@ -153,6 +154,9 @@ module zfp_lane_rsqrt
   logic signed [3:0]    fourth_exponent;
   logic [BASE_BITS-1:0] fourth_base;
   logic [STEP_BITS-1:0] fourth_correction;
+  logic [BASE_BITS-1:0] round;
+
+  assign round = third_exponent < 0 ? (BASE_BITS'(1) << 3'(-third_exponent)) >> 1 : '0;
 
   zfp_clock_gate u_fourth_gate (
     .clock       (clock),
@@ -165,20 +169,18 @@ module zfp_lane_rsqrt
     fourth_target <= third_target;
     fourth_nonpositive <= third_nonpositive;
     fourth_exponent <= third_exponent;
-    fourth_base <= third_base;
+    fourth_base <= third_base + round;
     fourth_correction <= STEP_BITS'((PRODUCT_BITS'(third_step) * PRODUCT_BITS'(third_fraction) + PRODUCT_BITS'(512)) >> FRACTION_BITS);
   end
 
   // stage 5: interpolate and scale by 2^k, written at the end of t+7
   logic [BASE_BITS-1:0] estimate;
-  logic [2:0]           right_shift;
-  logic [BASE_BITS:0]   rounded;
+  logic [BASE_BITS-1:0] rounded;
   logic [BASE_BITS+4:0] widened;
   logic [PART_BITS-1:0] scaled;
 
   assign estimate = fourth_base - BASE_BITS'(fourth_correction);
-  assign right_shift = 3'(-fourth_exponent);
-  assign rounded = ((BASE_BITS+1)'(estimate) + ((BASE_BITS+1)'(1) << right_shift >> 1)) >> right_shift;
+  assign rounded = estimate >> 3'(-fourth_exponent);
   assign widened = (BASE_BITS+5)'(estimate) << fourth_exponent[2:0];
 
   always_comb begin
