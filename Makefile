@@ -1,22 +1,27 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench bench-top bench-lane early clean trace trace-fault
+.PHONY: all ci bench bench-top bench-lane mutants early top-early trace trace-fault clean
 
 all: ci
 
 include model/model.mk
--include flow/lane/lane.mk
--include flow/top/top.mk
+include flow/lane/lane.mk
+include flow/top/top.mk
+-include scripts/checks.mk
+-include eco/eco.mk
 
 # function sign-off of both levels
 bench: bench-top bench-lane
 
 bench-top:
-	signoff run signoff/zfp_top.toml --only lock,design,bench --out build/signoff/ci_top_function
+	signoff run signoff/zfp_top.toml --only lock,design,bench -j 2 --out build/signoff/ci_top_function
 
 bench-lane:
-	signoff run signoff/zfp_lane.toml --only lock,design,bench --out build/signoff/ci_lane_function
+	signoff run signoff/zfp_lane.toml --only lock,design,bench -j 2 --out build/signoff/ci_lane_function
+
+mutants:
+	signoff run signoff/zfp_top.toml --only mutants -j 4 --out build/signoff/ci_mutants
 
 # lane port trace digests of every bench run against the first RTL release
 trace:
@@ -26,7 +31,15 @@ trace:
 trace-fault:
 	! python3 scripts/lane_trace.py check tests/trace/base.digests --corrupt
 
-ci: model-check bench trace trace-fault lane-place early
+# constraints and taps of each level before routing
+early: lane-early top-early
+
+lane-early: lane-place
+
+top-early: top-synth
+	signoff run signoff/zfp_top.toml --early build/top/results/asap7/zfp_top/base/1_2_yosys.v --out build/signoff/ci_top_early
+
+ci: model-check bench mutants trace trace-fault lane-place early
 
 clean:
 	rm -rf build/*
