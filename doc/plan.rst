@@ -430,25 +430,9 @@ Operations count the 168 multiply-accumulates, 8 reciprocal square roots and the
 Floorplan
 ---------
 
-The top's core is about 461 x 154 um, long from west to east (3:1), and each lane is about 78 x 146 um. From west to east the core holds the west region, the four lanes with 8 um channels between them, and the east strip. The spine, a top-level strip 8 um tall, runs along the north edge of the lane row.
+The top's core is 652 x 218 um, long from west to east (2.99:1), and each lane is 112 x 208 um. From west to east the core holds the west region, the four lanes with 8 um channels between them, and the east strip. The spine, a top-level strip 8 um tall, runs along the north edge of the lane row.
 
-.. list-table:: Widths and heights
-   :header-rows: 1
-
-   * - Part
-     - Size (um)
-   * - west region (stream FIFOs and control, feedback SRAM column, dispatch)
-     - about 112, the remainder
-   * - lanes
-     - 4 x 78 = 312
-   * - channels between lanes
-     - 3 x 8 = 24 (the specification's limit is 12 each)
-   * - east strip (mapper port registers)
-     - 12
-   * - core width
-     - about 461
-   * - core height
-     - 146 (lane) + 8 (spine) = 154
+The plan first sized the lane for 27,000 cells, which gave a lane of 78 x 146 um and a top core of 461 x 154 um. The first RTL release synthesizes to 69,587 cells and 9,261 um2 of cells per lane, mostly in the register file's read ports and the three multiply-accumulate units (runs/lane_synthesis_size.rst). At the planned height of 146 um such a lane is 159 um wide, and the top would be 5.3:1. The lane's shape is therefore solved from the top's aspect ratio, as below, and fixed at RTL freeze from the measured areas.
 
 Sizes
 ~~~~~
@@ -459,47 +443,33 @@ Utilization is cell and macro area over core area. It is measured on the floorpl
    :header-rows: 1
 
    * - Figure
-     - Area (um2)
+     - Value
      - Basis
-   * - lane cells
-     - 4,050
-     - 27,000 cells at 0.15 um2
+   * - lane cells with scan flops
+     - about 9,800 um2
+     - first release, synthesized, with the growth of each flop into its scan twin
    * - lane SRAMs
-     - 1,686
+     - 1,686 um2
      - 6 x 8.36 x 33.6 um
    * - lane core needed
-     - 11,472
-     - (4,050 + 1,686) / 0.50
+     - about 23,000 um2
+     - (cells + SRAMs) / 0.50
    * - lane core taken
-     - 11,388
-     - 78 x 146 um (50.4% at the estimate)
-   * - top cells
-     - 1,950
-     - 13,000 cells at 0.15 um2
-   * - feedback SRAMs
-     - 11,235
-     - 8 x 16.72 x 84 um
-   * - top region needed
-     - 25,356
-     - (1,950 + 11,235) / 0.52
-   * - core needed
-     - 70,908
-     - 25,356 + 4 x 11,388
-   * - core taken
-     - 70,994
-     - 461 x 154 um
-   * - top region taken
-     - 25,442
-     - core less the four lane outlines (51.8% at the estimate)
+     - 111.6 x 207.5 um
+     - height from the top's aspect ratio, width from the area
+   * - top core
+     - 652 x 218 um
+     - west region, 4 lanes of 112 um, 3 channels of 8 um, east strip of 12 um; lane height, spine and scan band
+   * - top aspect
+     - 2.99:1
+     - the specification's "about 3:1"
 
-The height comes first. With the lanes at their needed area the core needs 25,356 + 4 x 11,472 = 71,244 um2, and at 3:1 its height is sqrt(71,244 / 3) = 154.1 um, taken as 154 um. The lane takes that height less the 8 um spine, and its width follows from its area (11,472 / 146 = 78.6 um, taken as 78 um). With the lanes at 78 x 146 um the core is 70,908 / 154 = 460.4 um wide, taken as 461 um (2.99:1). The outline is fixed from measured cell areas at RTL freeze.
+The lane width ``w`` and height ``h`` follow from two conditions: ``w x h`` is the lane core needed, and the top core, ``W = west + 4w + 3 x 8 + 12`` wide and ``H = h + 8 + 2`` tall, is 3:1. With the west region of the top's floorplan this gives ``w`` = 112 um and ``h`` = 208 um.
 
-Feedback SRAM column
-~~~~~~~~~~~~~~~~~~~~
+Feedback SRAMs
+~~~~~~~~~~~~~~
 
-The eight ``fakeram_256x128`` (16.72 x 84 um, pins on one side edge on M4, obstructing M1 to M4) must fit the west region of about 112 x 154 um. No arrangement in R0 or MY fits, because two rows of four need 2 x 84 = 168 um of height and one row of eight needs 8 x 16.72 = 134 um of width before any channel. The SRAMs are therefore turned to R90 and MXR90 and stacked in one column 84 um wide. They form four pairs whose pin edges face a shared 4 um channel, which takes 8 x 16.72 + 4 x 4 = 150 um of the 154 um height. This leaves 28 um of the region's width for the stream FIFOs and control against the west edge and for dispatch against lane 0.
-
-Turned this way the SRAMs' M4 pins lie on a horizontal edge and are reached from M5. The column is used only if the eight SRAMs' nets, placed and routed alone in the planned outline, route with no overflow, no unrouted pin and no DRC violation. Otherwise the SRAMs stand in one row of eight in R0 and MY, the core grows to about 516 x 154 um (3.3:1) and the top's utilization falls to about 39%. The lane keeps its 146 um height in either case.
+The eight ``fakeram_256x128`` (16.72 x 84 um, pins on one side edge on M4, obstructing M1 to M4) were first planned as one column turned to R90 and MXR90 in a 112 x 154 um west region, because no R0 or MY arrangement fits that region. Their nets, placed and routed alone in that outline, failed the router's pin access in every turned orientation (DRT-0073, runs/r7_feedback_sram_pin_access.rst). In R0 and MY every pin was reached and the nets routed with no violation. The SRAMs therefore stand in R0 and MY, pairs with their pin edges facing a shared channel. With the taller core of the measured lane they fit as two rows of four, which keeps the west region narrow.
 
 Lane
 ~~~~
@@ -549,7 +519,7 @@ Pins
      - M5
      - ``scan_en``, ``scan_in``, ``scan_out`` (17 pins)
 
-Each side edge of a lane carries 137 tone chain pins and 385 precoder chain pins. At a pin pitch of 0.28 um along the edge, shared by M4 and M6, the 522 pins fill the 146 um edge. Bit ``i`` of a chain has its west and east pins at the same height, so chain wires cross a channel straight.
+Each side edge of a lane carries 137 tone chain pins and 385 precoder chain pins, 522 pins on 208 um of edge on M4 and M6. Bit ``i`` of a chain has its west and east pins at the same height, so chain wires cross a channel straight.
 
 Chains between lanes and the spine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
