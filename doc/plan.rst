@@ -726,9 +726,9 @@ The change is about 60 gates and one flop. At most 300 lane cells may be added o
 
 The base revision is prepared for it:
 
-* The pivot reaches ``zfp_lane_rsqrt`` through a register, and the first stage after it is kept light, with at least 250 ps of setup slack at SS with OCV. The clamp's compare, select buffer and 2:1 gates take about 210 ps.
-* The reserved bit 2 of ``LANE_STATUS`` sits where its response flop is shared with other registers' bits, so the change adds only the sticky flop.
+* The pivot reaches ``zfp_lane_rsqrt`` through a register, and the first stage after it is kept light, with at least 250 ps of setup slack at SS with OCV. The clamp's compare, select buffer and 2:1 gates were estimated at about 210 ps. A trial clamp of 28 cells in the placed lane took 167.6 ps, and the pivot path kept 662 ps of its 815 ps of slack (runs/r3_trial_clamp.rst).
+* The reserved bit 2 of ``LANE_STATUS`` sits where its response flop is shared with other registers' bits, so the change needs no response flop. The base revision's request register keeps only write-data bits 1 and 3, though, so the clamp patch adds a second flop for bit 2 of a clearing write, which keeps the clear of bit 2 in step with bits 1 and 3. The change therefore adds two flops, not the one that was planned.
 * The pivot register and the status register are on an ungated clock leaf, so the new flop joins a leaf that clocks every cycle. The ECO script joins it to the nearest scan chain and writes the new chain order.
 * The low-density region around the first stage (see Floorplan) lets the clamp be placed without moving its neighbours.
 
-The lane's port trace is checked against digests by ``make trace``. For every testbench run, a digest of each lane's port trace is kept from the first RTL release that passes the whole testbench (commit ``5653b23``, digests in ``tests/trace/base.digests``), and a second set from that release with the clamp patch applied. Every later base revision must match the first set and every ECO revision the second. The two sets are equal on every run in which no pivot falls below the floor.
+The lane's port trace is checked against digests by ``make trace``. For every testbench run, a digest of each lane's port trace is kept from the first RTL release that passes the whole testbench (commit ``5653b23``, digests in ``tests/trace/base.digests``), and a second set from that release with the clamp patch applied (``tests/trace/eco.digests``, ``make eco-trace``). Every later base revision must match the first set and every ECO revision the second. The two sets are equal on every run in which no pivot falls below the floor.
