@@ -31,6 +31,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+                           $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(LANE_FLOW)/outline.tcl
@@ -48,3 +50,18 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl
+
+# clock tree
+# Timing is repaired in POST_CTS_TCL, once the port delays have been read
+# against the built tree. SDC_FILE is no longer set there.
+export LANE_FUNC_SDC = $(LANE_ROOT)/constraints/zfp_lane_func.sdc
+export PRE_CTS_TCL = $(LANE_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
+export HOLD_SLACK_MARGIN = 15
+export LANE_HOLD_BUFFER_PERCENT = 9
+
+# finish
+# The fake register files have no layout.
+export GDS_ALLOW_EMPTY = fakeregfile.*

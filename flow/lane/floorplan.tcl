@@ -1,8 +1,13 @@
 source [file join [file dirname [info script]] .. common pins.tcl]
 
 namespace eval lane {
-  # outline from the plan's height and the synthesized area
-  variable die_height 146.0
+  # outline from the synthesized area and the top's aspect ratio
+  variable top_aspect 3.0
+  variable top_west 168.0
+  variable top_channels {3 8.0}
+  variable top_east 12.0
+  variable top_spine 8.0
+  variable top_scan_band 2.0
   variable core_margin_x 0.216
   variable core_margin_y 0.27
   variable utilization 0.50
@@ -14,6 +19,7 @@ namespace eval lane {
   variable column_channel 7.0
   variable pin_channel 5.0
   variable stack_bottom 2.16
+  variable sram_clock_lift 5
 
   # supply straps, offsets from the core's lower left corner
   variable m5_straps {width 0.12 spacing 0.072 pitch 2.16 offset 1.5}

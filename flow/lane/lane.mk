@@ -18,7 +18,8 @@ LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-report lane-picture lane-views lane-early lane-clean
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-grt lane-route lane-final lane-report lane-picture \
+	lane-views lane-early lane-signoff lane-clean
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -39,24 +40,43 @@ lane-check:
 		SCAN_CHAINS=$(LANE_RESULTS)/scan_chains.txt \
 		openroad -no_splash -no_init -exit scripts/check_floorplan.tcl
 
+# the clock tree repairs timing and hold in POST_CTS_TCL
+lane-cts:
+	$(LANE_ORFS) cts
+
+lane-grt:
+	$(LANE_ORFS) grt
+
+lane-route:
+	$(LANE_ORFS) route
+
+lane-final:
+	$(LANE_ORFS) finish
+
+# LANE_STAGE picks the database (3_place, 4_cts, 5_1_grt, 6_final)
+LANE_STAGE ?= 6_final
+
 lane-report:
-	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/report_place.tcl RUN_LOG_NAME_STEM=report_place \
-		LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/report_place.tcl RUN_LOG_NAME_STEM=report_$(LANE_STAGE) \
+		LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc LANE_STAGE=$(LANE_STAGE)
 
 lane-picture: lane-report
-	klayout -zz -r flow/lane/picture.py -rd def_path=$(LANE_RESULTS)/3_place.def \
-		-rd lefs="$(LANE_LEFS)" -rd png=$(LANE_REPORTS)/lane_place.png
+	klayout -zz -r flow/lane/picture.py -rd def_path=$(LANE_RESULTS)/$(LANE_STAGE).def \
+		-rd lefs="$(LANE_LEFS)" -rd png=$(LANE_REPORTS)/lane_$(LANE_STAGE).png
 
 # one corner a session, so that each view keeps its own clock-to-output
 lane-views:
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 		$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc LANE_TIMING_VIEW=1 \
-			LANE_VIEWS=$(LANE_BUILD)/views || exit 1; \
+			LANE_VIEW_STAGE=$(LANE_STAGE) LANE_VIEWS=$(LANE_BUILD)/views || exit 1; \
 	done
 
 lane-early:
 	signoff run signoff/zfp_lane.toml --early $(LANE_RESULTS)/3_place.odb --out $(LANE_BUILD)/early
+
+lane-signoff:
+	signoff run signoff/zfp_lane.toml -D stage=$(LANE_STAGE) --out build/signoff/zfp_lane
 
 lane-clean:
 	rm -rf $(LANE_BUILD)/results $(LANE_BUILD)/logs $(LANE_BUILD)/reports $(LANE_BUILD)/objects $(LANE_BUILD)/views

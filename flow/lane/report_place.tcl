@@ -2,10 +2,20 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] floorplan.tcl]
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(LANE_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[string match 6_* $stage] || [string match 5_[23]* $stage]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[string match 5_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 proc unit_of {name} {
   set parts [split $name /]
@@ -19,6 +29,29 @@ foreach corner $::env(CORNERS) {
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $corner] max]] \
     [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+
+# insertion and skew at the registers, the SRAMs included
+if {$stage ne "3_place"} {
+  puts "\nclock tree"
+  set latencies [dict get [clock_arrival::latencies] core_clk]
+  foreach corner $::env(CORNERS) {
+    set values {}
+    dict for {pin corners} $latencies {
+      if {[dict exists $corners $corner]} {
+        lappend values [dict get $corners $corner]
+      }
+    }
+    set mean [expr {1e12 * [tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts [format "  %-5s %d sinks  insertion min %.1f  mean %.1f  max %.1f ps  skew %.1f ps" $corner [llength $values] \
+      [expr {1e12 * [tcl::mathfunc::min {*}$values]}] $mean [expr {1e12 * [tcl::mathfunc::max {*}$values]}] \
+      [expr {1e12 * ([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]]
+  }
+  dict for {pin corners} $latencies {
+    if {[string match *u_sram/* [get_full_name $pin]]} {
+      puts [format "  %s  slow %.1f ps" [get_full_name $pin] [expr {1e12 * [dict get $corners slow]}]]
+    }
+  }
 }
 
 # the worst endpoints, with the units they cross and their depth
@@ -81,12 +114,12 @@ foreach inst [$block getInsts] {
   dict incr counts $unit
   dict set areas $unit [expr {[dict exists $areas $unit] ? [dict get $areas $unit] + $area : $area}]
 }
-puts [format "\nplaced: %d cells, %.0f um2 of cells, %.0f um2 of SRAM, core %.0f um2, utilization %.1f%%, SLVT %.1f%% of cells" \
+puts [format "\ncells: %d, %.0f um2 of cells, %.0f um2 of SRAM, core %.0f um2, utilization %.1f%%, SLVT %.1f%% of cells" \
   $cells $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100.0 * $slvt / $cells}]]
 puts "\ncells by unit"
 foreach unit [lsort [dict keys $counts]] {
   puts [format "  %-24s %6d cells  %8.1f um2" $unit [dict get $counts $unit] [dict get $areas $unit]]
 }
 
-# placement picture source
-write_def $::env(RESULTS_DIR)/3_place.def
+# picture source
+write_def $::env(RESULTS_DIR)/$stage.def

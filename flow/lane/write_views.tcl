@@ -7,13 +7,26 @@ if {[llength $view_corner] != 1} {
 file mkdir $::env(LANE_VIEWS)
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+set stage $::env(LANE_VIEW_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# A placed lane has no tree and its view no insertion. Once the tree is
+# built, the port delays count from its mean arrival and the view carries it.
+if {$stage ne "3_place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
-# the view carries the lane's own insertion once the tree is built, none before
-set_clock_latency -source 0 [all_clocks]
+if {[string match 6_* $stage] || [string match 5_[23]* $stage]} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+if {$stage eq "3_place"} {
+  set_clock_latency -source 0 [all_clocks]
+} else {
+  set_propagated_clock [all_clocks]
+}
 write_timing_model -scene $view_corner -library_name zfp_lane_$view_corner -cell_name zfp_lane \
   $::env(LANE_VIEWS)/zfp_lane_$view_corner.lib
 if {$view_corner eq "slow"} {

@@ -4,6 +4,8 @@ export PLATFORM = asap7
 TOP_ROOT := $(abspath $(dir $(DESIGN_CONFIG))../..)
 TOP_FLOW = $(TOP_ROOT)/flow/top
 LANE_VIEWS ?= $(TOP_ROOT)/build/lane/views
+export LANE_OUTLINE ?= $(TOP_ROOT)/build/lane/outline.txt
+LANE_GDS ?= $(TOP_ROOT)/build/lane/results/asap7/zfp_lane/base/6_final.gds
 
 # synthesis
 # The lanes are hardened, so synthesis reads only the port list of zfp_lane,
@@ -43,12 +45,35 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.5
+export POST_TAPCELL_TCL = $(TOP_FLOW)/post_tapcell.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+# The lanes obstruct M1 to M6, so the placer's congestion estimate counts
+# their area as overflowed and its routability passes only cost time.
+# Congestion is read at global route instead.
 export PLACE_DENSITY = 0.60
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
+
+# clock tree
+# The feedback SRAMs leave the clock net while the tree is built and join a
+# leaf of the register tree afterwards, because the tree builder would put
+# them on the lanes' macro tree. Timing repair runs in POST_CTS_TCL once
+# the port delays follow the built tree.
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(TOP_ROOT)/constraints/zfp_top_func.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 10
+
+# finishing
+# The fakeram has no layout, and the lanes come from their own GDS.
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -80,15 +80,14 @@ foreach sram $srams {
 set ranked [lsort -integer -index 0 [lsort -dictionary -index 1 $ranked]]
 foreach entry $ranked slot [top::sram_slots] {
   lassign $entry user name sram
-  lassign $slot x orient
+  lassign $slot x y orient
   utl::info FLW 922 "macros: $name holds user $user"
-  place_fixed $sram $x [lindex [top::core] 1] $orient
+  place_fixed $sram $x $y $orient
 }
 
 # mac domain: its registers, clock gates and the logic that they feed are
-# kept in a strip against the west edge, above the srams. The placer
-# counts every placement blockage into the area of each region, so the
-# design has none.
+# kept in a strip along the whole west edge. The placer counts every
+# placement blockage into the area of each region, so the design has none.
 set members {}
 set starts {}
 foreach inst [$block getInsts] {
@@ -107,18 +106,25 @@ foreach inst [$block getInsts] {
 lappend members {*}[lindex [netlist::forward_cone $starts] 0]
 set members [lsort -unique $members]
 
-# The strip is cut on the row and site grid, because the placer takes a
+# Fences are cut on the row and site grid, because the placer takes a
 # partly covered row as blocked.
-lassign [top::core] core_lx core_ly core_ux core_uy
-set strip [list $core_lx \
-  [expr {$core_ly + [top::snap_up [expr {[top::sram_top] + 1.0 - $core_ly}] 0.27]}] \
-  [expr {$core_lx + floor($top::mac_width / 0.054) * 0.054}] \
-  [expr {$core_ly + floor(($core_uy - $core_ly) / 0.27) * 0.27}]]
-set region [odb::dbRegion_create $block mac_domain]
-odb::dbBox_create $region {*}[lmap value $strip {netlist::dbu $value}]
-set group [odb::dbGroup_create $region mac_domain]
-foreach inst $members {
-  $group addInst $inst
+proc fence {name lx ly ux uy members} {
+  lassign [top::core] core_lx core_ly core_ux core_uy
+  set box [list \
+    [expr {$core_lx + ceil(($lx - $core_lx) / 0.054 - 1e-6) * 0.054}] \
+    [expr {$core_ly + ceil(($ly - $core_ly) / 0.27 - 1e-6) * 0.27}] \
+    [expr {$core_lx + floor(($ux - $core_lx) / 0.054 + 1e-6) * 0.054}] \
+    [expr {$core_ly + floor(($uy - $core_ly) / 0.27 + 1e-6) * 0.27}]]
+  set block [netlist::block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {netlist::dbu $value}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 923 [format "macros: fence %s %s, %d cells, %.1f um2" $name \
+    [lmap value $box {format %.3f $value}] [llength $members] [netlist::area $members]]
 }
-utl::info FLW 923 [format "macros: mac strip %s, %d cells, %.1f um2" \
-  [lmap value $strip {format %.3f $value}] [llength $members] [netlist::area $members]]
+
+lassign [top::core] core_lx core_ly core_ux core_uy
+fence mac_domain $core_lx $core_ly [expr {$core_lx + $top::mac_width}] $core_uy $members

@@ -1,23 +1,10 @@
 source [file join [file dirname [info script]] floorplan.tcl]
 source [file join [file dirname [info script]] .. common pins.tcl]
 
-# layer and centre (um, from the master's origin) of a lane pin
-proc lane_pin {name} {
-  set master [[ord::get_db] findMaster $top::lane_master]
-  set mterm [$master findMTerm $name]
-  if {$mterm eq "NULL"} {
-    error "pins: $top::lane_master has no pin $name"
-  }
-  set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
-  return [list [[$box getTechLayer] getName] \
-    [netlist::microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [netlist::microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
 # Puts a top port on the die edge in line with a lane pin, on the same layer,
 # so that the wire between them runs straight.
 proc place_in_line {port side lane pin} {
-  lassign [lane_pin $pin] layer x y
+  lassign [top::lane_pin $pin] layer x y
   set die [[netlist::block] getDieArea]
   set width [netlist::microns [[pins::layer $layer] getWidth]]
   if {$side eq "east"} {
@@ -32,10 +19,10 @@ proc place_in_line {port side lane pin} {
 
 lassign [top::core] core_lx core_ly core_ux core_uy
 
-# west edge: stream ports above the sram row, next to the mac strip
+# west edge: stream ports beside the upper sram row and the control above it
 set names [concat [pins::bits s_axis_tdata 128] s_axis_tlast s_axis_tvalid s_axis_tready \
   mac_clk mac_rst_n m_axis_tready m_axis_tvalid m_axis_tlast [pins::bits m_axis_tdata 32]]
-pins::place_along west $names [expr {[top::sram_top] + 1.0}] [expr {$core_uy - 1.0}] {M4 M6}
+pins::place_along west $names [lindex [top::sram_slots] end 1] [expr {$core_uy - 1.0}] {M4 M6}
 
 # north edge: clock in the middle, reset over the mac strip
 set middle [expr {($core_lx + $core_ux) / 2}]
@@ -73,7 +60,7 @@ foreach chain {0 1 2 3} {
 }
 lappend names scan_en
 pins::place_along south $names [expr {$core_lx + $top::mac_width + 1.0}] \
-  [expr {$core_lx + $top::west_width - 1.0}] {M5}
+  [expr {[top::lane_x 0] - 1.0}] {M5}
 
 # The last core_clk chain takes the east-most flops, which are the mapper
 # port registers, so its ends are under the east strip.

@@ -61,6 +61,40 @@ foreach end $ends {
 }
 report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 1 -group_path_count 3
 
+# Lane pins on the spine against the lanes' budget of 450 ps outside: the
+# arrival at an input, and for an output the rest of the cycle that the
+# path to its top register takes.
+puts "\nlane spine pins at slow, worst time outside the lane"
+set period [get_property [get_clocks core_clk] period]
+foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set line [format "  %-8s" $lane]
+  foreach {direction patterns} {in {pre_rd_* reg_req_* core_rst_n} out {reg_rsp_* tone_credit tone_done}} {
+    set worst -1e9
+    set where ""
+    foreach pattern $patterns {
+      foreach pin [get_pins $lane/$pattern] {
+        set arrivals [lsearch -all -inline -regexp [list [get_property $pin arrival_max_rise] \
+          [get_property $pin arrival_max_fall]] {^-?[0-9.]+$}]
+        if {![llength $arrivals]} {
+          continue
+        }
+        set arrival [tcl::mathfunc::max {*}$arrivals]
+        if {$direction eq "in"} {
+          set outside $arrival
+        } else {
+          set outside [expr {$period - [get_property $pin slack_max] - $arrival}]
+        }
+        if {$outside > $worst} {
+          set worst $outside
+          set where [get_property $pin lib_pin_name]
+        }
+      }
+    }
+    append line [format "  %-3s %6.1f ps (%-16s)" $direction $worst $where]
+  }
+  puts $line
+}
+
 # cells, area and the project's utilization, with the lane outlines taken
 # out of the core and the channels and spine left in
 set block [ord::get_db_block]

@@ -1,10 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 
 TOP_FLOW := flow/top
-TOP_BUILD = $(CURDIR)/build/top
+TOP_BUILD ?= $(CURDIR)/build/top
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/zfp_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/zfp_top/base
 LANE_VIEWS ?= $(CURDIR)/build/lane/views
+LANE_OUTLINE ?= $(CURDIR)/build/lane/outline.txt
 
 # The platform sets DONT_USE_CELLS with '=', so it is given on the command
 # line. DFFHQx4 has no scan twin, and the RVT cells are loaded for the SDC's
@@ -16,10 +17,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	WORK_HOME=$(TOP_BUILD) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
-	LANE_VIEWS=$(LANE_VIEWS)
+	LANE_VIEWS=$(LANE_VIEWS) \
+	LANE_OUTLINE=$(LANE_OUTLINE)
 
-.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-clean \
-	top-r7-column top-r7-row
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-route \
+	top-final top-route-picture top-clean top-r7-column top-r7-row
 
 # synthesis reads the lane's port list only
 $(TOP_BUILD)/zfp_lane_ports.sv: rtl/zfp_lane.sv
@@ -53,6 +55,21 @@ top-picture:
 	TOP_PICTURE_ODB=$(TOP_RESULTS)/3_place.odb TOP_PICTURE_BOXES=$(TOP_REPORTS)/top_place.boxes \
 		openroad -no_splash -no_init -exit $(TOP_FLOW)/picture.tcl > /dev/null
 	python3 $(TOP_FLOW)/picture.py $(TOP_REPORTS)/top_place.boxes $(TOP_REPORTS)/top_place.png
+
+top-cts:
+	$(TOP_ORFS) cts
+
+# global route, detailed route and filler cells
+top-route:
+	$(TOP_ORFS) route
+
+# metal fill, final report, final netlist and the GDS with the lanes merged
+top-final:
+	$(TOP_ORFS) finish
+
+top-route-picture:
+	klayout -zz -r $(TOP_FLOW)/route_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+		-rd png=$(TOP_REPORTS)/top_route.png
 
 top-clean:
 	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects

@@ -1,0 +1,120 @@
+SHELL := /bin/bash
+FLOW_HOME ?= /opt/orfs/flow
+CHECKS_BUILD = build/checks
+CHECK_THREADS ?= 2
+
+# The checks read the final views by default. CHECK_STAGE=placed runs them
+# on the placed databases, with netlists and estimated parasitics written
+# from 3_place.odb, until the final views exist.
+CHECK_STAGE ?= final
+LANE_OUT ?= build/lane/results/asap7/zfp_lane/base
+TOP_OUT ?= build/top/results/asap7/zfp_top/base
+LANE_CHAINS ?= $(LANE_OUT)/scan_chains.txt
+TOP_CHAINS ?= $(TOP_OUT)/scan_chains_core.txt $(TOP_OUT)/scan_chains_mac.txt
+LANE_FLOORPLAN ?= $(LANE_OUT)/2_1_floorplan.odb
+TOP_FLOORPLAN ?= $(TOP_OUT)/2_1_floorplan.odb
+
+ifeq ($(CHECK_STAGE),placed)
+LANE_NETLIST ?= $(CHECKS_BUILD)/placed/zfp_lane.v
+TOP_NETLIST ?= $(CHECKS_BUILD)/placed/zfp_top.v
+LANE_SPEF ?= $(CHECKS_BUILD)/placed/zfp_lane.spef
+TOP_SPEF ?= $(CHECKS_BUILD)/placed/zfp_top.spef
+LANE_DB ?= $(LANE_OUT)/3_place.odb
+TOP_DB ?= $(TOP_OUT)/3_place.odb
+FLAT_ENV = FLAT_IDEAL_CLOCKS=1
+else
+LANE_NETLIST ?= $(LANE_OUT)/6_final.v
+TOP_NETLIST ?= $(TOP_OUT)/6_final.v
+LANE_SPEF ?= $(LANE_OUT)/6_final.spef
+TOP_SPEF ?= $(TOP_OUT)/6_final.spef
+LANE_DB ?= $(LANE_OUT)/6_final.odb
+TOP_DB ?= $(TOP_OUT)/6_final.odb
+FLAT_ENV =
+endif
+
+TARGET_INPUTS = --lane-floorplan $(LANE_FLOORPLAN) --top-floorplan $(TOP_FLOORPLAN) \
+	--lane-db $(LANE_DB) --top-db $(TOP_DB) --threads $(CHECK_THREADS)
+
+.PHONY: scan-check scan-check-lane scan-check-top scan-check-fault reset-check reset-check-fault \
+	flat-timing targets-check targets-check-fault coverage checks
+
+checks: scan-check scan-check-fault reset-check reset-check-fault flat-timing targets-check targets-check-fault coverage
+
+# placed views
+$(CHECKS_BUILD)/placed/zfp_lane.v: $(LANE_OUT)/3_place.odb
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< VIEW_NETLIST=$@ VIEW_SPEF=$(@:.v=.spef) \
+		openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/placed_views.tcl > $(@:.v=.log)
+
+$(CHECKS_BUILD)/placed/zfp_top.v: $(TOP_OUT)/3_place.odb
+	mkdir -p $(@D)
+	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< VIEW_NETLIST=$@ VIEW_SPEF=$(@:.v=.spef) \
+		openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/placed_views.tcl > $(@:.v=.log)
+
+$(CHECKS_BUILD)/placed/%.spef: $(CHECKS_BUILD)/placed/%.v
+	test -s $@
+
+# scan shift through every chain
+scan-check: scan-check-lane scan-check-top
+
+scan-check-lane: $(LANE_NETLIST)
+	python3 scripts/scan_shift.py --level lane --netlist $(LANE_NETLIST) --chains $(LANE_CHAINS) \
+		--threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/scan/lane
+
+scan-check-top: $(TOP_NETLIST) $(LANE_NETLIST)
+	python3 scripts/scan_shift.py --level top --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
+		--lane-netlist $(LANE_NETLIST) --lane-chains $(LANE_CHAINS) \
+		--threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/scan/top
+
+# the shift check must fail on a lane netlist with two scan inputs swapped
+scan-check-fault: $(LANE_NETLIST)
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; ! python3 scripts/scan_shift.py --level lane --netlist $(LANE_NETLIST) --chains $(LANE_CHAINS) \
+		--threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/scan/lane_fault --fault | tee $(CHECKS_BUILD)/scan_fault.log
+	grep -q "^scan: FAIL: broken chains" $(CHECKS_BUILD)/scan_fault.log
+
+# four-state reset simulation
+reset-check:
+	python3 scripts/reset_xcheck.py --work $(CHECKS_BUILD)/xcheck
+
+# the reset check must fail on a copy of the lane tone input without one reset
+reset-check-fault:
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; ! python3 scripts/reset_xcheck.py --fault --work $(CHECKS_BUILD)/xcheck_fault \
+		| tee $(CHECKS_BUILD)/xcheck_fault.log
+	grep -q "^xcheck: FAIL: control outputs unknown after reset" $(CHECKS_BUILD)/xcheck_fault.log
+
+# flat timing of the top with its four lanes, one session per mode and corner
+flat-timing: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_SPEF) $(LANE_SPEF)
+	mkdir -p $(CHECKS_BUILD)/flat
+	status=0; \
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			log=$(CHECKS_BUILD)/flat/$${mode}_$${corner}.log; \
+			FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
+				TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF) \
+				sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+			sed -n '/^flat timing, mode/,$$p' $$log | grep . || tail -5 $$log; \
+		done; \
+	done; \
+	exit $$status
+
+# utilization, channels, aspect, SLVT share, east latency and lane trace
+targets-check:
+	python3 scripts/check_targets.py $(TARGET_INPUTS) --work $(CHECKS_BUILD)/targets
+
+# each target check must fail on its own bad input
+targets-check-fault:
+	mkdir -p $(CHECKS_BUILD)
+	for check in utilization channels aspect slvt latency trace; do \
+		log=$(CHECKS_BUILD)/targets_fault_$$check.log; \
+		if python3 scripts/check_targets.py $(TARGET_INPUTS) --only $$check --fault $$check \
+			--work $(CHECKS_BUILD)/targets_fault/$$check > $$log 2>&1; then \
+			cat $$log; echo "targets-check-fault: $$check passed on a bad input"; exit 1; \
+		fi; \
+		grep ": FAIL$$" $$log || { cat $$log; exit 1; }; \
+	done
+
+# line and branch coverage of the bench
+coverage:
+	signoff run signoff/zfp_top.toml --only coverage --out build/signoff/ci_coverage
