@@ -36,9 +36,16 @@ early: lane-early top-early
 
 lane-early: lane-place
 
+# the top's synthesis reads the lane's abstract
+lane-views: lane-place
+
+top-synth: lane-views
+
 top-early: top-synth
 	signoff run signoff/zfp_top.toml --early build/top/results/asap7/zfp_top/base/1_2_yosys.v --out build/signoff/ci_top_early
 
+# CI stops the lane after placement, so its views come from the placed database
+ci: LANE_STAGE = 3_place
 ci: model-check bench mutants trace trace-fault lane-place early
 
 clean:

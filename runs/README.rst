@@ -60,3 +60,21 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      - 9,708 + 1,685
      - lane_first_placement
+   * - lane, 112 x 208 um
+     - 5653b23
+     - detailed placement
+     - +17.0 / 0
+     - -12.5
+     - congestion 1.34
+     -
+     - 9,772 + 1,685
+     - lane_outline_3to1
+   * - lane, 112 x 208 um, clock tree
+     - 5653b23
+     - clock tree, hold repair capped
+     - -2.3 / -3.7
+     - -46.6
+     -
+     -
+     - 10,707 + 1,685
+     - lane_clock_tree

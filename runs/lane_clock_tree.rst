@@ -41,3 +41,61 @@ Hold repair brought the total to -226 ps in 13 minutes, and then stalled at -36 
      8070 |       0 |    7924 |            0 |    +5.9% | -35.987 | -225.903 | u_regfile/g_view[0].g_entry[4].g_viewed.view_slot[2]$_SDFFE_PP0P_/SI
 
 That run was stopped. Setup is now repaired first, and hold repair runs alone with its buffers capped at ``LANE_HOLD_BUFFER_PERCENT`` (9% of the instances). The cap's error ends the pass and the stage carries on.
+
+Results
+-------
+
+The stage took 23.7 minutes, 17 of them in hold repair, which inserted 6,646 buffers before the cap stopped it::
+
+   [INFO RSZ-0032] Inserted 6646 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+   [WARNING FLW-0932] post_cts: hold repair stopped: RSZ-0060
+
+The figures below are from ``make lane-report LANE_STAGE=4_cts``, with the 5% derates, propagated clocks and placement parasitics. Insertion is counted from the clock's edge at the port, through the SDC's port driver, to the register clock pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placed, ideal clock
+     - After the tree
+   * - setup WNS / TNS at SS
+     - +17.0 / 0 ps
+     - -2.3 / -3.7 ps
+   * - hold WNS at SS
+     - -8.6 ps
+     - -42.1 ps
+   * - hold WNS at FF
+     - -12.5 ps
+     - -46.6 ps
+   * - insertion at SS, min / mean / max
+     -
+     - 322 / 374 / 412 ps
+   * - insertion at FF, min / mean / max
+     -
+     - 225 / 252 / 294 ps
+   * - skew at the registers, SS / FF
+     -
+     - 90 / 69 ps
+   * - SRAM clock pins at SS
+     -
+     - 322 to 357 ps
+   * - cells
+     - 67,694
+     - 77,837
+   * - cell area, utilization
+     - 9,772 um2, 49.5%
+     - 10,707 um2, 53.6%
+
+The worst setup path is still the multiply-accumulate sum into the register file::
+
+   -2.3 ps   34 cells  g_cmac[0].u_cmac/sum_q[2]$_DFF_P_/QN -> u_regfile/g_slot[1].g_entry[20].stored[22]$_DFF_P_/D
+
+The views in ``build/lane/views`` were written from this database (``make lane-views LANE_STAGE=4_cts``, one corner a session). The clock-to-output of ``pre_out_data[0]`` at the smallest load is 464, 361 and 304 ps at slow, typical and fast, against 105, 72 and 53 ps in the placed views.
+
+Open
+----
+
+The mean insertion at SS is 374 ps, against at most 200 ps. Most of it is the two trees in series. The gates hang on a root tree of three levels, each gate has a subtree of two more, and the ungated registers get 57 delay buffers to match. A flatter tree, with the gates placed by their registers and the leaves clustered wider, is the next step, and it must also take the 90 ps of skew that drives most of the hold repair.
+
+Hold is not closed. The 6,646 buffers left -42 ps at SS and -47 ps at FF, mostly on the scan inputs of the register file's view slots, and setup is 2.3 ps short. Global and detailed routing, fill, GDS and the final netlist were not run, because detailed routing could not have finished in the time left.

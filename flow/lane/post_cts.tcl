@@ -25,12 +25,11 @@ proc ungated_leaf {iterm clock} {
   return ""
 }
 
-# Every SRAM gets a clock buffer of its own beside its pins, fed from the
-# tree five buffers above the nearest ungated leaf. Hung on one leaf, the
-# twelve clock pins took 340 ps of wire delay and failed hold by 385 ps.
-# Clocked with the registers, the write data still missed the SRAM's 50 ps
-# hold by 85 ps and hold repair stalled, so the SRAMs are clocked early.
-# Their 218 ps clock-to-output keeps the read side clear of hold.
+# Every SRAM gets a clock buffer of its own beside its pins, fed five
+# buffers above the nearest ungated leaf, so the SRAMs are clocked early.
+# On one shared leaf the clock pins took 340 ps of wire, and at leaf level
+# the write data still missed the SRAM's 50 ps hold by 85 ps. The 218 ps
+# clock-to-output keeps the read side clear of hold.
 set block [ord::get_db_block]
 set parents {}
 foreach inst [$block getInsts] {
