@@ -1,0 +1,61 @@
+# Loches-ZFP
+
+Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access point radio: four users, four transmit chains, 512 tones. Channel feedback arrives as packets on a 128-bit AXI4-Stream, four solver lanes form each tone's loaded Gram matrix, factor it and solve for the precoders, and the TX spatial mapper reads them by tone address on the east port, 8 cycles after the request. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `zfp_top` around four hardened lanes `zfp_lane`.
+
+![top level after placement: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east](runs/zfp_top_place.png)
+
+**Status: not signed off.** Both levels are placed on their designed floorplans at 850 MHz with positive setup slack at SS, and the lane has been taken through its clock tree. Routing, GDS and the sign-off of routed databases have not been done, so every routing, power, IR, DRC and LVS check is open, and `signoff run` on the lane's placed database ends SIGNOFF OPEN. The layouts carry the first RTL release (5653b23); the figures below come from the runs named, on the tree of this commit.
+
+## Targets
+
+Figures that rest on the SRAMs' typical-only views are estimates. Placement figures use ideal clocks.
+
+| Target (the specification's) | Limit | Measured | Run |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | after placement: lane setup WNS +17.0 ps, top +177.2 ps. After the lane's tree: setup -2.3 ps, hold -46.6 ps at FF | runs/lane_outline_3to1.rst, runs/top_outline_3to1.rst, runs/lane_clock_tree.rst |
+| MAC stream clock | 600 MHz | top setup WNS +423.1 ps after placement | runs/top_outline_3to1.rst |
+| sounding of 512 tones | at most 8,400 core cycles | 7,433 | bench `+test=workload` |
+| tone time per lane | 64 cycles | 57 cycles with three multipliers | `make program` |
+| east read latency | 8 cycles | 8 cycles, checked on every read of the bench | bench, `make targets-check` |
+| lane trace match | every bench run, cycle for cycle | 40 of 40 digests (base), 40 of 40 (ECO revision) | `make trace`, `make eco-trace` |
+| pivot path before the clamp | at least 250 ps of slack | +835.2 ps; 167.6 ps of trial clamp leaves +662.4 ps | runs/lane_outline_3to1.rst, runs/r3_trial_clamp.rst |
+| scan | full scan, 100 MHz shift | 7,806 lane flops in 8 chains of 975 or 976; shift simulated through every lane chain on the placed netlist, and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
+| west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
+| east I/O | 470 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
+| SLVT share | at most 28% of cells | lane 15.5%, top 3.0%, placed | `make targets-check` |
+| starting utilization | lane 50%, top 52% | lane 49.6%, top 26.6% (missed, see Open items) | `make targets-check`, runs/top_outline_3to1.rst |
+| channels between lanes | at most 12 um | 8.0 um | `make targets-check` |
+| outline | about 3:1, long west to east | top core 654.5 x 218.2 um, 3.00:1; lanes 112 x 208 um | `make targets-check`, runs/lane_outline_3to1.rst |
+| layers | lane M1-M6, top M1-M7 | set in the flows; not yet routed | |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured: needs routed nets | signoff/pending |
+| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 69,587 synthesized, 67,694 placed, 77,837 after the tree; top 13,233 placed | runs/lane_synthesis_size.rst, runs/lane_clock_tree.rst |
+
+## Running
+
+The project needs the installed `signoff` command, which is the project's sign-off, and OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus Verilog and Python 3 with NumPy. Build results go to `build/`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model and program check, `signoff run --only lock,design,bench` on both levels, mutants, lane trace digests, the lane through global placement with its checks, and `signoff run --early` on both levels |
+| `make program`, `make cases` | regenerate the lane program table and the test cases from the reference model |
+| `make lane-place`, `make top-place` | each level's flow through placement |
+| `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
+| `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
+| `make scan-check`, `make reset-check`, `make flat-timing`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, and the targets that sign-off does not measure |
+
+`.ci/run` installs what is missing and calls `make -j4 ci`.
+
+## Open items
+
+Every item that fails stands in `signoff/pending` with its figure. The main ones:
+
+- Routing, GDS, power, IR, DRC, LVS and all timing on extracted parasitics are not run at either level. The lane's detailed route was not started, because the clock tree (23.7 minutes) and hold repair took the time.
+- The lane's clock tree has 374 ps of mean insertion at SS against the plan's 200 ps, and hold at FF is -46.6 ps after the hold-buffer cap. The gated and ungated registers sit in two trees in series (runs/lane_clock_tree.rst).
+- The lane is 2.5 times the planned cell count (69,587 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units. This is within the sign-off's synthesis ceiling of 81,000 but forced the outline change recorded as R11 in the design review.
+- The top's utilization is 26.6% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse.
+- Mutants: the top's run passes (at least 26 of 30 and 14 of 20 caught), but the lane's own draw catches 25 of 30 (83.3%). Its survivors in `zfp_lane_cmac`, `zfp_lane_regs`, `zfp_lane_input` and `zfp_lane_sequencer` have no better test yet. The top's draw leaves three survivors (a response FIFO reset term, a register-file write enable with its valid stuck at 1, and the sequencer's idle condition), which no port-level test has yet shown.
+- The lane's `rtl` equivalence fails because the layout carries 5653b23 while `rtl/` holds the cycle-exact restructuring since (same lane trace, different registers). The next lane run takes the restructured RTL.
+- The pivot clamp patch adds two flops, not the one that was planned, because the base revision's register request keeps only write-data bits 1 and 3. The ECO on the routed lane has not been run; only the RTL patch, its bench, its digests and a trial clamp on the placed lane exist.
+- The testbench cannot see `tone_done`, so the 57-cycle spacing of a lane's tones (design review R8) is not checked by the project's bench. It was seen in a lane-level scratch simulation that is not kept.
+- CI takes about 45 to 60 minutes, longer than the 20 minutes it aims at, mostly in the lane's placement (about 35 minutes) and the mutants (about 16 minutes).
+- RTL freeze has not been declared.
