@@ -4,12 +4,14 @@ LANE_BUILD = $(CURDIR)/build/lane
 LANE_RESULTS = $(LANE_BUILD)/results/asap7/zfp_lane/base
 LANE_REPORTS = $(LANE_BUILD)/reports/asap7/zfp_lane/base
 
+# The flow's own makefile is not safe under -j, so its runs take -j1 even
+# when the caller runs in parallel.
 # The platform sets DONT_USE_CELLS with '=', so it is given on the command
 # line. DFFHQx4 has no scan twin, and the RVT cells are loaded only for the
 # SDC's port driver.
 LANE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R
 
-LANE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
 	WORK_HOME=$(LANE_BUILD) \
 	NUM_CORES=6 \
