@@ -3,7 +3,7 @@ Coverage in CI
 
 ``make coverage`` runs the coverage check of sign-off on the whole bench::
 
-   signoff run signoff/zfp_top.toml --only coverage --out build/signoff/ci_coverage
+   signoff run signoff/zfp_top.toml --only coverage -j 2 --out build/signoff/ci_coverage
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ Coverage in CI
 
 From the run::
 
-   PASS  coverage     3 of 3 items passed, 260 s
+   PASS  coverage     3 of 3 items passed, 170 s
            note: 78 points in constant functions, or in code that constants switch off, are not counted
    SIGNOFF PARTIAL zfp_top (not signed off): 1 passed; not run: lock, design, bench, ...
 
@@ -45,4 +45,4 @@ The five branches not reached are listed in ``build/signoff/ci_coverage/coverage
    * - ``rtl/zfp_stream_tx.sv:185``
      - ``if (read_reset_seen)``
 
-``SIGNOFF PARTIAL`` is the verdict of any run limited by ``--only`` and exits 0, so the target fails only when the coverage check itself fails. The run took 4 min 24 s.
+``SIGNOFF PARTIAL`` is the verdict of any run limited by ``--only`` and exits 0, so the target fails only when the coverage check itself fails. The run took 3 min on 2 jobs (``CHECK_THREADS``).

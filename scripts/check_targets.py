@@ -50,6 +50,7 @@ def measure(request):
 
     for level in ("lane", "top"):
         path = request["floorplan"][level]
+        # the utilization fault names a lane database that does not exist
         if fault == "utilization" and level == "lane":
             path = path + ".missing"
         database, error = load(path)
@@ -92,6 +93,7 @@ def measure(request):
             inst = block.findInst(name)
             if inst is None:
                 break
+            # the channels fault moves u_lane1 5 um east, in memory
             if fault == "channels" and name == "u_lane1":
                 x, y = inst.getLocation()
                 inst.setPlacementStatus("PLACED")
@@ -105,6 +107,7 @@ def measure(request):
                                    "channels": [right[1] - left[2] for left, right in zip(boxes, boxes[1:])],
                                    "level": len({box[3] for box in boxes}) == 1}
 
+        # the aspect fault narrows the core to 2:1, in memory
         core = block.getCoreArea()
         if fault == "aspect":
             block.setCoreArea(odb.Rect(core.xMin(), core.yMin(), core.xMin() + 2 * core.dy(), core.yMax()))

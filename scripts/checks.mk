@@ -117,4 +117,4 @@ targets-check-fault:
 
 # line and branch coverage of the bench
 coverage:
-	signoff run signoff/zfp_top.toml --only coverage --out build/signoff/ci_coverage
+	signoff run signoff/zfp_top.toml --only coverage -j $(CHECK_THREADS) --out build/signoff/ci_coverage

@@ -1,6 +1,5 @@
-# sta -exit scripts/flat_timing.tcl, one mode and one corner a session, with
-# FLAT_MODE (func, shift), FLAT_CORNER (slow, fast), TOP_NETLIST,
-# LANE_NETLIST, TOP_SPEF and LANE_SPEF set; exits 1 on any miss
+# sta -exit scripts/flat_timing.tcl, one mode and one corner a session;
+# exits 1 on any miss
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 set failures 0
 
@@ -178,7 +177,7 @@ foreach {section check delay start end} $details {
 puts "\nflat timing, mode $mode, corner $corner[expr {[info exists ::env(FLAT_IDEAL_CLOCKS)] ? ", ideal clocks" : ""}]"
 puts "netlists: $::env(TOP_NETLIST), $::env(LANE_NETLIST)"
 puts "parasitics: $::env(TOP_SPEF), $::env(LANE_SPEF) for each lane, $unannotated drivers unannotated\
-  ([llength $loaded] of them loaded), $partial partly annotated"
+  ([llength $loaded][expr {[llength $loaded] >= 20 ? " or more" : ""}] of them loaded), $partial partly annotated"
 if {[llength $loaded]} {
   fail "loaded drivers have no parasitics, first [lindex $loaded 0]"
 }

@@ -17,6 +17,7 @@ LIBERTY_FILES = [f"asap7sc7p5t_{group}_{flavour}_TT_{stamp}"
                  for flavour in ("LVT", "SLVT", "RVT")]
 MACRO_MODELS = ["models/fakeram_256x128.v", "models/fakeregfile_128x64.v"]
 CLOCK_GATE_MODEL = "models/ICGx1_ASAP7_75t_L.v"
+BENCH = "tests/scan/zfp_scan_tb.sv"
 LANES = 4
 LANE_CHAINS = 8
 LANE_FIRST_PORT = 8
@@ -145,102 +146,36 @@ def port_list(text, module):
     return ports
 
 
-def write_bench(work, top, ports, chains, cycles):
-    width = ports["scan_in"][1]
-    lines = ["`timescale 1ns/1ps", "module scan_tb;", ""]
-    lines += [f"  localparam int CYCLES = {cycles};", f"  localparam int WIDTH = {width};", ""]
-    lines += ["  logic clock = 1'b1;", "  logic [WIDTH-1:0] scan_in = '0;", "  wire [WIDTH-1:0] scan_out;", "",
-              "  always #5 clock = ~clock;", ""]
+def write_includes(work, top, ports, chains, cycles):
+    ordered = sorted(chains.items())
+    lengths = [len(chain["flops"]) for _, chain in ordered]
+    offsets = [sum(lengths[:index]) for index in range(len(lengths))]
+    with open(os.path.join(work, "scan_sizes.svh"), "w") as handle:
+        handle.write(f"localparam int WIDTH = {len(ordered)};\n")
+        handle.write(f"localparam int CYCLES = {cycles};\n")
+        handle.write(f"localparam int FLOPS = {sum(lengths)};\n")
+        handle.write(f"localparam int LENGTH [WIDTH] = '{{{', '.join(map(str, lengths))}}};\n")
+        handle.write(f"localparam int OFFSET [WIDTH] = '{{{', '.join(map(str, offsets))}}};\n")
+
     connections = []
     for name, (direction, _) in sorted(ports.items()):
         if name in ("core_clk", "mac_clk"):
             connections.append(f".{name}(clock)")
         elif name in ("core_rst_n", "mac_rst_n", "scan_en"):
             connections.append(f".{name}(1'b1)")
-        elif name == "scan_in":
-            connections.append(".scan_in(scan_in)")
-        elif name == "scan_out":
-            connections.append(".scan_out(scan_out)")
+        elif name in ("scan_in", "scan_out"):
+            connections.append(f".{name}({name})")
         elif direction == "input":
             connections.append(f".{name}('0)")
-    lines.append(f"  {top} dut (")
-    lines.append(",\n".join(f"    {item}" for item in connections))
-    lines += ["  );", ""]
-
-    # flop states, first flop of each chain at bit 1
-    for port, chain in sorted(chains.items()):
-        length = len(chain["flops"])
-        lines.append(f"  wire [{length}:1] state_{port};")
-        for position, flop in enumerate(chain["flops"], start=1):
+    lines = [f"{top} dut ("]
+    lines.append(",\n".join(f"  {item}" for item in connections))
+    lines += [");", ""]
+    for (_, chain), offset in zip(ordered, offsets):
+        for position, flop in enumerate(chain["flops"]):
             path = ".".join(escaped(part) for part in flop["path"])
-            lines.append(f"  assign state_{port}[{position}] = dut.{path}.QN;")
-        lines.append("")
-
-    lines += ["  int length [WIDTH];", "  logic [31:0] seed [WIDTH];", "  logic history [WIDTH][CYCLES];",
-              "  int out_errors [WIDTH];", "  int first_error [WIDTH];", "  int cycle = 0;", ""]
-    lines.append("  initial begin")
-    for port, chain in sorted(chains.items()):
-        lines.append(f"    length[{port}] = {len(chain['flops'])};")
-    lines += ["    for (int port = 0; port < WIDTH; port++) begin",
-              "      seed[port] = 32'h9e3779b9 ^ (32'(port) * 32'h85ebca6b);",
-              "      out_errors[port] = 0;",
-              "      first_error[port] = -1;",
-              "    end",
-              "  end", ""]
-
-    lines += ["  always @(negedge clock) begin",
-              "    if (cycle > 0) begin",
-              "      for (int port = 0; port < WIDTH; port++) begin",
-              "        int sent;",
-              "        sent = cycle - length[port];",
-              "        if (sent >= 0 && scan_out[port] !== (history[port][sent] ^ length[port][0])) begin",
-              "          if (out_errors[port] == 0)",
-              "            first_error[port] = cycle - 1;",
-              "          out_errors[port]++;",
-              "        end",
-              "      end",
-              "    end",
-              "    if (cycle < CYCLES) begin",
-              "      for (int port = 0; port < WIDTH; port++) begin",
-              "        seed[port] = seed[port] ^ (seed[port] << 13);",
-              "        seed[port] = seed[port] ^ (seed[port] >> 17);",
-              "        seed[port] = seed[port] ^ (seed[port] << 5);",
-              "        history[port][cycle] = seed[port][0];",
-              "        scan_in[port] = seed[port][0];",
-              "      end",
-              "    end else begin",
-              "      finish_check();",
-              "    end",
-              "    cycle++;",
-              "  end", ""]
-
-    # after posedge CYCLES-1, flop p of a chain holds bit CYCLES-p, inverted p times
-    lines += ["  task automatic finish_check();", "    int failed = 0;", "    int flop_errors;"]
-    for port, chain in sorted(chains.items()):
-        length = len(chain["flops"])
-        lines += [f"    flop_errors = 0;",
-                  f"    for (int position = 1; position <= {length}; position++)",
-                  f"      if (state_{port}[position] !== (history[{port}][CYCLES - position] ^ position[0]))",
-                  f"        flop_errors++;",
-                  f"    report({port}, flop_errors, failed);"]
-    lines += ["    if (failed == 0)", "      $display(\"SCAN PASS\");", "    else",
-              "      $display(\"SCAN FAIL %0d chains\", failed);", "    $finish;", "  endtask", ""]
-    lines += ["  task automatic report(int port, int flop_errors, inout int failed);",
-              "    if (out_errors[port] == 0 && flop_errors == 0) begin",
-              "      $display(\"chain scan_in[%0d] -> scan_out[%0d] length %0d: %0d output bits and %0d flops right\",",
-              "               port, port, length[port], CYCLES - length[port] + 1, length[port]);",
-              "    end else begin",
-              "      $display(\"chain scan_in[%0d] -> scan_out[%0d] length %0d: %0d of %0d output bits wrong, "
-              "first after shift %0d, %0d flops out of order\",",
-              "               port, port, length[port], out_errors[port], CYCLES - length[port] + 1, "
-              "first_error[port], flop_errors);",
-              "      failed++;",
-              "    end",
-              "  endtask", "", "endmodule", ""]
-    bench = os.path.join(work, "scan_tb.sv")
-    with open(bench, "w") as handle:
-        handle.write("\n".join(lines))
-    return bench
+            lines.append(f"assign flop_state[{offset + position}] = dut.{path}.QN;")
+    with open(os.path.join(work, "scan_design.svh"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
 def main():
@@ -325,7 +260,7 @@ def main():
     models = cell_models(args.work, masters)
     longest = max(len(chain["flops"]) for chain in chains.values())
     cycles = 2 * longest + 16
-    bench = write_bench(args.work, top, ports, chains, cycles)
+    write_includes(args.work, top, ports, chains, cycles)
     print(f"scan: {args.level}, {len(chains)} chains, {sum(len(c['flops']) for c in chains.values())} flops, "
           f"longest {longest}, {cycles} shifts")
 
@@ -337,10 +272,11 @@ def main():
         handle.write("`verilator_config\nno_inline -module \"zfp_lane\"\n")
     build_start = time.time()
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN",
-               "--x-assign", "unique", "--x-initial", "unique", "-fno-dfg", "--top-module", "scan_tb",
+               "--x-assign", "unique", "--x-initial", "unique", "-fno-dfg", "--top-module", "zfp_scan_tb",
                "-j", str(args.threads), "--Mdir", os.path.join(args.work, "obj"), "-o", "scan_sim",
-               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
-    command += [config] + models + [os.path.join(ROOT, name) for name in MACRO_MODELS] + netlists + [bench]
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0", f"-I{args.work}"]
+    command += [config] + models + [os.path.join(ROOT, name) for name in MACRO_MODELS] + netlists
+    command.append(os.path.join(ROOT, BENCH))
     run(command, os.path.join(args.work, "build.log"))
     build_seconds = time.time() - build_start
 
