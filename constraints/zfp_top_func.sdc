@@ -65,11 +65,14 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 # reset synchronizers, one in each domain. It is budgeted against its own
 # domain's clock, 40% of the period, and then bounded to one core cycle in
 # all, which leaves at least 509 ps of wire to the farther first stage. Hold
-# is not checked because the synchronizer resolves any arrival.
-set_input_delay {*}$core_outside -max 471 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
-set_input_delay {*}$mac_outside -max 667 [get_ports mac_rst_n]
-set_input_delay {*}$mac_outside -min 0 [get_ports mac_rst_n]
+# is not checked because the synchronizer resolves any arrival. The delays
+# count from the clock edge itself, without a reference pin, because the
+# bound ignores clock latency and would otherwise take the tree's latency
+# as part of the wire.
+set_input_delay -clock core_clk -max 471 [get_ports core_rst_n]
+set_input_delay -clock core_clk -min 0 [get_ports core_rst_n]
+set_input_delay -clock mac_clk -max 667 [get_ports mac_rst_n]
+set_input_delay -clock mac_clk -min 0 [get_ports mac_rst_n]
 set reset_first_stages [get_pins {u_mac_reset_sync.stage1*/D u_mac_reset_core_sync.stage1*/D \
   u_core_reset_sync.stage1*/D u_core_reset_mac_sync.stage1*/D}]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {mac_rst_n core_rst_n}] -to $reset_first_stages

@@ -78,3 +78,48 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      - 10,707 + 1,685
      - lane_clock_tree
+   * - feedback SRAM nets alone, turned column
+     - trial netlist
+     - global route, detailed route stopped (DRT-0073)
+     -
+     -
+     - 0 (global route)
+     -
+     -
+     - r7_feedback_sram_pin_access
+   * - feedback SRAM nets alone, row in R0 and MY
+     - trial netlist
+     - detailed route
+     -
+     -
+     - 0 (global route)
+     - 0
+     -
+     - r7_feedback_sram_pin_access
+   * - top on an interim lane abstract, 832 x 156 um
+     - 5653b23
+     - detailed placement
+     - +266.3 / 0
+     - -13.3
+     -
+     -
+     - 1,892 + 11,236
+     - top_place_interim_lane
+   * - top, 3:1 outline, 654.5 x 218.2 um
+     - 5653b23
+     - detailed placement
+     - +177.2 / 0
+     - -12.9
+     -
+     -
+     - 1,976 + 11,236
+     - top_outline_3to1
+   * - top, 3:1 outline, clock tree on the lanes' tree views
+     - 5653b23
+     - clock tree, hold repaired at both corners
+     - +19.4 / 0
+     - -47.5
+     -
+     -
+     -
+     - top_clock_tree

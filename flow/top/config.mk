@@ -59,6 +59,7 @@ export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
 
 # clock tree
@@ -72,6 +73,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(TOP_ROOT)/constraints/zfp_top_func.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # finishing
 # The fakeram has no layout, and the lanes come from their own GDS.

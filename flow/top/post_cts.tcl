@@ -1,88 +1,50 @@
 source [file join [file dirname [info script]] floorplan.tcl]
+source [file join [file dirname [info script]] .. common scan.tcl]
 
-# The net of a clock pin if it is fed from the clock port through buffers
-# and inverters alone, else "".
-proc ungated_leaf {iterm clock} {
-  set leaf [$iterm getNet]
-  set net $leaf
+# The driver of a net, through buffers and inverters, or "".
+proc source_cell {net} {
   while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $clock} {
-        return $leaf
-      }
-    }
     set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
       }
     }
     if {$driver eq "" || ![netlist::is_repeater $driver]} {
-      return ""
+      return $driver
     }
     set net [[$driver getFirstInput] getNet]
   }
   return ""
 }
 
-# Each feedback sram gets a buffer of its own, driven from the net two
-# levels above the leaf of the nearest ungated register. Its clock then
-# comes some 50 ps ahead of the registers that write it, which covers the
-# hold that its inputs need at every corner. Hung on the leaf itself,
-# several srams shared one net and its wire.
+# Each feedback sram gets a clock buffer of its own beside the clock gate of
+# the registers that write it, driven from the same net as that gate. The
+# sram is then clocked a gate and a few buffers ahead of those registers,
+# which covers the 50 ps of hold that its inputs need at every corner. Hung
+# on a leaf of the ungated tree instead, the srams were clocked 250 ps after
+# the write data registers at the fast corner.
 set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![netlist::is_register $inst] || [string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set leaf [ungated_leaf [$inst findITerm CLK] core_clk]
-  if {$leaf ne ""} {
-    lassign [$inst getLocation] x y
-    lappend leaves [list $x $y $leaf]
-  }
-}
 foreach entry $::sram_clocks {
   lassign $entry sram root
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf x y net
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best} {
-      set best $distance
-      set chosen $net
-    }
+  set writer [source_cell [[$sram findITerm wd_in\[0\]] getNet]]
+  if {$writer eq "" || ![netlist::is_register $writer]} {
+    error "post_cts: no register writes [$sram getName]"
   }
-  if {$best eq ""} {
-    error "post_cts: no ungated core_clk leaf for [$sram getName]"
+  set gate [source_cell [[$writer findITerm CLK] getNet]]
+  if {$gate eq "" || ![scan::is_clock_gate $gate]} {
+    error "post_cts: the write data of [$sram getName] is not behind a clock gate"
   }
-  set parent $chosen
-  for {set level 0} {$level < 2} {incr level} {
-    set driver ""
-    foreach iterm [$parent getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![netlist::is_repeater $driver]} {
-      break
-    }
-    set master [$driver getMaster]
-    set parent [[$driver getFirstInput] getNet]
-  }
-  if {$parent eq $chosen} {
-    error "post_cts: the leaf [$chosen getName] has no clock buffer"
-  }
+  set parent [[$gate findITerm CLK] getNet]
+  lassign [$gate getLocation] gate_x gate_y
   regsub -all {[^A-Za-z0-9]+} [$sram getName] _ name
-  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] clkbuf_$name]
   set net [odb::dbNet_create $block clknet_$name]
   $net setSigType CLOCK
   [$buffer getFirstInput] connect $parent
   [$buffer getFirstOutput] connect $net
-  $pin connect $net
-  $buffer setLocation $pin_x $pin_y
+  [$sram findITerm clk] connect $net
+  $buffer setLocation $gate_x $gate_y
   $buffer setPlacementStatus PLACED
   utl::info FLW 931 "top: [$sram getName] clocked by [$buffer getName] from [$parent getName]"
 }
@@ -97,7 +59,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
-repair_timing_helper
+# Hold repair may use more buffers than the default fifth of the design.
+# The gated branches of the tree reach their registers up to 150 ps apart,
+# and every path between two of them takes a few buffers.
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent 60
 global_connect
 detailed_placement
 check_placement -verbose

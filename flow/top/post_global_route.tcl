@@ -1,0 +1,2 @@
+# repair at global route adds its buffers unconnected to the supplies
+global_connect
