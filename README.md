@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after placement: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east](runs/zfp_top_place.png)
 
-**Status: not signed off.** Both levels are placed on their designed floorplans at 850 MHz with positive setup slack at SS, and the lane has been taken through its clock tree. Routing, GDS and the sign-off of routed databases have not been done, so every routing, power, IR, DRC and LVS check is open, and `signoff run` on the lane's placed database ends SIGNOFF OPEN. The layouts carry the first RTL release (5653b23); the figures below come from the runs named, on the tree of this commit.
+**Status: not signed off.** Both levels are placed on their designed floorplans at 850 MHz with positive setup slack at SS, and both have been taken through their clock trees. Routing, GDS and the sign-off of routed databases have not been done, so every routing, power, IR, DRC and LVS check is open, and `signoff run` on the lane's placed database ends SIGNOFF OPEN. The layouts carry the first RTL release (5653b23); the figures below come from the runs named, on the tree of this commit.
 
 ## Targets
 
@@ -12,7 +12,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | after placement: lane setup WNS +17.0 ps, top +177.2 ps. After the lane's tree: setup -2.3 ps, hold -46.6 ps at FF | runs/lane_outline_3to1.rst, runs/top_outline_3to1.rst, runs/lane_clock_tree.rst |
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | after placement: lane setup WNS +17.0 ps, top +177.2 ps. After the trees: lane setup -2.3 ps and hold -46.6 ps at FF, top setup +19.4 ps and hold -47.5 ps at FF | runs/lane_outline_3to1.rst, runs/top_outline_3to1.rst, runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
 | MAC stream clock | 600 MHz | top setup WNS +423.1 ps after placement | runs/top_outline_3to1.rst |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433 | bench `+test=workload` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers | `make program` |
@@ -50,12 +50,12 @@ The project needs the installed `signoff` command, which is the project's sign-o
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
 - Routing, GDS, power, IR, DRC, LVS and all timing on extracted parasitics are not run at either level. The lane's detailed route was not started, because the clock tree (23.7 minutes) and hold repair took the time.
-- The lane's clock tree has 374 ps of mean insertion at SS against the plan's 200 ps, and hold at FF is -46.6 ps after the hold-buffer cap. The gated and ungated registers sit in two trees in series (runs/lane_clock_tree.rst).
+- The lane's clock tree has 374 ps of mean insertion at SS against the plan's 200 ps, and hold at FF is -46.6 ps after the hold-buffer cap. The gated and ungated registers sit in two trees in series (runs/lane_clock_tree.rst). The top's tree balances to that insertion with long delay chains and leaves -47.5 ps of hold on scan inputs (runs/top_clock_tree.rst).
 - The lane is 2.5 times the planned cell count (69,587 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units. This is within the sign-off's synthesis ceiling of 81,000 but forced the outline change recorded as R11 in the design review.
 - The top's utilization is 26.6% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse.
 - Mutants: the top's run passes (at least 26 of 30 and 14 of 20 caught), but the lane's own draw catches 25 of 30 (83.3%). Its survivors in `zfp_lane_cmac`, `zfp_lane_regs`, `zfp_lane_input` and `zfp_lane_sequencer` have no better test yet. The top's draw leaves three survivors (a response FIFO reset term, a register-file write enable with its valid stuck at 1, and the sequencer's idle condition), which no port-level test has yet shown.
 - The lane's `rtl` equivalence fails because the layout carries 5653b23 while `rtl/` holds the cycle-exact restructuring since (same lane trace, different registers). The next lane run takes the restructured RTL.
 - The pivot clamp patch adds two flops, not the one that was planned, because the base revision's register request keeps only write-data bits 1 and 3. The ECO on the routed lane has not been run; only the RTL patch, its bench, its digests and a trial clamp on the placed lane exist.
 - The testbench cannot see `tone_done`, so the 57-cycle spacing of a lane's tones (design review R8) is not checked by the project's bench. It was seen in a lane-level scratch simulation that is not kept.
-- CI takes about 45 to 60 minutes, longer than the 20 minutes it aims at, mostly in the lane's placement (about 35 minutes) and the mutants (about 16 minutes).
+- CI takes about an hour, longer than the 20 minutes it aims at, mostly in the lane's placement with its checks (about 40 minutes) and the mutants (about 15 minutes). It was rehearsed in fresh clones in two parts, which both passed.
 - RTL freeze has not been declared.
