@@ -109,7 +109,7 @@ The near-singular run differs for two reasons. Its ``pre_out_data`` carries the 
 
 The check of the HEAD copy and its fault run (``make eco-trace-fault``, one trace bit flipped in lane 1) gave::
 
-   lane_trace: 40 digests match /work/main/tests/trace/eco.digests
+   lane_trace: 40 digests match tests/trace/eco.digests
    lane_trace: mismatch: expected '+test=stream_stalls lane1 13758 7fa803b2717153c6', got '+test=stream_stalls lane1 13758 f238e21958649823'
    lane_trace: FAIL
 
