@@ -123,3 +123,21 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - top_clock_tree
+   * - top, 3:1 outline, global route
+     - 5653b23
+     - global route, hold repaired
+     - +9.0 / 0
+     - +11.9
+     - 0 (global route)
+     -
+     - 3,022 + 11,236
+     - top_signoff_global_route
+   * - top, 3:1 outline, detailed route
+     - 5653b23
+     - detailed route, stopped in its second pass
+     -
+     -
+     -
+     - 4,357 after pass 1
+     -
+     - top_signoff_global_route

@@ -1,5 +1,5 @@
-Top clock tree on the lanes' tree views
-=======================================
+Top clock tree and global route on the lanes' tree views
+========================================================
 
 The top's clock tree was built on the 3:1 placement with ``SKIP_CTS_REPAIR_TIMING = 1``, and ``flow/top/post_cts.tcl`` repaired setup and hold at both corners after reading the SDC again with the tree built. The lane views come from the lane's ``4_cts.odb``, which has its own tree and placement parasitics but no routing. Every figure that crosses a lane pin rests on those views and is an estimate.
 
@@ -80,3 +80,56 @@ Before repair, 3,124 endpoints missed hold, down to -202.6 ps at the fast corner
      - -254.3 ps (11 endpoints)
 
 The hold that is left is on scan inputs: ``scan_in`` into ``u_dispatch.channel`` and chain hops into ``u_dispatch``, from -47.5 ps to -2.4 ps. The step took 2 min 46 s.
+
+Global route
+------------
+
+Global route on M2 to M7 ended with no overflow. During its iterations a single net overflowed, ``net4514``, the long-wire buffer pair ``wire4515`` (354, 3 um, in the scan band) to ``wire4514`` (354, 213 um, in the spine), which crosses lane 1 upright. The extra iterations moved it onto M7, the only layer over a lane, and no other net needed a detour.
+
+::
+
+   [INFO GRT-0018] Total wirelength: 254811 um
+   Total          6665152        386503            5.80%             0 /  0 /  0
+
+The repair that follows global route in the stock flow found 1,107 hold endpoints with global-route parasitics and inserted 2,413 more hold buffers. Those buffers were left off the supply nets, which the sign-off grid check reports, so ``flow/top/post_global_route.tcl`` now runs ``global_connect`` before the database is written.
+
+.. list-table:: After global route, global-route parasitics
+   :header-rows: 1
+
+   * - Figure
+     - Slow corner
+     - Fast corner
+   * - setup, worst / total
+     - +9.0 ps / 0
+     - +274.1 ps / 0
+   * - hold, worst / total
+     - +14.0 ps / 0
+     - +11.9 ps / 0
+   * - cells at the top, without taps
+     - 24,794
+     -
+   * - hold buffers
+     - 10,786
+     -
+   * - cell area
+     - 3,022 um2
+     -
+
+The worst setup path runs from ``u_stream_rx.beat_data`` in the west region to ``u_control.reg_req_wdata`` in the spine. Global route took 20 min 40 s, of which the hold repair took 13 min 40 s.
+
+Detailed route
+--------------
+
+Detailed route started from this database on 4 threads. Its first pass took 34 min and left 4,357 violations, most of them end-of-line keep-outs, rechecks and shorts on M2 and M3. Where they lie was not read. The second pass had reached 20% after 11 min with 3,293 violations when this record was written, so routing, fill, the final netlist and the GDS are not done.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 4357.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Recheck              5    836      0    543      0     91      0      9      0      0      0      0
+   eolKeepOut           0   1038      0    198      0     84      0      9      0      1      0      0
+
+Not covered
+-----------
+
+The hold buffers more than double the top's own cells (13,401 after placement) and leave it within 1,206 cells of the specification's ceiling of 26,000. They come from the spread between gated branches of the tree and from the lanes' insertion of up to 388 ps, twice their budget, which the register tree has to match. A tree that balances the gated branches, and lanes that meet their 200 ps, would remove most of them.

@@ -43,33 +43,33 @@ Spine registers
 
 A first placement on an abstract scaled from the interim one to 122 x 208 um left the spine registers where the placer put them: the read address register in the east strip and the register bus in control. The read address then reached ``u_lane0/pre_rd_addr[0]`` at 563 ps, the request reached ``u_lane3/reg_req_lane[1]`` at 471 ps, and lane 3's response took 514 ps to its capture register, all over the lanes' budget of 450 ps outside.
 
-The RTL's east read timing is fixed, so the registers are moved by floorplan. ``flow/top/pre_global_place.tcl`` places the east input register (``u_map_port.pre_rd_*``), the register bus requests and response capture (``u_control.reg_req_*``, ``u_control.response_*``) and the lanes' reset stage (``u_map_port.reset_stage``) in the spine, halfway between the pins of lane 0 and lane 3. They are FIRM during global placement and released after it. Fences of 12 x 7.6 um and 6 x 7.6 um served in one stand-in run, but in the next the global placer held the larger group at an overflow of 0.86 from its first iteration and stopped on divergence (GPL-0307), so the registers are placed directly.
+The RTL's east read timing is fixed, so the registers are moved by floorplan. ``flow/top/pre_global_place.tcl`` places the east input register (``u_map_port.pre_rd_*``), the register bus requests and response capture (``u_control.reg_req_*``, ``u_control.response_*``), the capture of the tone credits and tone-done pulses (``u_dispatch.returned``, ``u_control.done_pulses``) and the lanes' reset stage (``u_map_port.reset_stage``) in the spine, halfway between the pins of lane 0 and lane 3. The credit and done captures joined after a run in which lane 3's ``tone_credit`` took 491.5 ps to dispatch. They are FIRM during global placement and released after it. Fences of 12 x 7.6 um and 6 x 7.6 um served in one stand-in run, but in the next the global placer held the larger group at an overflow of 0.86 from its first iteration and stopped on divergence (GPL-0307), so the registers are placed directly.
 
 ::
 
    [INFO FLW-0925] spine: 10 registers placed around x = 439.4 um
-   [INFO FLW-0925] spine: 75 registers placed around x = 358.4 um
+   [INFO FLW-0925] spine: 83 registers placed around x = 358.4 um
 
 .. list-table:: Time outside the lane at the spine pins, slow corner, ideal clock
    :header-rows: 1
 
-   * - Pin
-     - Registers at the ends (stand-in abstract)
-     - Registers in the spine (this run)
-   * - ``u_lane0/pre_rd_addr``, worst bit
-     - 563.1 ps
-     - 351.0 ps
-   * - ``u_lane3/reg_req_*``, worst bit
-     - 470.9 ps
-     - 314.7 ps
-   * - ``u_lane0/core_rst_n``
+   * - Lane
+     - Registers at the ends (stand-in abstract), in / out
+     - Registers in the spine (this run), in / out
+   * - ``u_lane0``
+     - 563.1 ps (``pre_rd_addr[0]``) /
+     - 339.1 ps / 333.7 ps
+   * - ``u_lane1``
      -
-     - 366.6 ps
-   * - ``u_lane3/reg_rsp_*`` to the capture register, with setup and uncertainty
-     - 514.1 ps (``reg_rsp_data[0]``)
-     - 446.6 ps (``reg_rsp_valid``)
+     - 302.0 ps / 232.3 ps
+   * - ``u_lane2``
+     -
+     - 328.9 ps / 261.6 ps
+   * - ``u_lane3``
+     - 470.9 ps (``reg_req_lane[1]``) / 514.1 ps (``reg_rsp_data[0]``)
+     - 365.8 ps / 356.3 ps
 
-The worst core_clk setup path now runs from ``u_control.response_valid`` in the spine back to the control state in the west region, at +177.2 ps.
+An output's time counts the path from the lane pin to its top register with the setup time and the 35 ps uncertainty. The worst core_clk setup path now runs from ``u_control.response_valid`` in the spine back to the control state in the west region, at +167.7 ps.
 
 Lane channels
 -------------
@@ -81,11 +81,11 @@ Results
 
 From ``report_place.log``::
 
-   slow  core_clk setup worst    177.2 ps  total       0.0 ps  (0)   hold worst    -6.6 ps  total     -9.2 ps  (2)
-   slow  mac_clk  setup worst    423.1 ps  total       0.0 ps  (0)   hold worst    18.2 ps  total      0.0 ps  (0)
-   fast  core_clk setup worst    464.9 ps  total       0.0 ps  (0)   hold worst   -12.9 ps  total   -839.6 ps  (103)
-   fast  mac_clk  setup worst    465.2 ps  total       0.0 ps  (0)   hold worst     3.3 ps  total      0.0 ps  (0)
-   placed: 13233 cells, 1976 um2 of cells, 11236 um2 of SRAM, core 142781 um2 less 93184 um2 of lanes, utilization 26.6%, SLVT 3.0% of cells
+   slow  core_clk setup worst    167.7 ps  total       0.0 ps  (0)   hold worst    -6.4 ps  total     -9.0 ps  (2)
+   slow  mac_clk  setup worst    422.6 ps  total       0.0 ps  (0)   hold worst    18.8 ps  total      0.0 ps  (0)
+   fast  core_clk setup worst    465.5 ps  total       0.0 ps  (0)   hold worst   -12.4 ps  total   -758.1 ps  (83)
+   fast  mac_clk  setup worst    466.1 ps  total       0.0 ps  (0)   hold worst     3.6 ps  total      0.0 ps  (0)
+   placed: 13401 cells, 2029 um2 of cells, 11236 um2 of SRAM, core 142781 um2 less 93184 um2 of lanes, utilization 26.7%, SLVT 3.0% of cells
 
 .. list-table::
    :header-rows: 1
@@ -113,16 +113,20 @@ From ``report_place.log``::
      - 1,007 of 1,007
    * - cells at the top
      - 13,266
-     - 13,233
+     - 13,401
    * - placement and supply connections
      - clean
      - clean
 
 The utilization band of the check was widened from 30-60% to 25-60%. The top region is what the 3:1 outline leaves around lanes of twice the planned area, and it stays well below the plan's starting 52% in any arrangement of the SRAMs.
 
-Global placement no longer runs its routability passes (``GPL_ROUTABILITY_DRIVEN = 0``). The lanes obstruct M1 to M6, so the placer counted 68% of all tiles as overflowed and spent twelve passes on a figure that the lanes alone set. Congestion is read at global route instead. Global placement took 4 min 36 s, and the whole ``top-place`` from an empty build folder 14 min 49 s.
+Global placement no longer runs its routability passes (``GPL_ROUTABILITY_DRIVEN = 0``). The lanes obstruct M1 to M6, so the placer counted 68% of all tiles as overflowed and spent twelve passes on a figure that the lanes alone set. Congestion is read at global route instead.
+
+The scan enable drove its 3,000 scan flops and clock gates on one net, because repair leaves a net under case analysis alone (``scan_en`` is 0 in the functional SDC). ``flow/top/pre_resize.tcl`` lifts the case analysis for the repair after global placement, which buffered it (186 buffers in 6 nets). The written SDC keeps it.
+
+Global placement took 2 min 53 s, and ``top-place`` took 14 min 49 s from an empty build folder and 8 min 10 s from the floorplan.
 
 Not covered
 -----------
 
-Hold is not repaired before the clock tree. The lane views carry 933 ps of clock insertion at the slow corner from the lane's ideal clock, so the top's clock tree and every path into or out of a lane wait for the lane's views after its own tree.
+Hold is not repaired before the clock tree. The lane views of this run carry 933 ps of clock insertion at the slow corner from the lane's ideal clock, so the top's tree and the paths into and out of a lane are timed only on the lane's views after its own tree.

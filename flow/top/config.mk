@@ -63,10 +63,10 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
 
 # clock tree
-# The feedback SRAMs leave the clock net while the tree is built and join a
-# leaf of the register tree afterwards, because the tree builder would put
-# them on the lanes' macro tree. Timing repair runs in POST_CTS_TCL once
-# the port delays follow the built tree.
+# The feedback SRAMs leave the clock net while the tree is built, because
+# the tree builder would put them on the lanes' macro tree, and get a clock
+# buffer each afterwards. Timing repair runs in POST_CTS_TCL once the port
+# delays follow the built tree.
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

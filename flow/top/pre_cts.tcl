@@ -19,5 +19,6 @@ foreach sram [netlist::masters_named $top::sram_master] {
 }
 utl::info FLW 930 "top: [llength $::sram_clocks] SRAM clock pins left out of the tree"
 
-# clock wires are estimated on M5, where the tree's trunk runs
+# Clock wires are estimated as M5 rather than at the platform's average of
+# 51 ohm/um, which is well above any upper layer.
 set_wire_rc -clock -layer M5

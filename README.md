@@ -58,5 +58,5 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - The pivot clamp patch adds two flops, not the one that was planned, because the base revision's register request keeps only write-data bits 1 and 3. The ECO on the routed lane has not been run; only the RTL patch, its bench, its digests and a trial clamp on the placed lane exist.
 - The testbench cannot see `tone_done`, so the 57-cycle spacing of a lane's tones (design review R8) is not checked by the project's bench. It was seen in a lane-level scratch simulation that is not kept.
 - CI takes about an hour, longer than the 20 minutes it aims at, mostly in the lane's placement with its checks (about 40 minutes) and the mutants (about 15 minutes). It was rehearsed in fresh clones in two parts, which both passed.
-- The top's full sign-off run on its placed database did not complete in this session, so the top has no rows in `signoff/pending` yet, and `make signoff` (every level from a clean checkout to GDS) is not written.
+- The top reached global route (no overflow, setup +9.0 ps at SS, hold +11.9 ps at FF with 10,786 hold buffers, 24,794 top cells against the ceiling of 26,000). Its detailed route stopped in the second pass with 2,336 violations left. `signoff run --record` on the global-route database ends SIGNOFF OPEN with 14 checks passed; its open items are the `zfp_top` rows of `signoff/pending` (runs/top_signoff_global_route.rst). `make signoff` (every level from a clean checkout to GDS) is not written.
 - RTL freeze has not been declared.
