@@ -12,7 +12,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | after placement: lane setup WNS +17.0 ps, top +177.2 ps. After the trees: lane setup -2.3 ps and hold -46.6 ps at FF, top setup +19.4 ps and hold -47.5 ps at FF | runs/lane_outline_3to1.rst, runs/top_outline_3to1.rst, runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | after placement: lane setup WNS +17.0 ps, top +167.7 ps. After the trees: lane setup -2.3 ps and hold -46.6 ps at FF, top setup +19.4 ps and hold -47.5 ps at FF | runs/lane_outline_3to1.rst, runs/top_outline_3to1.rst, runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
 | MAC stream clock | 600 MHz | top setup WNS +423.1 ps after placement | runs/top_outline_3to1.rst |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433 | bench `+test=workload` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers | `make program` |
@@ -23,12 +23,12 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
 | east I/O | 470 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
 | SLVT share | at most 28% of cells | lane 15.5%, top 3.0%, placed | `make targets-check` |
-| starting utilization | lane 50%, top 52% | lane 49.6%, top 26.6% (missed, see Open items) | `make targets-check`, runs/top_outline_3to1.rst |
+| starting utilization | lane 50%, top 52% | lane 49.6%, top 26.5% (missed, see Open items) | `make targets-check`, runs/top_outline_3to1.rst |
 | channels between lanes | at most 12 um | 8.0 um | `make targets-check` |
 | outline | about 3:1, long west to east | top core 654.5 x 218.2 um, 3.00:1; lanes 112 x 208 um | `make targets-check`, runs/lane_outline_3to1.rst |
 | layers | lane M1-M6, top M1-M7 | set in the flows; not yet routed | |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured: needs routed nets | signoff/pending |
-| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 69,587 synthesized, 67,694 placed, 77,837 after the tree; top 13,233 placed | runs/lane_synthesis_size.rst, runs/lane_clock_tree.rst |
+| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 69,587 synthesized, 67,694 placed, 77,837 after the tree; top 13,233 placed, 24,794 after global route with its hold buffers | runs/lane_synthesis_size.rst, runs/lane_clock_tree.rst |
 
 ## Running
 
@@ -52,7 +52,7 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - Routing, GDS, power, IR, DRC, LVS and all timing on extracted parasitics are not run at either level. The lane's detailed route was not started, because the clock tree (23.7 minutes) and hold repair took the time.
 - The lane's clock tree has 374 ps of mean insertion at SS against the plan's 200 ps, and hold at FF is -46.6 ps after the hold-buffer cap. The gated and ungated registers sit in two trees in series (runs/lane_clock_tree.rst). The top's tree balances to that insertion with long delay chains and leaves -47.5 ps of hold on scan inputs (runs/top_clock_tree.rst).
 - The lane is 2.5 times the planned cell count (69,587 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units. This is within the sign-off's synthesis ceiling of 81,000 but forced the outline change recorded as R11 in the design review.
-- The top's utilization is 26.6% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse.
+- The top's utilization is 26.5% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse.
 - Mutants: the top's run passes (at least 26 of 30 and 14 of 20 caught), but the lane's own draw catches 25 of 30 (83.3%). Its survivors in `zfp_lane_cmac`, `zfp_lane_regs`, `zfp_lane_input` and `zfp_lane_sequencer` have no better test yet. The top's draw leaves three survivors (a response FIFO reset term, a register-file write enable with its valid stuck at 1, and the sequencer's idle condition), which no port-level test has yet shown.
 - The lane's `rtl` equivalence fails because the layout carries 5653b23 while `rtl/` holds the cycle-exact restructuring since (same lane trace, different registers). The next lane run takes the restructured RTL.
 - The pivot clamp patch adds two flops, not the one that was planned, because the base revision's register request keeps only write-data bits 1 and 3. The ECO on the routed lane has not been run; only the RTL patch, its bench, its digests and a trial clamp on the placed lane exist.
