@@ -153,8 +153,12 @@ namespace eval scan {
   # and runs up the west half of its stripe and down the east half, so both
   # ends lie at the south edge with the scan pins. A synchronizer's first
   # stage goes right ahead of its second, so that no chain ends on it.
+  # Flops on one clock net within one bin of the grid are kept together and
+  # sorted by the bin's centre. A shift path between two gated branches
+  # carries their skew into hold, and stitching purely by location crossed
+  # branches at thousands of flops and left hold repair stalled.
   proc stitch {args} {
-    set options [dict merge {-first 0 -keep_ahead {} -buffer BUFx2_ASAP7_75t_L} $args]
+    set options [dict merge {-first 0 -keep_ahead {} -buffer BUFx2_ASAP7_75t_L -bin 20.0} $args]
     set chains [dict get $options -chains]
     set first [dict get $options -first]
     set clock [dict get $options -clock]
@@ -206,14 +210,36 @@ namespace eval scan {
       lappend units [list $x $y $unit]
     }
 
-    set units [lsort -integer -index 0 $units]
+    set bin [netlist::dbu [dict get $options -bin]]
+    set blocks [dict create]
+    foreach record $units {
+      lassign $record x y unit
+      set key [list [[[lindex $unit 0] findITerm CLK] getNet] [expr {$x / $bin}] [expr {$y / $bin}]]
+      dict lappend blocks $key $record
+    }
+    set units {}
+    dict for {key records} $blocks {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach record $records {
+        set sum_x [expr {$sum_x + [lindex $record 0]}]
+        set sum_y [expr {$sum_y + [lindex $record 1]}]
+      }
+      set block_x [expr {$sum_x / [llength $records]}]
+      set block_y [expr {$sum_y / [llength $records]}]
+      foreach record $records {
+        lappend units [list $block_x $block_y [lindex $record 2] [lindex $record 1]]
+      }
+    }
+
+    set units [lsort -real -index 0 $units]
     set total [llength $units]
     set order {}
     for {set chain 0} {$chain < $chains} {incr chain} {
       set stripe [lrange $units [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
       set half [expr {[llength $stripe] / 2}]
-      set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-      set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+      set up [lsort -real -index 1 [lsort -integer -index 3 [lrange $stripe 0 [expr {$half - 1}]]]]
+      set down [lsort -real -decreasing -index 1 [lsort -integer -decreasing -index 3 [lrange $stripe $half end]]]
       set members {}
       foreach unit [concat $up $down] {
         lappend members {*}[lindex $unit 2]

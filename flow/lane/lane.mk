@@ -20,7 +20,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-grt lane-route lane-final lane-report lane-picture \
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-final lane-report lane-picture \
 	lane-views lane-early lane-signoff lane-clean
 
 lane-synth:
@@ -45,6 +45,15 @@ lane-check:
 # the clock tree repairs timing and hold in POST_CTS_TCL
 lane-cts:
 	$(LANE_ORFS) cts
+
+# one trial of tree settings on the placed database, without repair
+LANE_CTS_TRIAL ?= base
+LANE_CTS_TRIAL_ARGS ?= -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+LANE_ICG_MASTER ?=
+
+lane-cts-trial:
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/cts_trial.tcl RUN_LOG_NAME_STEM=cts_trial_$(LANE_CTS_TRIAL) \
+		LANE_CTS_TRIAL_NAME=$(LANE_CTS_TRIAL) LANE_CTS_TRIAL_ARGS='$(LANE_CTS_TRIAL_ARGS)' LANE_ICG_MASTER=$(LANE_ICG_MASTER)
 
 lane-grt:
 	$(LANE_ORFS) grt
