@@ -2,7 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 source [file join [file dirname [info script]] pre_cts.tcl]
 
-# clock gates sized for their fanout
+# another clock gate size than the stage's
 if {[info exists ::env(LANE_ICG_MASTER)] && $::env(LANE_ICG_MASTER) ne ""} {
   set master [[ord::get_db] findMaster $::env(LANE_ICG_MASTER)]
   set count 0

@@ -58,8 +58,9 @@ lane-cts-trial:
 lane-grt:
 	$(LANE_ORFS) grt
 
+# detailed routing takes most of the run, so it gets more threads
 lane-route:
-	$(LANE_ORFS) route
+	$(LANE_ORFS) NUM_CORES=8 route
 
 lane-final:
 	$(LANE_ORFS) finish

@@ -35,3 +35,8 @@ utl::info FLW 920 [format "outline: %.0f um2 of cells and SRAMs with scan flops,
   $area $die_width $die_height]
 utl::info FLW 921 [format "outline: top core %.0f x %.0f um, %.2f:1" $top_width $top_height \
   [expr {$top_width / $top_height}]]
+
+# the top's floorplan checks the lane abstract against this size
+set handle [open [file join $::env(WORK_HOME) outline.txt] w]
+puts $handle "$die_width $die_height"
+close $handle
