@@ -3,7 +3,12 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # scan shift stays off in functional operation
-set_case_analysis 0 [get_ports scan_en]
+# The flow sets SCAN_EN_FREE, because port buffering and design repair skip
+# a port held by case analysis, which left scan_en unbuffered on every scan
+# flop, and so that shift paths get hold repair.
+if {![info exists ::env(SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -14,6 +14,8 @@ export VERILOG_FILES = $(LANE_RTL)/zfp_pkg.sv \
                        $(LANE_RTL)/zfp_clock_gate.sv \
                        $(LANE_RTL)/zfp_sram_2p.sv \
                        $(sort $(wildcard $(LANE_RTL)/zfp_lane*.sv))
+# scan_en is left free in the flow's timing, see the SDC
+export SCAN_EN_FREE = 1
 export SDC_FILE = $(LANE_ROOT)/constraints/zfp_lane_func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

@@ -18,6 +18,8 @@ export VERILOG_FILES = $(addprefix $(TOP_ROOT)/, \
   $(filter-out rtl/zfp_lane%.sv rtl/zfp_sram_2p.sv, $(DESIGN_FILES))) \
   $(WORK_HOME)/zfp_lane_ports.sv
 export SYNTH_BLACKBOXES = zfp_lane
+# scan_en is left free in the flow's timing, see the SDC
+export SCAN_EN_FREE = 1
 export SDC_FILE = $(TOP_ROOT)/constraints/zfp_top_func.sdc
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(LANE_VIEWS)/zfp_lane.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
