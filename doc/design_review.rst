@@ -15,8 +15,8 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
    * - R1. A reset of one domain desynchronizes the asynchronous FIFOs.
      - The MAC side has written 5 beats and the core side has read 3 when ``core_rst_n`` alone is asserted mid-packet. The read pointer restarts at 0 while the write pointer stays at 5, and ``s_axis_tready`` stays high for the 2 to 3 ``mac_clk`` cycles the reset takes to cross. Beats are accepted in reset, stale beats are replayed afterwards and a mid-packet beat is parsed as a header. Resetting one pointer alone is also a multi-bit Gray jump.
      - high
-     - Either reset, synchronized into both domains, holds both halves of each FIFO in reset, and each half leaves reset only after it sees the other half out of reset. ``s_axis_tready`` and the not-empty flag stay low until then. The receive side discards the rest of a cut packet up to its ``tlast``.
-     - ``+test=core_reset``, ``+test=mac_reset``
+     - Either reset, synchronized into both domains, holds both halves of each FIFO in reset, and each half runs again only after it has seen the other half clear its pointer. ``s_axis_tready`` and the not-empty flag stay low until then. The receive side discards the rest of a cut packet up to its ``tlast``.
+     - ``+test=core_reset``, ``+test=mac_reset``, ``+test=resets_alone``
    * - R2. A core reset with a stalled response stream breaks AXI4-Stream.
      - A response word is presented with ``m_axis_tready`` low when ``core_rst_n`` alone is asserted. Sending nothing during reset would drop ``tvalid`` before the handshake, which the protocol forbids.
      - medium

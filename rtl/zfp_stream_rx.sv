@@ -21,9 +21,10 @@ module zfp_stream_rx (
   localparam int INDEX_BITS = 3;
   localparam int POINTER_BITS = INDEX_BITS + 1;
 
-  // each half stops, clears its pointer once the other half has stopped and
-  // runs again once the other half has cleared, and the states go in Gray
-  // order because each one is synchronized into the other domain
+  // each half stops on either reset or when the other half stops, clears its
+  // pointer once the other half has stopped and runs again once the other
+  // half has cleared, and the states go in Gray order because each one is
+  // synchronized into the other domain
   localparam logic [1:0] RUN = 2'b00;
   localparam logic [1:0] HOLD = 2'b01;
   localparam logic [1:0] CLEAR = 2'b11;
@@ -46,6 +47,7 @@ module zfp_stream_rx (
   logic [1:0]              write_peer_state;
   logic                    write_peer_ready;
   logic                    write_reset_seen;
+  logic                    write_peer_reset;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_gray;
   logic [POINTER_BITS-1:0] read_gray_at_write;
@@ -81,6 +83,10 @@ module zfp_stream_rx (
   // mac half handshake
   assign write_reset_seen = !mac_reset_n || !core_reset_in_mac_n;
 
+  // A reset that only the core domain saw arrives here as the core half's
+  // stop. It is taken as a core reset, because the source has not seen it.
+  assign write_peer_reset = write_state == RUN && write_peer_state[0];
+
   zfp_sync #(
     .WIDTH (2)
   ) u_read_state_sync (
@@ -93,7 +99,7 @@ module zfp_stream_rx (
     write_state_next = write_state;
     case (write_state)
       RUN:
-        if (write_reset_seen)
+        if (write_reset_seen || write_peer_state[0])
           write_state_next = HOLD;
       HOLD:
         if (write_peer_state != RUN)
@@ -146,7 +152,7 @@ module zfp_stream_rx (
       in_packet <= packet_open;
 
       // the rest of a packet cut by a core reset is dropped up to its tlast
-      discard <= (!core_reset_in_mac_n && packet_open) || (discard && !(accept && s_axis_tlast));
+      discard <= ((!core_reset_in_mac_n || write_peer_reset) && packet_open) || (discard && !(accept && s_axis_tlast));
     end
   end
 
@@ -178,7 +184,7 @@ module zfp_stream_rx (
     if (!mac_reset_n)
       s_axis_tready <= 1'b0;
     else
-      s_axis_tready <= write_state == RUN && !write_reset_seen && committed < 6'(DEPTH);
+      s_axis_tready <= write_state == RUN && !write_reset_seen && !write_peer_state[0] && committed < 6'(DEPTH);
   end
 
   // beat memory
@@ -214,7 +220,7 @@ module zfp_stream_rx (
     read_state_next = read_state;
     case (read_state)
       RUN:
-        if (read_reset_seen)
+        if (read_reset_seen || read_peer_state[0])
           read_state_next = HOLD;
       HOLD:
         if (read_peer_state != RUN)

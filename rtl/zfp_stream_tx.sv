@@ -22,9 +22,10 @@ module zfp_stream_tx (
   localparam int POINTER_BITS = INDEX_BITS + 1;
   localparam logic [31:0] ABORT_WORD = 32'hE000_0000;
 
-  // each half stops, clears its pointer once the other half has stopped and
-  // runs again once the other half has cleared, and the states go in Gray
-  // order because each one is synchronized into the other domain
+  // each half stops on either reset or when the other half stops, clears its
+  // pointer once the other half has stopped and runs again once the other
+  // half has cleared, and the states go in Gray order because each one is
+  // synchronized into the other domain
   localparam logic [1:0] RUN = 2'b00;
   localparam logic [1:0] HOLD = 2'b01;
   localparam logic [1:0] CLEAR = 2'b11;
@@ -59,6 +60,7 @@ module zfp_stream_tx (
   logic [1:0]              read_peer_state;
   logic                    read_peer_ready;
   logic                    read_reset_seen;
+  logic                    read_peer_reset;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_at_read;
@@ -88,7 +90,7 @@ module zfp_stream_tx (
     write_state_next = write_state;
     case (write_state)
       RUN:
-        if (write_reset_seen)
+        if (write_reset_seen || write_peer_state[0])
           write_state_next = HOLD;
       HOLD:
         if (write_peer_state != RUN)
@@ -161,6 +163,9 @@ module zfp_stream_tx (
   // mac half handshake
   assign read_reset_seen = !mac_reset_n || !core_reset_in_mac_n;
 
+  // a stop that only the core domain saw is taken as a core reset
+  assign read_peer_reset = read_state == RUN && read_peer_state[0];
+
   zfp_sync #(
     .WIDTH (2)
   ) u_write_state_sync (
@@ -173,7 +178,7 @@ module zfp_stream_tx (
     read_state_next = read_state;
     case (read_state)
       RUN:
-        if (read_reset_seen)
+        if (read_reset_seen || read_peer_state[0])
           read_state_next = HOLD;
       HOLD:
         if (read_peer_state != RUN)
@@ -253,7 +258,7 @@ module zfp_stream_tx (
       else if (m_axis_tready)
         m_axis_tvalid <= 1'b0;
       open <= open_next;
-      abort_due <= (!core_reset_in_mac_n && open_next) || (abort_due && !send_abort);
+      abort_due <= ((!core_reset_in_mac_n || read_peer_reset) && open_next) || (abort_due && !send_abort);
     end
   end
 
