@@ -340,7 +340,11 @@ Requests that meet
 Resets
 ------
 
-Each reset is asserted asynchronously at its port and must be held for at least 4 cycles of each running clock. ``core_rst_n`` is synchronized over two edges of ``core_clk``. The top's core registers are reset from the 3rd rising edge after ``core_rst_n`` falls to the 2nd after it rises. The lanes and the mapper port get the synchronized reset through two more registers, so they are reset from the 5th rising edge after ``core_rst_n`` falls to the 4th after it rises. A ``map_rd_en`` sampled at the 5th rising edge after ``core_rst_n`` rises, or later, is served. One sampled earlier is ignored, no ``map_rd_valid`` follows it, and reads in flight when the reset arrives are dropped. ``mac_rst_n`` is synchronized over two edges of ``mac_clk``: ``m_axis_tvalid`` drops and ``s_axis_tready`` is low from the 3rd ``mac_clk`` edge after either reset falls (after a ``core_rst_n``, once the reset has crossed), and ``s_axis_tready`` rises again within 10 ``mac_clk`` cycles of the later reset's release.
+Each reset is asserted asynchronously at its port and must be held for at least 4 cycles of each running clock. ``core_rst_n`` is synchronized over two edges of ``core_clk``. The top's core registers are reset from the 3rd rising edge after ``core_rst_n`` falls to the 2nd after it rises. The lanes and the mapper port get the synchronized reset through two more registers, so they are reset from the 5th rising edge after ``core_rst_n`` falls to the 4th after it rises.
+
+A ``map_rd_en`` sampled at the 4th rising edge of ``core_clk`` before ``core_rst_n`` falls or earlier, or at the 5th rising edge after it rises or later, is served. One sampled in between gets no ``map_rd_valid``, and ``map_rd_data`` stays 0. Those sampled up to the 4th rising edge after the fall are still in flight when the reset reaches the read path at the 5th, and they are dropped. The later ones are ignored. ``mac_rst_n`` does not affect the mapper port.
+
+Each reset is also synchronized over two edges of ``mac_clk`` for the stream side. ``s_axis_tready`` is low from the 3rd ``mac_clk`` edge after either reset falls. It rises again no earlier than the 3rd and no later than the 10th ``mac_clk`` edge after the later reset's release, when both domains are out of reset.
 
 .. list-table::
    :header-rows: 1
@@ -348,12 +352,14 @@ Each reset is asserted asynchronously at its port and must be held for at least 
    * - Reset
      - Effect
    * - ``core_rst_n``
-     - every core register returns to its reset value, a running sounding is abandoned (no done packet), response words not yet presented on ``m_axis`` are discarded. The feedback and precoder SRAMs keep their contents.
+     - every core register returns to its reset value, a running sounding is abandoned (no done packet), response words not yet presented on ``m_axis`` by the 3rd ``mac_clk`` edge after the fall are discarded. The feedback and precoder SRAMs keep their contents.
    * - ``mac_rst_n``
-     - both FIFOs are emptied, ``m_axis_tvalid`` drops, and the core side abandons the packet it was parsing (commands already executed stay executed). Core registers and a running sounding are not affected; a sounding done packet that falls due while the stream is in reset is lost.
+     - both FIFOs are emptied, ``m_axis_tvalid`` drops at the 3rd ``mac_clk`` edge after the fall, and the core side abandons the packet it was parsing (commands already executed stay executed). Core registers and a running sounding are not affected; a sounding done packet that falls due while the stream is in reset is lost.
    * - either
      - both halves of each FIFO are held in reset until both domains are out of reset; until then ``s_axis_tready`` is low and nothing is read from the receive FIFO.
 
 A response word already presented on ``m_axis`` stays presented across a core reset until it transfers. If a core reset leaves a response packet open on ``m_axis`` (its last transferred or presented word had no ``tlast``), the abort word follows, so that every response packet ends with ``tlast``. A done packet is lost if it falls due while either FIFO is held in reset, or if it was waiting behind a response packet that a ``mac_rst_n`` abandons. After a core reset alone, the receive side discards beats up to and including the next ``tlast`` if the reset cut a packet on ``s_axis``; a packet that starts after the reset is taken whole. After ``mac_rst_n`` the next beat starts a new packet.
 
 The first beat after a reset ends may be presented in the first cycle: it transfers once ``s_axis_tready`` rises.
+
+The minimum pulse length lets each reset cross into the other domain before it ends. A shorter pulse that covers a rising edge of both clocks has the same effect, but it can end before it has crossed, and a beat or response word that transfers before the 3rd ``mac_clk`` edge after the fall is then lost together with its packet. A pulse that covers a rising edge of one clock only is acted on by that clock's domain as described above. The other domain takes it as the other reset: the stream side takes a pulse that it missed as a ``core_rst_n``, and the core side takes one that it missed as a ``mac_rst_n``. After any shorter pulse both FIFOs are emptied and ``s_axis_tready`` rises again within 16 ``mac_clk`` cycles of the fall.

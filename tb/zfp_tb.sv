@@ -1409,6 +1409,8 @@ module zfp_tb;
     check_lanes(0, 128, 8'h97, number);
   endtask
 
+`include "tb/zfp_tb_resets.svh"
+
   initial begin
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
@@ -1436,6 +1438,7 @@ module zfp_tb;
       "registers": run_registers();
       "collisions": run_collisions();
       "stream_stalls": run_stream_stalls();
+      "resets_alone": run_resets_alone();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
