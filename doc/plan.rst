@@ -596,9 +596,9 @@ Resets
 
 Every register uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The synchronizer samples the port reset like any asynchronous input, so assertion also takes two edges to arrive. Only control state is reset. Datapath registers are not.
 
-Either reset, synchronized into both domains, holds both halves of each asynchronous FIFO in reset through a handshake. Each half has four states in Gray order (run, hold, clear and done), and its state is synchronized into the other domain. A half goes from run to hold on either synchronized reset, or when it sees the other half in hold or clear, so a reset pulse that only one domain catches still stops both halves. In hold it neither writes nor reads. Once it sees the other half out of run it goes to clear and clears its pointer. It stays in clear while its own domain sees a reset, and until it sees the other half in clear or done. In done it waits until it has seen the other half out of clear at two successive edges, by which time the other half's cleared pointer has crossed, and then it runs again. No half waits for the other to be out of reset, so a reset of both domains cannot hold them, and with both resets seen at once a half goes straight to clear. ``s_axis_tready`` and the core side's not-empty flag are low outside run. The MAC half takes a stop that reaches it only through the core half's state as a core reset, because the source on ``s_axis`` has not seen it.
+Either reset, synchronized into both domains, holds both halves of each asynchronous FIFO in reset through a handshake. Each half has four states in Gray order (run, hold, clear and done), and its state is synchronized into the other domain. A half goes from run to hold on either synchronized reset, or when it sees the other half in hold or clear, so a reset pulse that only one domain catches still stops both halves. In hold it neither writes nor reads. Once it sees the other half out of run it goes to clear and clears its pointer. It stays in clear while its own domain sees a reset, and until it sees the other half in clear or done. In done it waits until it has seen the other half in done or run at two successive edges, by which time the other half's cleared pointer has crossed, and then it runs again. No half waits for the other to be out of reset, so a reset of both domains cannot hold them, and with both resets seen at once a half goes straight to clear. ``s_axis_tready`` and the core side's not-empty flag are low outside run. The MAC half takes a stop that reaches it only through the core half's state as a core reset, because the source on ``s_axis`` has not seen it.
 
-A reset crosses into the other domain in two edges of that clock. The interface's minimum pulse of 4 cycles of each clock makes sure that it has crossed before it ends, so that a beat presented after the release belongs to new traffic. The ``m_axis`` output register is reset by ``mac_rst_n`` alone, so a word that is already presented stays valid across a core reset until it transfers. The MAC side tracks packet boundaries so that the receive side can discard the rest of a packet cut by a reset. The behaviour seen at the ports is given in the Loches-ZFP interface, section "Resets".
+A reset crosses into the other domain in two edges of that clock. The specification's minimum pulse of 4 cycles of each clock makes sure that it has crossed before it ends, so that a beat presented after the release belongs to new traffic. The ``m_axis`` output register is reset by ``mac_rst_n`` alone, so a word that is already presented stays valid across a core reset until it transfers. The MAC side tracks packet boundaries so that the receive side can discard the rest of a packet cut by a reset. The behaviour seen at the ports is given in the Loches-ZFP interface, section "Resets".
 
 Timing budget
 -------------
