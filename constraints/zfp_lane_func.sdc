@@ -3,10 +3,13 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # scan shift stays off in functional operation
-# The flow sets SCAN_EN_FREE, because port buffering and design repair skip
-# a port held by case analysis, which left scan_en unbuffered on every scan
-# flop, and so that shift paths get hold repair.
-if {![info exists ::env(SCAN_EN_FREE)]} {
+# Port buffering and design repair skip a port held by case analysis, which
+# left scan_en unbuffered on every scan flop. The flow sets SCAN_EN_FREE, and
+# scan_en is then buffered but not timed, since it changes only in test and
+# the shift SDC times it at 10 ns.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_false_path -from [get_ports scan_en]
+} else {
   set_case_analysis 0 [get_ports scan_en]
 }
 

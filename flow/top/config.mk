@@ -59,6 +59,10 @@ export MAX_ROUTING_LAYER = M7
 # Congestion is read at global route instead.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement stopped while it buffered the scan enable
+# (RSZ-2008, wire step options empty), and the top keeps about 250 ps of
+# setup slack after placement without it.
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/pre_resize.tcl
