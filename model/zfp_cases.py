@@ -11,6 +11,9 @@ ELEMENT_MAX = 2047
 PIVOT_SMALL = 0x100
 PIVOT_TINY = 0x20
 TYPICAL_ERROR_LIMIT = 16.0
+RANDOM_SEED = 1001
+REFRESHED_USERS = (0, 2)
+SMALL_NORM_TONES = 256
 
 
 def element(value):
@@ -113,12 +116,51 @@ def extreme_case(seed):
     return channels, codes
 
 
+def refresh_case(seed):
+    # the random case with users 0 and 2 drawn again, as fed back during its sounding
+    channels, codes = random_case(RANDOM_SEED)
+    fresh_channels, fresh_codes = random_case(seed)
+    for tone in range(model.TONES):
+        for user in REFRESHED_USERS:
+            channels[tone][user] = fresh_channels[tone][user]
+            codes[tone][user] = fresh_codes[tone][user]
+    return channels, codes
+
+
+def strong_tone(generator):
+    # Rows of the 4-point DFT at full scale are orthogonal with |h|^2 just under 8, so every pivot is near 8
+    # while each column norm, about 8 / (8 + lambda)^2, falls just under 2^-3 (0x100 with 11 fraction bits).
+    rows = generator.sample(range(model.USERS), model.USERS)
+    user_turns = [generator.randrange(4) for _ in range(model.USERS)]
+    antenna_turns = [generator.randrange(4) for _ in range(model.ANTENNAS)]
+    spread = generator.choice((0, 0, 1, 2, 4))
+    channel = []
+    for user in range(model.USERS):
+        row = []
+        for antenna in range(model.ANTENNAS):
+            turns = (rows[user] * antenna + user_turns[user] + antenna_turns[antenna]) % 4
+            value = rotate((2047, 2047), turns)
+            row.append(tuple(element(part + generator.randint(-spread, spread)) for part in value))
+        channel.append(row)
+    return channel
+
+
+def strong_case(seed):
+    generator = random.Random(seed)
+    channels = [strong_tone(generator) for _ in range(model.TONES)]
+    codes = [random_codes(generator) for _ in range(model.TONES)]
+    return channels, codes
+
+
 CASES = (
-    ('random', 0x0400, random_case, 1001),
+    ('random', 0x0400, random_case, RANDOM_SEED),
     ('second', 0x0200, random_case, 1002),
     ('near_singular', 0x0008, near_singular_case, 1003),
     ('extreme', 0xFFFF, extreme_case, 1004),
+    ('refresh', 0x0400, refresh_case, 1002),
+    ('strong', 0x2000, strong_case, 1005),
 )
+VECTOR_CASES = ('random', 'second', 'near_singular', 'extreme')
 
 
 # files
@@ -209,10 +251,16 @@ def main():
         line, worst, flagged, small_pivots = describe(name, noise, channels, result)
         print(line)
 
-        if name in ('random', 'second') and (flagged or worst > TYPICAL_ERROR_LIMIT):
+        if name in ('random', 'second', 'refresh') and (flagged or worst > TYPICAL_ERROR_LIMIT):
             failures.append(f'{name}: typical channels give flags or an error above {TYPICAL_ERROR_LIMIT} lsb')
         if name == 'near_singular' and not 0 < small_pivots < model.TONES:
             failures.append(f'{name}: {small_pivots} tones with a small pivot')
+        if name == 'strong':
+            small_norms = sum(1 for item in result.tones if min(item.norms) < PIVOT_SMALL)
+            print(f'{name}: norms below {PIVOT_SMALL:#x} in {small_norms} tones')
+            if flagged or small_pivots or small_norms < SMALL_NORM_TONES:
+                failures.append(f'{name}: {flagged} flagged tones, {small_pivots} with a small pivot, '
+                                f'{small_norms} with a small norm')
 
     patterns = {name: tuple(solved[name][2].lane_status()) for name in solved}
     extreme = set(patterns['extreme'])
@@ -222,7 +270,7 @@ def main():
     if not any(patterns['near_singular']):
         failures.append('near_singular: no sticky bit set')
 
-    lines = pick_vectors(solved)
+    lines = pick_vectors({name: solved[name] for name in VECTOR_CASES})
     (arguments.output / 'tone_vectors.hex').write_text(''.join(line + '\n' for line in lines))
 
     for failure in failures:
