@@ -58,7 +58,9 @@
       "tb/zfp_tb_source.sv",
       "tb/zfp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -72,7 +74,9 @@
       "+test=stall_reset",
       "+test=registers",
       "+test=collisions",
-      "+test=stream_stalls"
+      "+test=stream_stalls",
+      "+test=feedback_refresh",
+      "+test=small_norms"
     ],
     "timescale": "1ns/1ps"
   },

@@ -46,7 +46,9 @@
       "tb/zfp_tb_source.sv",
       "tb/zfp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],

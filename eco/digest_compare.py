@@ -7,6 +7,7 @@ import sys
 TEST_CALL = re.compile(r'^\s*"(\w+)":\s*(run_\w+)\(\);')
 TASK_START = re.compile(r'^\s*task automatic (run_\w+)\(\);')
 CASE_LOAD = re.compile(r'load_case\(\s*\d+\s*,\s*"(\w+)"\s*\)')
+INCLUDE = re.compile(r'^\s*`include\s+"([\w.]+)"')
 
 
 def read_digests(path):
@@ -19,11 +20,23 @@ def read_digests(path):
     return runs
 
 
+def bench_lines(bench):
+    # included files are read in place, from the bench's own folder
+    lines = []
+    for line in open(bench).read().splitlines():
+        include = INCLUDE.match(line)
+        if include:
+            lines += bench_lines(os.path.join(os.path.dirname(bench), include.group(1)))
+        else:
+            lines.append(line)
+    return lines
+
+
 def cases_of_tests(bench):
     tasks = {}
     cases = {}
     current = None
-    for line in open(bench).read().splitlines():
+    for line in bench_lines(bench):
         call = TEST_CALL.match(line)
         if call:
             tasks[call.group(1)] = call.group(2)

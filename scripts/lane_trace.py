@@ -30,6 +30,7 @@ def build(source_root, build_dir):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-j", "4", "--top-module", bench["top"],
                "--Mdir", os.path.join(build_dir, "obj"), "-o", "trace_bench"]
+    command += ["-I" + os.path.join(source_root, folder) for folder in bench.get("inc", [])]
     command += [os.path.join(source_root, name) for name in files]
     run(command, source_root, os.path.join(build_dir, "build.log"))
     return os.path.join(build_dir, "obj", "trace_bench"), bench["plusargs"]

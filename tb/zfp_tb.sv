@@ -1409,6 +1409,8 @@ module zfp_tb;
     check_lanes(0, 128, 8'h97, number);
   endtask
 
+  `include "zfp_tb_directed.svh"
+
   initial begin
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
@@ -1436,6 +1438,8 @@ module zfp_tb;
       "registers": run_registers();
       "collisions": run_collisions();
       "stream_stalls": run_stream_stalls();
+      "feedback_refresh": run_feedback_refresh();
+      "small_norms": run_small_norms();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
