@@ -141,7 +141,7 @@ Each beat after the header carries one tone of user ``u``, for tones ``t0``, ``t
    * - 99:96
      - delta SNR code ``s`` (0 to 15)
 
-When the packet's last beat transfers, the user's feedback flag is set (``STATUS.feedback``). A header beat with ``tlast`` writes nothing but still sets the flag. A beat is written into the feedback store within 16 ``core_clk`` cycles of leaving the receive FIFO.
+When the packet's last beat transfers, the user's feedback flag is set (``STATUS.feedback``). A header beat with ``tlast`` writes nothing but still sets the flag. A beat is written into the feedback store within 16 ``core_clk`` cycles of leaving the receive FIFO. During a sounding a beat may wait in the receive FIFO first, as described under "Sounding".
 
 Configuration packet
 ~~~~~~~~~~~~~~~~~~~~
@@ -295,6 +295,8 @@ Sounding
 
 A write of 1 to ``CTRL`` bit 0 while idle starts a sounding: ``NOISE`` is taken, the missing field and the done header's missing bits are set to the users whose flag is clear, the flags are cleared, and tones 0 to 511 are solved in order, tone ``t`` by lane ``t mod 4``. Tones whose feedback was never written give undefined precoders. When all 512 precoders are written, ``SOUNDING_COUNT`` increments, ``SOUNDING_CYCLES`` is updated, busy clears and a sounding done packet is sent. A sounding completes within 8,400 ``core_clk`` cycles of its start. Its sounding number is ``(SOUNDING_COUNT + 1) mod 16``, taken at the start, which equals the low four bits of the count in its done header. ``SOUNDING_CYCLES`` counts from the cycle in which the start command executes to the cycle of the last precoder write.
 
+A sounding is solved from the feedback store as it stood when its start command executed. Every feedback beat ahead of the start command on ``s_axis`` is written before the sounding reads its tone, and no beat behind the start command reaches the sounding. A feedback beat for tone ``t`` that arrives while the running sounding has not yet read tone ``t`` waits in the receive FIFO until that read, and is then written. Tones are read in order, so the beat waits only until the sounding has passed ``t``, and every waiting beat is written before the sounding completes. The next sounding uses the new words. Packets behind a waiting beat wait as well, because packets are taken in stream order. ``s_axis_tready`` then falls once the receive FIFO is full, and the responses to configuration packets behind the beat are delayed by the same time.
+
 A command's response word shows only that command's own effect. A start written in the cycle in which a sounding completes counts as a start while busy. If a sounding completes while the done packet of the previous one is still waiting, only the newer done packet is sent.
 
 Noise loading
@@ -327,7 +329,9 @@ Requests that meet
    * - feedback write and dispatch read of one feedback SRAM in one cycle
      - the dispatch read goes first and the write waits one cycle
    * - feedback packet for a tone during a sounding
-     - the beat is written; whether that sounding's dispatch reads the old or the new word is free (each word is read whole)
+     - the beat waits until that sounding has read the tone, and is then written. The sounding uses the word stored at its start, and the next sounding uses the new one.
+   * - configuration packet behind a waiting feedback beat
+     - waits for it, since packets are taken in stream order
    * - configuration writes during a sounding
      - take effect at once; ``NOISE`` is used from the next start
    * - start while busy

@@ -271,7 +271,7 @@ Units
    * - packet and register control
      - ``zfp_control``
      - ``core_clk``
-     - packet parser, top registers, lane register bus master, response packets, sounding start and done
+     - packet parser, top registers, lane register bus master, response packets, sounding start and done, feedback hold during a sounding
    * - feedback store
      - ``zfp_feedback``
      - ``core_clk``
@@ -279,7 +279,7 @@ Units
    * - dispatch
      - ``zfp_dispatch``
      - ``core_clk``
-     - reads a tone's four user words, converts delta SNR to noise loading, sends four beats a tone into lane 0's tone chain, keeps one credit per lane
+     - reads a tone's four user words, converts delta SNR to noise loading, sends four beats a tone into lane 0's tone chain, keeps one credit per lane, reports its read front to control
    * - mapper port
      - ``zfp_map_port``
      - ``core_clk``
@@ -338,6 +338,21 @@ Units
      - two flops, one per domain
 
 Every kit cell and macro is instantiated inside one of the five wrappers and nowhere else. ``zfp_pkg`` holds the word sizes and ``LANE_MULTIPLIERS``. ``zfp_program_pkg`` holds the generated program tables.
+
+Feedback during a sounding
+--------------------------
+
+The feedback store holds one copy of each user's channels in single-port SRAMs. Dispatch reads a tone's four words about every 14 cycles (four lanes at ``T`` = 57), and the stream can deliver a tone of one user about every 1.4 cycles. A sounding must see the store as it stood at its start, so a feedback beat for tone ``t`` is not taken from the receive FIFO while the running sounding has still to read ``t``.
+
+Control compares the tone of the waiting beat with the read front of dispatch, the next tone that dispatch will issue. The beat is held while dispatch is reading (``start`` or ``active``) and its tone is not below the front. A tone below the front was issued at least one cycle earlier and is read in the cycle after its issue, while a beat that is taken is written from the store's pending register one cycle later at the earliest. A write therefore never lands ahead of the read of its tone. Tone 0 issues in the start cycle, because every credit is back by the end of the previous sounding, and ``start`` or ``active`` covers the whole read.
+
+The beat is held in the receive FIFO rather than in the store's pending register, which keeps the stream order for every beat, a packet's last beat included. Packets behind it wait, and the user's flag is set only when the last beat is taken.
+
+No extra logic orders a start behind earlier writes. A beat is written one cycle after it is taken unless a dispatch read of the same SRAM half takes that cycle, and dispatch reads only during a sounding, when a start is ignored. A start command also comes at least two beats (a header and the command) after any feedback beat.
+
+Holding every feedback write from the start until dispatch has read tone 511 would be simpler. It was not chosen because it holds a packet for tones already read for up to about 7,200 cycles, and every configuration packet behind it for as long. With the hold per tone, feedback for the next sounding follows right behind dispatch, and a refresh of the whole store (2,052 beats at 600 MHz, about 2,900 core cycles) overlaps the running sounding instead of following it. The hold per tone costs a 9-bit compare of two registers ahead of ``beat_ready`` and no state.
+
+The hold never slows a sounding, since dispatch reads keep their priority over writes. ``SOUNDING_CYCLES`` is 7,433 in every bench run, as before the hold, ``+test=feedback_refresh`` included, where new feedback for users 0 and 2 follows the start at once. A held beat for tone ``t`` waits until about ``14t`` cycles after the start, and at most about 7,200 cycles.
 
 Schedule and throughput
 -----------------------
@@ -635,6 +650,8 @@ Hold is checked at FF with 8 ps of uncertainty. The SRAM views are typical only 
      - 800 ps outside of 1,666 ps, which leaves about 830 ps after uncertainty, with a register at the pin each way
    * - east ports
      - 470 ps outside of 1,176 ps, which leaves about 670 ps after uncertainty, with a register at the pin each way
+   * - feedback hold
+     - a 9-bit compare of the beat's tone in control with the read front of dispatch, both registers, ahead of ``beat_ready`` and the receive FIFO's read
    * - pivot into the reciprocal square root
      - registered, into a light first stage that keeps at least 250 ps of setup slack at SS with OCV in the base revision. The late change adds a compare with the floor, a select buffer and a 2:1 gate per bit, about 210 ps in LVT before wires.
 

@@ -11,6 +11,8 @@ module zfp_control (
   output logic [8:0]   feedback_tone,
   output logic [99:0]  feedback_data,
   input  logic         feedback_ready,
+  input  logic         reading,
+  input  logic [8:0]   read_front,
   output logic         word_valid,
   output logic [31:0]  word_data,
   output logic         word_last,
@@ -60,6 +62,7 @@ module zfp_control (
   logic [7:0]  command_address;
   logic [31:0] command_data;
   logic        lane_access;
+  logic        feedback_held;
   logic        take;
   logic        word_free;
   logic        emit;
@@ -103,6 +106,10 @@ module zfp_control (
   assign lane_access = command_address[7:6] == 2'b01;
   assign word_free = !word_valid || word_ready;
 
+  // a feedback beat waits until the running sounding has read its tone, so
+  // that the sounding sees the store as it was at its start
+  assign feedback_held = reading && feedback_tone >= read_front;
+
   // beat acceptance
   always_comb begin
     beat_ready = 1'b0;
@@ -114,7 +121,7 @@ module zfp_control (
           else
             beat_ready = 1'b1;
         FEEDBACK:
-          beat_ready = feedback_ready;
+          beat_ready = feedback_ready && !feedback_held;
         COMMAND:
           if (lane_access)
             beat_ready = !lane_busy;

@@ -7,6 +7,8 @@ module zfp_dispatch (
   input  logic [3:0]   sounding_number,
   output logic         read_enable,
   output logic [8:0]   read_tone,
+  output logic         reading,
+  output logic [8:0]   read_front,
   input  logic [399:0] read_data,
   input  logic [3:0]   tone_credit,
   output logic         tone_valid,
@@ -114,6 +116,12 @@ module zfp_dispatch (
     if (issue)
       read_tone <= next_tone;
   end
+
+  // tones below read_front have been read for the running sounding. Tone 0
+  // issues with the start, because every credit is back by the end of the
+  // previous sounding, so start or active covers the whole read.
+  assign reading = start || active;
+  assign read_front = next_tone;
 
   // four user words of a tone, read together
   always_ff @(posedge core_clk) begin

@@ -46,6 +46,8 @@ module zfp_top (
   logic                     feedback_ready;
   logic                     read_enable;
   logic [8:0]               read_tone;
+  logic                     reading;
+  logic [8:0]               read_front;
   logic [399:0]             read_data;
 
   logic                     start;
@@ -155,6 +157,8 @@ module zfp_top (
     .feedback_tone   (feedback_tone),
     .feedback_data   (feedback_data),
     .feedback_ready  (feedback_ready),
+    .reading         (reading),
+    .read_front      (read_front),
     .word_valid      (word_valid),
     .word_data       (word_data),
     .word_last       (word_last),
@@ -199,6 +203,8 @@ module zfp_top (
     .sounding_number (sounding_number),
     .read_enable     (read_enable),
     .read_tone       (read_tone),
+    .reading         (reading),
+    .read_front      (read_front),
     .read_data       (read_data),
     .tone_credit     (tone_credit),
     .tone_valid      (tone_valid[0]),

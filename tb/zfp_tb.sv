@@ -1319,21 +1319,8 @@ module zfp_tb;
     start_time = u_source.packet_start_time;
     wait_packet(id);
 
-    // reads and unchanged feedback during the sounding
-    start_polling(0, -1);
-    resent = 1'b0;
-    fork
-      begin
-        bit unused;
-        for (int round = 0; round < 2; round++) begin
-          send_feedback(0, 1, 128 + 256 * round, 512, unused);
-          send_feedback(0, 3, 384 + 256 * round, 512, unused);
-        end
-        resent = 1'b1;
-      end
-    join_none
-
     // configuration during the sounding
+    start_polling(0, -1);
     wait_written(40, 3000);
     write_register(REG_NOISE, 32'h7FFF, 32'h7FFF);
     read_register(REG_NOISE, 32'h7FFF);
@@ -1347,15 +1334,29 @@ module zfp_tb;
     write_register(REG_STATUS, 32'h2, status_word(1'b1, 1'b0, 1'b0, 4'h0, 4'h0), 32'h0000_0F07);
     transact(8'h82, id);
 
+    // Unchanged feedback during the sounding meets its reads. Each beat waits
+    // until dispatch has read its tone, so the packets end after the sounding.
+    resent = 1'b0;
+    fork
+      begin
+        bit unused;
+        for (int round = 0; round < 2; round++) begin
+          send_feedback(0, 1, 128 + 256 * round, 512, unused);
+          send_feedback(0, 3, 384 + 256 * round, 512, unused);
+        end
+        resent = 1'b1;
+      end
+    join_none
+
     waited = 0;
     while (!resent) begin
       @(negedge mac_clk);
       waited = waited + 1;
-      if (waited > 5000) begin
+      if (waited > 10000) begin
         fail("bench could not resend the feedback");
       end
     end
-    read_register(REG_STATUS, status_word(1'b1, 1'b0, 1'b0, 4'hA, 4'h0));
+    read_register(REG_STATUS, status_word(1'b0, 1'b0, 1'b0, 4'hA, 4'h0), 32'h0000_0FF6);
     transact(8'h83, id);
 
     // one done packet, NOISE from the start
