@@ -29,6 +29,9 @@ eco-bench: eco-tree
 # build/eco. The release is traced with the current script, because the
 # release's own one takes the last line of a verilator log for the verdict.
 # Its verilator build runs with -j 4, so it is held to two cores.
+# The first ten runs' lines came from the release (eco-release). Runs added
+# later exist only in the current bench, so a write traces the patched copy
+# of HEAD, and git diff shows any change to the lines already kept.
 ECO_CPUS ?= 0,1
 ECO_TRACE = taskset -c $(ECO_CPUS) python3 $(ECO_BUILD)/trace/scripts/lane_trace.py
 
@@ -42,9 +45,9 @@ eco-trace: eco-tree eco-trace-script
 eco-trace-fault: eco-tree eco-trace-script
 	! $(ECO_TRACE) check $(CURDIR)/tests/trace/eco.digests --patch $(ECO_TREE) --corrupt
 
-eco-trace-write: eco-release eco-trace-script
-	$(ECO_TRACE) write $(ECO_BUILD)/release.digests --patch $(ECO_RELEASE)
-	cp $(ECO_BUILD)/release.digests tests/trace/eco.digests
+eco-trace-write: eco-tree eco-trace-script
+	$(ECO_TRACE) write $(ECO_BUILD)/tree.digests --patch $(ECO_TREE)
+	cp $(ECO_BUILD)/tree.digests tests/trace/eco.digests
 
 eco-digest-compare: eco-tree
 	OMP_NUM_THREADS=1 python3 eco/digest_compare.py tests/trace/base.digests tests/trace/eco.digests $(ECO_TREE)
