@@ -748,4 +748,4 @@ The base revision is prepared for it:
 * The pivot register and the status register are on an ungated clock leaf, so the new flop joins a leaf that clocks every cycle. The ECO script joins it to the nearest scan chain and writes the new chain order.
 * The low-density region around the first stage (see Floorplan) lets the clamp be placed without moving its neighbours.
 
-The lane's port trace is checked against digests by ``make trace``. For every testbench run, a digest of each lane's port trace is kept from the first RTL release that passes the whole testbench (commit ``5653b23``, digests in ``tests/trace/base.digests``), and a second set from that release with the clamp patch applied (``tests/trace/eco.digests``, ``make eco-trace``). Every later base revision must match the first set and every ECO revision the second. The two sets are equal on every run in which no pivot falls below the floor.
+The lane's port trace is checked against digests by ``make trace``. For every testbench run, a digest of each lane's port trace is kept from the first RTL release that passes the whole testbench (commit ``5653b23``, digests in ``tests/trace/base.digests``), and a second set from that release with the clamp patch applied (``tests/trace/eco.digests``, ``make eco-trace``). Every later base revision must match the first set and every ECO revision the second. A run added to the testbench later takes its lines in both sets from the revision that adds it, traced with and without the patch (``make eco-trace-write`` traces the patched copy), and a write must leave every older line unchanged. The one exception so far is ``+test=collisions``, whose resent feedback waits for dispatch since feedback began to wait during a sounding, so its lines were written again. The two sets are equal on every run in which no pivot falls below the floor.

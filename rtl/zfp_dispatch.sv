@@ -117,9 +117,10 @@ module zfp_dispatch (
       read_tone <= next_tone;
   end
 
-  // tones below read_front have been read for the running sounding. Tone 0
-  // issues with the start, because every credit is back by the end of the
-  // previous sounding, so start or active covers the whole read.
+  // read_front is the next tone to issue, and a tone is read in the cycle
+  // after its issue. Tone 0 issues with the start, because every credit is
+  // back by the end of the previous sounding, so start or active covers the
+  // whole read.
   assign reading = start || active;
   assign read_front = next_tone;
 

@@ -17,7 +17,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | sounding of 512 tones | at most 8,400 core cycles | 7,433 | bench `+test=workload` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers | `make program` |
 | east read latency | 8 cycles | 8 cycles, checked on every read of the bench | bench, `make targets-check` |
-| lane trace match | every bench run, cycle for cycle | 40 of 40 digests (base), 40 of 40 (ECO revision) | `make trace`, `make eco-trace` |
+| lane trace match | every bench run, cycle for cycle | 48 of 48 digests (base), 48 of 48 (ECO revision) | `make trace`, `make eco-trace` |
 | pivot path before the clamp | at least 250 ps of slack | +835.2 ps; 167.6 ps of trial clamp leaves +662.4 ps | runs/lane_outline_3to1.rst, runs/r3_trial_clamp.rst |
 | scan | full scan, 100 MHz shift | 7,806 lane flops in 8 chains of 975 or 976; shift simulated through every lane chain on the placed netlist, and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
 | west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
