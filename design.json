@@ -58,20 +58,22 @@
       "tb/zfp_tb_source.sv",
       "tb/zfp_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
     "plusargs": [
       "+test=workload",
-      "+test=near_singular",
+      "+test=near_singular,small_norms",
       "+test=extreme",
       "+test=back_to_back",
       "+test=core_reset",
       "+test=mac_reset",
       "+test=stall_reset",
       "+test=registers",
-      "+test=collisions",
+      "+test=collisions,feedback_refresh",
       "+test=stream_stalls",
       "+test=resets_alone"
     ],

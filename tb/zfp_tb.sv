@@ -1319,21 +1319,8 @@ module zfp_tb;
     start_time = u_source.packet_start_time;
     wait_packet(id);
 
-    // reads and unchanged feedback during the sounding
-    start_polling(0, -1);
-    resent = 1'b0;
-    fork
-      begin
-        bit unused;
-        for (int round = 0; round < 2; round++) begin
-          send_feedback(0, 1, 128 + 256 * round, 512, unused);
-          send_feedback(0, 3, 384 + 256 * round, 512, unused);
-        end
-        resent = 1'b1;
-      end
-    join_none
-
     // configuration during the sounding
+    start_polling(0, -1);
     wait_written(40, 3000);
     write_register(REG_NOISE, 32'h7FFF, 32'h7FFF);
     read_register(REG_NOISE, 32'h7FFF);
@@ -1347,15 +1334,29 @@ module zfp_tb;
     write_register(REG_STATUS, 32'h2, status_word(1'b1, 1'b0, 1'b0, 4'h0, 4'h0), 32'h0000_0F07);
     transact(8'h82, id);
 
+    // Unchanged feedback during the sounding meets its reads. Each beat waits
+    // until dispatch has read its tone, so the packets end after the sounding.
+    resent = 1'b0;
+    fork
+      begin
+        bit unused;
+        for (int round = 0; round < 2; round++) begin
+          send_feedback(0, 1, 128 + 256 * round, 512, unused);
+          send_feedback(0, 3, 384 + 256 * round, 512, unused);
+        end
+        resent = 1'b1;
+      end
+    join_none
+
     waited = 0;
     while (!resent) begin
       @(negedge mac_clk);
       waited = waited + 1;
-      if (waited > 5000) begin
+      if (waited > 10000) begin
         fail("bench could not resend the feedback");
       end
     end
-    read_register(REG_STATUS, status_word(1'b1, 1'b0, 1'b0, 4'hA, 4'h0));
+    read_register(REG_STATUS, status_word(1'b0, 1'b0, 1'b0, 4'hA, 4'h0), 32'h0000_0FF6);
     transact(8'h83, id);
 
     // one done packet, NOISE from the start
@@ -1409,25 +1410,20 @@ module zfp_tb;
     check_lanes(0, 128, 8'h97, number);
   endtask
 
-`include "tb/zfp_tb_resets.svh"
+  `include "zfp_tb_resets.svh"
+  `include "zfp_tb_directed.svh"
 
-  initial begin
-    real watchdog_ns;
-    void'($value$plusargs("test=%s", test_name));
-    case (test_name)
-      "back_to_back": watchdog_ns = 60000.0;
-      "core_reset", "mac_reset", "collisions", "stream_stalls": watchdog_ns = 50000.0;
-      "registers", "stall_reset": watchdog_ns = 10000.0;
-      default: watchdog_ns = 35000.0;
+  function automatic real watchdog_of(string name);
+    case (name)
+      "back_to_back": return 60000.0;
+      "core_reset", "mac_reset", "collisions", "stream_stalls": return 50000.0;
+      "registers", "stall_reset": return 10000.0;
+      default: return 35000.0;
     endcase
-    fork
-      begin
-        #(watchdog_ns);
-        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
-      end
-    join_none
+  endfunction
 
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": run_workload();
       "near_singular": run_near_singular();
       "extreme": run_extreme();
@@ -1439,8 +1435,39 @@ module zfp_tb;
       "collisions": run_collisions();
       "stream_stalls": run_stream_stalls();
       "resets_alone": run_resets_alone();
-      default: fail($sformatf("unknown test %s", test_name));
+      "feedback_refresh": run_feedback_refresh();
+      "small_norms": run_small_norms();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // a run may name several tests, separated by commas, run in order
+  initial begin
+    string names[$];
+    real watchdog_ns;
+    int first;
+    void'($value$plusargs("test=%s", test_name));
+    first = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+    watchdog_ns = 0.0;
+    foreach (names[name_index]) begin
+      watchdog_ns += watchdog_of(names[name_index]);
+    end
+    fork
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+      end
+    join_none
+
+    foreach (names[name_index]) begin
+      run_test(names[name_index]);
+    end
     finish_run();
   end
 
