@@ -1,7 +1,7 @@
 Loches-ZFP design review
 ========================
 
-Before design work began, the plan was reviewed by reviewers who had no part in it. Each looked for one kind of failure across the whole design (ordinary operation, limits and errors, or budgets) and reported only faults shown with a concrete failing case. The table keeps the result and the fix now in the plan. R10 and R11 are later changes of the architecture and floorplan and have not yet had an independent review.
+Before design work began, the plan was reviewed by reviewers who had no part in it. Each looked for one kind of failure across the whole design (ordinary operation, limits and errors, or budgets) and reported only faults shown with a concrete failing case. The table keeps the result and the fix now in the plan. R10 and R11 are later changes of the architecture and floorplan and have not yet had an independent review. R12 to R17 came from a second reading of the plan against the requirements, in which each case was worked through by hand. Each was then run as a directed test on the design, and the fix column gives what the design does now.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
    * - R4. The sticky flop misses its clear on a gated leaf.
      - A sounding sets the bit, the lane goes idle and the pivot group's clock gate closes, and software then clears the bit. The flop sees no edge, so the next read still returns 1.
      - medium
-     - The pivot register and ``LANE_STATUS`` are on an ungated leaf inside the late change's region. Bit 2 sits where its response flop is shared with other registers' bits, so the change adds one flop only.
+     - The pivot register and ``LANE_STATUS`` are on an ungated leaf inside the late change's region. Bit 2 sits where its response flop is shared with other registers' bits. The change still adds two flops, the sticky bit and bit 2 of the registered write data, which the base revision does not keep.
      - ``+test=near_singular`` on the ECO revision: set, idle, clear, read back
    * - R5. The ECO revision cannot match the base trace digests.
      - The near-singular run clamps pivots in the ECO revision, so ``pre_out_data`` and the status read differ from the first release by design, and that revision has no reference of its own.
@@ -45,7 +45,7 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
    * - R7. The outline misses 3:1 with lanes of 68 x 168 um.
      - The lanes and the spine set the core height at 176 um, which gives 2.3:1 at the target utilizations. At 3:1 (core about 461 x 154 um) the west region is about 112 x 154 um, and no R0 or MY arrangement of eight 16.72 x 84 um SRAMs fits it.
      - medium
-     - The lane is about 78 x 146 um. The feedback SRAMs are turned to R90 as one column, and their pin access is tried first on the top. The fallback is one row (core about 516 x 154 um, 3.3:1, top near 39%) with the same lane.
+     - The lane is about 78 x 146 um. The feedback SRAMs are turned to R90 as one column, and their pin access is tried first on the top. The fallback is one row (core about 516 x 154 um, 3.3:1, top near 39%) with the same lane. Superseded by R11 and R14: the turned column failed pin access, and no turned orientation is allowed.
      - runs/r7_feedback_sram_pin_access.rst, the top floorplan check in ``make top-place``
    * - R8. Two tones in flight cannot sustain 64 cycles a tone.
      - A tone's dependent chain of five reciprocal square roots and about fifteen dependent multiplies takes about 126 cycles with a dependent-issue distance of 5 cycles and an 8-cycle reciprocal square root. With two tones in flight the tone time is at least half the latency, and with the other tone competing for the multipliers it came to about 68 cycles a tone, about 8,900 cycles a sounding. At four multipliers the chain alone exceeds two tone times of 48 cycles.
@@ -67,5 +67,36 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
      - medium (floorplan change)
      - The lane's shape is solved from the top's aspect ratio: with the measured lane area at 50% and the top's west region, channels, east strip and spine, a lane of 112 x 208 um gives a top core of 652 x 218 um (2.99:1). The feedback SRAMs stand in two rows of four in R0 and MY, since the turned column failed pin access (R7).
      - ``scripts/check_floorplan.tcl``, ``scripts/check_top_floorplan.tcl``, runs/lane_synthesis_size.rst
+
+   * - R12. New feedback overwrites the channels of a running sounding.
+     - A sounding is started and user 0's next feedback packet follows at once. The stream writes a tone every 1.4 cycles and dispatch reads one every 16, so user 0's words are replaced while dispatch is near tone 45, and most later tones mix user 0's new channel with the old channels of users 1 to 3. No error is raised.
+     - high
+     - A feedback beat waits in the receive FIFO until the running sounding has read its tone, and packets behind it wait too, so a sounding sees the store as it stood at its start (Loches-ZFP interface, sections "Sounding" and "Requests that meet"). Before the fix 511 of 512 precoders were wrong.
+     - ``+test=collisions,feedback_refresh``
+   * - R13. The pivot clamp would also clamp column norms.
+     - Each tone sends four pivots and four column norms through one reciprocal square root. With strong, orthogonal users every pivot is far above the floor while every unnormalized column has a squared norm below it. A clamp after the input register would raise the norms, leave the columns off unit length and set the sticky bit.
+     - high
+     - The operand carries a registered norm flag in the base revision, and the clamp and its sticky bit act on pivots only. Four proofs on the patched unit and the netlist's kept flag back this.
+     - ``+test=near_singular,small_norms`` on both revisions
+   * - R14. Turned feedback SRAMs cannot be made.
+     - The R90 column of R7 turns the bit cells' gates, fins and lower metals against the process's fixed directions. The planned trial checks only pin access, which abstract macros can pass.
+     - high
+     - Only R0, MX, MY and R180 are used. The SRAMs stand in two upright rows of four, and the outline was derived again around them (R11). The top's utilization is then 26.9% against the starting 52%, which stays open.
+     - ``scripts/check_top_floorplan.tcl`` (orientations), runs/r7_feedback_sram_pin_access.rst
+   * - R15. The FIFO reset release rule deadlocks.
+     - A half that leaves reset only after seeing the other half out of reset never leaves it while both are held. The obvious repair, watching only the two synchronized resets, replays 5 held beats after a short ``core_rst_n`` because the MAC half's cleared pointer crosses two cycles late.
+     - high
+     - Each half steps through run, hold, clear and done, with its state synchronized into the other domain, and a stop of either half stops the other. A pulse that only one domain catches stopped the stream before this last rule was added.
+     - ``+test=resets_alone`` (pulses at the minimum, at 1.7 ns and caught by one domain, at nine phases, on both FIFOs)
+   * - R16. After ``mac_rst_n`` alone neither side finds the packet boundary.
+     - ``mac_rst_n`` cuts a feedback packet after beat 100. If the boundary tracker restarts idle, a resumed packet's data is parsed as a header; if it restarts discarding, the next good packet is lost. ``zfp_control`` is still inside the old packet.
+     - medium
+     - After ``mac_rst_n`` the next beat starts a new packet, and the core parser returns to a header when its FIFO restarts. The design already did this.
+     - ``+test=resets_alone`` (feedback and configuration packets cut, a whole packet sent in the first cycle after)
+   * - R17. The mapper port cannot refuse a read while the core is in reset.
+     - ``map_rd_en`` is asserted in the first core cycle after ``core_rst_n`` rises, while the lanes are still in reset. The port has no ready signal.
+     - medium
+     - The interface gives the window exactly: reads sampled from the 3rd edge before the reset falls to the 4th edge after it rises get no ``map_rd_valid`` and read 0, and every other read returns its word 8 cycles later. The design already did this.
+     - ``+test=resets_alone`` (``map_rd_en`` held every cycle across a core and a MAC reset)
 
 One objection was checked and not taken. It held that sign-off reads only a figure named ``cycles``. Sign-off turns a testbench line ``FIGURE name value`` into the figure ``bench_name``, so ``FIGURE sounding_cycles`` is read as ``bench_sounding_cycles``.

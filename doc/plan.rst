@@ -741,7 +741,7 @@ After netlist freeze the lane takes one functional change, the pivot clamp. When
 
 In the ECO revision a pivot-kind input ``x`` of the reciprocal square root (norm flag 0) with ``x < floor`` (signed compare) is replaced by the floor before the range check and the leading-zero count. The clamp sets bit 2 of ``LANE_STATUS`` (clamped, W1C), which the base revision reserves and reads as 0. A pivot at or below zero is clamped as well, so in the ECO revision ``rsqrt_range`` is set only by a norm. Norm inputs are never clamped.
 
-The change is about 60 gates and one flop. At most 300 lane cells may be added or moved. The clock tree, the macros, the pins and the top stay frozen. The clamp RTL is a patch in ``eco/`` that is applied to a copy, and the ECO itself is a script on the routed lane database, so the frozen design's RTL and scripts still rebuild the base revision.
+The change is about 60 gates and two flops, the sticky bit and bit 2 of the registered write data. At most 300 lane cells may be added or moved. The clock tree, the macros, the pins and the top stay frozen. The clamp RTL is a patch in ``eco/`` that is applied to a copy, and the ECO itself is a script on the routed lane database, so the frozen design's RTL and scripts still rebuild the base revision.
 
 The base revision is prepared for it:
 
