@@ -5,12 +5,16 @@ import sys
 from pathlib import Path
 
 import zfp_model as model
+import zfp_schedule
 
 ELEMENT_MIN = -2048
 ELEMENT_MAX = 2047
 PIVOT_SMALL = 0x100
 PIVOT_TINY = 0x20
 TYPICAL_ERROR_LIMIT = 16.0
+LANE_MULTIPLIERS = 3
+SATURATION_NOISE = 0x0008
+SATURATION_SEARCH = 20000
 
 
 def element(value):
@@ -113,11 +117,78 @@ def extreme_case(seed):
     return channels, codes
 
 
+def unit_of_operations():
+    placement, _, _ = zfp_schedule.schedule(zfp_schedule.Graph(model.PROGRAM), LANE_MULTIPLIERS)
+    return placement.unit
+
+
+def low_saturations(channel, loading, units):
+    # (unit, part) of each multiply-accumulate whose result lies below the 20-bit range
+    image = model.load_image(channel, loading)
+    result = model.ToneResult(precoder=None)
+    found = set()
+    for index, operation in enumerate(model.PROGRAM):
+        if operation.kind == 'cmac':
+            totals = model.accumulate(image[operation.a], image[operation.b], image[operation.c],
+                                      operation.conj, operation.neg, operation.shift)
+            found.update((units[index], part) for part in range(2) if totals[part] < model.PART_MIN)
+        model.execute_operation(operation, image, result)
+    return found
+
+
+def saturation_case(seed):
+    # Near-singular tones are drawn until every multiply-accumulate unit has
+    # saturated low on both parts, because typical and loud tones only
+    # saturate high. Each such tone is given to all four lanes, at the lowest
+    # lane addresses, and silent tones at the next ones.
+    generator = random.Random(seed)
+    units = unit_of_operations()
+    wanted = {(unit, part) for unit in range(LANE_MULTIPLIERS) for part in range(2)}
+    found = []
+    for _ in range(SATURATION_SEARCH):
+        channel = typical_tone(generator)
+        first, second = generator.sample(range(model.USERS), 2)
+        turns = generator.randrange(4)
+        spread = generator.choice((0, 1, 2, 4, 8, 16, 32))
+        scale = generator.choice((1, 2, 4))
+        channel[first] = [tuple(element(part * scale) for part in value) for value in channel[first]]
+        channel[second] = [
+            tuple(element(part + generator.randint(-spread, spread)) for part in rotate(value, turns))
+            for value in channel[first]]
+        tone_codes = random_codes(generator)
+        loading = [model.noise_loading(SATURATION_NOISE, code) for code in tone_codes]
+        hits = low_saturations(channel, loading, units) & wanted
+        if hits:
+            found.append((channel, tone_codes))
+            wanted -= hits
+        if not wanted:
+            break
+    if wanted:
+        raise RuntimeError(f'saturation: no tone saturates low on units and parts {sorted(wanted)}')
+
+    channels = []
+    codes = []
+    for address in range(model.TONES // model.LANES):
+        special = address - len(found)
+        for _ in range(model.LANES):
+            if address < len(found):
+                channel, tone_codes = found[address]
+                channel, tone_codes = [list(user) for user in channel], list(tone_codes)
+            elif special < 2:
+                channel, tone_codes = silent_tone(generator, random_codes(generator))
+            else:
+                channel, tone_codes = typical_tone(generator), random_codes(generator)
+            channels.append(channel)
+            codes.append(tone_codes)
+    return channels, codes
+
+
 CASES = (
     ('random', 0x0400, random_case, 1001),
     ('second', 0x0200, random_case, 1002),
     ('near_singular', 0x0008, near_singular_case, 1003),
     ('extreme', 0xFFFF, extreme_case, 1004),
+    ('saturation', SATURATION_NOISE, saturation_case, 1005),
 )
 
 
@@ -150,7 +221,8 @@ def tone_vector(address, channel, loading, precoder):
 def pick_vectors(solved):
     # sixteen tones of each case on distinct lane addresses, the flagged ones first in the extreme case
     lines = []
-    for position, (name, (channels, codes, result)) in enumerate(solved.items()):
+    vector_cases = {name: solved[name] for name in ('random', 'second', 'near_singular', 'extreme')}
+    for position, (name, (channels, codes, result)) in enumerate(vector_cases.items()):
         addresses = range(32 * position, 32 * position + 32)
         if name == 'extreme':
             flagged = {}
@@ -221,6 +293,9 @@ def main():
         failures.append(f'extreme: lane status {patterns["extreme"]} does not cover every combination')
     if not any(patterns['near_singular']):
         failures.append('near_singular: no sticky bit set')
+    saturation = model.STATUS_SATURATED | model.STATUS_RSQRT_RANGE
+    if any(status & saturation != saturation for status in patterns['saturation']):
+        failures.append(f'saturation: lane status {patterns["saturation"]} lacks a sticky bit')
 
     lines = pick_vectors(solved)
     (arguments.output / 'tone_vectors.hex').write_text(''.join(line + '\n' for line in lines))

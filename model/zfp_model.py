@@ -211,7 +211,7 @@ def sat20(value):
     return limited, limited != value
 
 
-def multiply_accumulate(a, b, c, conj, neg, shift):
+def accumulate(a, b, c, conj, neg, shift):
     a_i, a_q = a
     b_i, b_q = b
     if conj:
@@ -224,8 +224,13 @@ def multiply_accumulate(a, b, c, conj, neg, shift):
     if neg:
         product_i = -product_i
         product_q = -product_q
-    result_i, saturated_i = sat20(c[0] + product_i)
-    result_q, saturated_q = sat20(c[1] + product_q)
+    return c[0] + product_i, c[1] + product_q
+
+
+def multiply_accumulate(a, b, c, conj, neg, shift):
+    total_i, total_q = accumulate(a, b, c, conj, neg, shift)
+    result_i, saturated_i = sat20(total_i)
+    result_q, saturated_q = sat20(total_q)
     return (result_i, result_q), saturated_i or saturated_q
 
 
