@@ -72,7 +72,8 @@
       "+test=stall_reset",
       "+test=registers",
       "+test=collisions",
-      "+test=stream_stalls"
+      "+test=stream_stalls",
+      "+test=lane_state"
     ],
     "timescale": "1ns/1ps"
   },

@@ -52,7 +52,8 @@
     ],
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lane_state"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1409,11 +1409,14 @@ module zfp_tb;
     check_lanes(0, 128, 8'h97, number);
   endtask
 
+  `include "tb/zfp_tb_lane_tests.svh"
+
   initial begin
     real watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "back_to_back": watchdog_ns = 60000.0;
+      "lane_state": watchdog_ns = 100000.0;
       "core_reset", "mac_reset", "collisions", "stream_stalls": watchdog_ns = 50000.0;
       "registers", "stall_reset": watchdog_ns = 10000.0;
       default: watchdog_ns = 35000.0;
@@ -1436,6 +1439,7 @@ module zfp_tb;
       "registers": run_registers();
       "collisions": run_collisions();
       "stream_stalls": run_stream_stalls();
+      "lane_state": run_lane_state();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
