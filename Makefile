@@ -23,7 +23,8 @@ bench-lane:
 mutants:
 	signoff run signoff/zfp_top.toml --only mutants -j 4 --out build/signoff/ci_mutants
 
-# lane port trace digests of every bench run against the first RTL release
+# lane port trace digests of every bench run against the first RTL release,
+# with the tone spacing of each lane asserted
 trace:
 	python3 scripts/lane_trace.py check tests/trace/base.digests
 

@@ -7,6 +7,7 @@ import sys
 TEST_CALL = re.compile(r'^\s*"(\w+)":\s*(run_\w+)\(\);')
 TASK_START = re.compile(r'^\s*task automatic (run_\w+)\(\);')
 CASE_LOAD = re.compile(r'load_case\(\s*\d+\s*,\s*"(\w+)"\s*\)')
+INCLUDE = re.compile(r'^\s*`include "([^"]+)"')
 
 
 def read_digests(path):
@@ -19,11 +20,22 @@ def read_digests(path):
     return runs
 
 
-def cases_of_tests(bench):
+def bench_lines(tree, path):
+    lines = []
+    for line in open(path).read().splitlines():
+        include = INCLUDE.match(line)
+        if include:
+            lines += bench_lines(tree, os.path.join(tree, include.group(1)))
+        else:
+            lines.append(line)
+    return lines
+
+
+def cases_of_tests(tree):
     tasks = {}
     cases = {}
     current = None
-    for line in open(bench).read().splitlines():
+    for line in bench_lines(tree, os.path.join(tree, "tb", "zfp_tb.sv")):
         call = TEST_CALL.match(line)
         if call:
             tasks[call.group(1)] = call.group(2)
@@ -60,7 +72,7 @@ def main():
     if list(base) != list(eco):
         sys.exit(f"digest_compare: FAIL, the runs differ: {list(base)} against {list(eco)}")
 
-    tests = cases_of_tests(os.path.join(tree, "tb", "zfp_tb.sv"))
+    tests = cases_of_tests(tree)
     used = {name for run_cases in tests.values() for name in run_cases}
     counts = clamped_tones(tree, used)
     failures = 0

@@ -14,10 +14,15 @@ eco-tree:
 	patch -d $(ECO_TREE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
 	$(MAKE) --no-print-directory -C $(ECO_TREE) cases
 
+# The release takes today's bench and case generator, so that runs added since
+# are traced on it too. Neither had changed when the release digests were written.
+BENCH_SOURCES = design.json tb tests/trace/zfp_lane_spacing.sv model/zfp_cases.py model/zfp_model.py
+
 eco-release:
 	rm -rf $(ECO_RELEASE)
 	mkdir -p $(ECO_RELEASE)
 	git archive $(FIRST_RELEASE) | tar -x -C $(ECO_RELEASE)
+	git archive HEAD $(BENCH_SOURCES) | tar -x -C $(ECO_RELEASE)
 	patch -d $(ECO_RELEASE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
 	$(MAKE) --no-print-directory -C $(ECO_RELEASE) cases
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lane port trace digests over every bench run.
+"""Lane port trace digests over every bench run, with the lane's tone spacing asserted.
 
 usage: lane_trace.py write|check DIGEST_FILE [--patch DIR] [--corrupt]
 """
@@ -25,7 +25,8 @@ def build(source_root, build_dir):
     design = json.load(open(os.path.join(source_root, "design.json")))
     bench = design["bench"]
     files = design["files"] + ["models/fakeram_256x128.v", "models/fakeregfile_128x64.v",
-                               "models/ICGx1_ASAP7_75t_L.v", "tests/trace/zfp_lane_trace.sv"] + bench["files"]
+                               "models/ICGx1_ASAP7_75t_L.v", "tests/trace/zfp_lane_trace.sv",
+                               "tests/trace/zfp_lane_spacing.sv"] + bench["files"]
     os.makedirs(build_dir, exist_ok=True)
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "-j", "4", "--top-module", bench["top"],
