@@ -51,7 +51,7 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
      - A tone's dependent chain of five reciprocal square roots and about fifteen dependent multiplies takes about 126 cycles with a dependent-issue distance of 5 cycles and an 8-cycle reciprocal square root. With two tones in flight the tone time is at least half the latency, and with the other tone competing for the multipliers it came to about 68 cycles a tone, about 8,900 cycles a sounding. At four multipliers the chain alone exceeds two tone times of 48 cycles.
      - high
      - Three tones in flight. The budget is a dependent-issue distance of at most 5 cycles, a reciprocal square root of at most 8 cycles and a tone latency of at most three tone times. The tone time at another multiplier count follows from the schedule, and the bound of 8,400 cycles includes the last tone's latency.
-     - ``make program`` (tone time and latency per multiplier count), ``+test=workload`` (``FIGURE sounding_cycles``)
+     - ``make program`` (tone time and latency per multiplier count), ``+test=workload`` (``FIGURE sounding_cycles``), and ``make trace`` with an assertion bound into each lane that a busy lane pulses ``tone_done`` every 57 cycles in every run of the testbench
    * - R9. OR-merged lane register responses can collide.
      - On a bus pipelined with one stage per lane, a read of lane 3 issued in cycle ``c`` and a read of lane 1 issued in ``c+4`` both return in ``c+9``, and the OR corrupts both. Other spacings reorder the responses on ``m_axis``.
      - medium

@@ -297,6 +297,8 @@ A write of 1 to ``CTRL`` bit 0 while idle starts a sounding: ``NOISE`` is taken,
 
 A command's response word shows only that command's own effect. A start written in the cycle in which a sounding completes counts as a start while busy. If a sounding completes while the done packet of the previous one is still waiting, only the newer done packet is sent.
 
+The length of a sounding depends neither on the channel data and ``NOISE`` nor on traffic on either stream, so every sounding gives the same ``SOUNDING_CYCLES``.
+
 Noise loading
 ~~~~~~~~~~~~~
 
