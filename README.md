@@ -17,7 +17,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | sounding of 512 tones | at most 8,400 core cycles | 7,433 | bench `+test=workload` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers | `make program` |
 | east read latency | 8 cycles | 8 cycles, checked on every read of the bench | bench, `make targets-check` |
-| lane trace match | every bench run, cycle for cycle | 40 of 40 digests (base), 40 of 40 (ECO revision) | `make trace`, `make eco-trace` |
+| lane trace match | every bench run, cycle for cycle | 44 of 44 digests (base), 44 of 44 (ECO revision) | `make trace`, `make eco-trace` |
 | pivot path before the clamp | at least 250 ps of slack | +835.2 ps; 167.6 ps of trial clamp leaves +662.4 ps | runs/lane_outline_3to1.rst, runs/r3_trial_clamp.rst |
 | scan | full scan, 100 MHz shift | 7,806 lane flops in 8 chains of 975 or 976; shift simulated through every lane chain on the placed netlist, and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
 | west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
@@ -39,7 +39,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make ci` | the test command: model and program check, `signoff run --only lock,design,bench` on both levels, mutants, lane trace digests, the lane through global placement with its checks, and `signoff run --early` on both levels |
 | `make program`, `make cases` | regenerate the lane program table and the test cases from the reference model |
 | `make lane-place`, `make top-place` | each level's flow through placement |
-| `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
+| `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision, with the 57-cycle tone spacing of every lane asserted in each run |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
 | `make scan-check`, `make reset-check`, `make flat-timing`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, and the targets that sign-off does not measure |
 
@@ -53,10 +53,10 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - The lane's clock tree has 374 ps of mean insertion at SS against the plan's 200 ps, and hold at FF is -46.6 ps after the hold-buffer cap. The gated and ungated registers sit in two trees in series (runs/lane_clock_tree.rst). The top's tree balances to that insertion with long delay chains and leaves -47.5 ps of hold on scan inputs (runs/top_clock_tree.rst).
 - The lane is 2.5 times the planned cell count (69,587 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units. This is within the sign-off's synthesis ceiling of 81,000 but forced the outline change recorded as R11 in the design review.
 - The top's utilization is 26.5% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse.
-- Mutants: the top's run passes (at least 26 of 30 and 14 of 20 caught), but the lane's own draw catches 25 of 30 (83.3%). Its survivors in `zfp_lane_cmac`, `zfp_lane_regs`, `zfp_lane_input` and `zfp_lane_sequencer` have no better test yet. The top's draw leaves three survivors (a response FIFO reset term, a register-file write enable with its valid stuck at 1, and the sequencer's idle condition), which no port-level test has yet shown.
+- Mutants: both draws pass with the bench run `+test=lane_state`. The lane's own draw catches 29 of 30 and 18 of 20, the top's 29 of 30 and 19 of 20. The five survivors that remain were worked through, and none changes the top's ports. Two of them change the register file's frame restart, which only matters to a lane that solves a number of tones other than 128 between idle spells. The others are the store's chain enable in reset, whose words the mapper port never passes on, the transmit FIFO's reset term, whose early pointer clear reaches the stream side only after it has stopped reading, and a register-file write enable that only writes an entry while it holds no live value.
 - The lane's `rtl` equivalence fails because the layout carries 5653b23 while `rtl/` holds the cycle-exact restructuring since (same lane trace, different registers). The next lane run takes the restructured RTL.
 - The pivot clamp patch adds two flops, not the one that was planned, because the base revision's register request keeps only write-data bits 1 and 3. The ECO on the routed lane has not been run; only the RTL patch, its bench, its digests and a trial clamp on the placed lane exist.
-- The testbench cannot see `tone_done`, so the 57-cycle spacing of a lane's tones (design review R8) is not checked by the project's bench. It was seen in a lane-level scratch simulation that is not kept.
+- The 57-cycle spacing of a lane's tones (design review R8) is asserted in `make trace` only, because sign-off refuses a bench that binds into the design.
 - CI takes about an hour, longer than the 20 minutes it aims at, mostly in the lane's placement with its checks (about 40 minutes) and the mutants (about 15 minutes). It was rehearsed in fresh clones in two parts, which both passed.
 - The top reached global route (no overflow, setup +9.0 ps at SS, hold +11.9 ps at FF with 10,786 hold buffers, 24,794 top cells against the ceiling of 26,000). Its detailed route stopped in the second pass with 2,336 violations left. `signoff run --record` on the global-route database ends SIGNOFF OPEN with 14 checks passed; its open items are the `zfp_top` rows of `signoff/pending` (runs/top_signoff_global_route.rst). `make signoff` (every level from a clean checkout to GDS) is not written.
 - RTL freeze has not been declared.
