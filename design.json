@@ -75,7 +75,8 @@
       "+test=registers",
       "+test=collisions,feedback_refresh",
       "+test=stream_stalls",
-      "+test=resets_alone"
+      "+test=resets_alone",
+      "+test=lane_state"
     ],
     "timescale": "1ns/1ps"
   },

@@ -78,18 +78,21 @@ def main():
     counts = clamped_tones(tree, used)
     failures = 0
     for run in base:
-        test = run.split("=", 1)[1]
-        if test not in tests:
-            sys.exit(f"digest_compare: FAIL, no task found for {run} in the bench")
-        missing = [name for name in tests[test] if name not in counts]
+        # a run may name several tests, separated by commas
+        run_cases = []
+        for test in run.split("=", 1)[1].split(","):
+            if test not in tests:
+                sys.exit(f"digest_compare: FAIL, no task found for {test} of {run} in the bench")
+            run_cases += tests[test]
+        missing = [name for name in run_cases if name not in counts]
         if missing:
             sys.exit(f"digest_compare: FAIL, {run} loads cases the model does not make: {missing}")
-        clamps = sum(counts[name] for name in set(tests[test]))
+        clamps = sum(counts[name] for name in set(run_cases))
         lanes = sorted(lane for lane in base[run] if base[run][lane] != eco[run].get(lane))
         if set(base[run]) != set(eco[run]):
             lanes = sorted(set(base[run]) | set(eco[run]))
         verdict = "equal" if not lanes else "differs on " + " ".join(lanes)
-        print(f"{run:22} cases {','.join(tests[test]) or '-':22} clamped tones {clamps:4}  {verdict}")
+        print(f"{run:36} cases {','.join(run_cases) or '-':22} clamped tones {clamps:4}  {verdict}")
         if lanes and clamps == 0:
             print(f"digest_compare: {run} differs with no pivot below the floor")
             failures += 1

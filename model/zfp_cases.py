@@ -5,6 +5,7 @@ import sys
 from pathlib import Path
 
 import zfp_model as model
+import zfp_schedule
 
 ELEMENT_MIN = -2048
 ELEMENT_MAX = 2047
@@ -14,6 +15,9 @@ TYPICAL_ERROR_LIMIT = 16.0
 RANDOM_SEED = 1001
 REFRESHED_USERS = (0, 2)
 SMALL_NORM_TONES = 256
+LANE_MULTIPLIERS = 3
+SATURATION_NOISE = 0x0008
+SATURATION_SEARCH = 20000
 
 
 def element(value):
@@ -149,6 +153,69 @@ def strong_case(seed):
     generator = random.Random(seed)
     channels = [strong_tone(generator) for _ in range(model.TONES)]
     codes = [random_codes(generator) for _ in range(model.TONES)]
+def unit_of_operations():
+    placement, _, _ = zfp_schedule.schedule(zfp_schedule.Graph(model.PROGRAM), LANE_MULTIPLIERS)
+    return placement.unit
+
+
+def low_saturations(channel, loading, units):
+    # (unit, part) of each multiply-accumulate whose result lies below the 20-bit range
+    image = model.load_image(channel, loading)
+    result = model.ToneResult(precoder=None)
+    found = set()
+    for index, operation in enumerate(model.PROGRAM):
+        if operation.kind == 'cmac':
+            totals = model.accumulate(image[operation.a], image[operation.b], image[operation.c],
+                                      operation.conj, operation.neg, operation.shift)
+            found.update((units[index], part) for part in range(2) if totals[part] < model.PART_MIN)
+        model.execute_operation(operation, image, result)
+    return found
+
+
+def saturation_case(seed):
+    # Near-singular tones are drawn until every multiply-accumulate unit has
+    # saturated low on both parts, because typical and loud tones only
+    # saturate high. Each such tone is given to all four lanes, at the lowest
+    # lane addresses, and silent tones at the next ones.
+    generator = random.Random(seed)
+    units = unit_of_operations()
+    wanted = {(unit, part) for unit in range(LANE_MULTIPLIERS) for part in range(2)}
+    found = []
+    for _ in range(SATURATION_SEARCH):
+        channel = typical_tone(generator)
+        first, second = generator.sample(range(model.USERS), 2)
+        turns = generator.randrange(4)
+        spread = generator.choice((0, 1, 2, 4, 8, 16, 32))
+        scale = generator.choice((1, 2, 4))
+        channel[first] = [tuple(element(part * scale) for part in value) for value in channel[first]]
+        channel[second] = [
+            tuple(element(part + generator.randint(-spread, spread)) for part in rotate(value, turns))
+            for value in channel[first]]
+        tone_codes = random_codes(generator)
+        loading = [model.noise_loading(SATURATION_NOISE, code) for code in tone_codes]
+        hits = low_saturations(channel, loading, units) & wanted
+        if hits:
+            found.append((channel, tone_codes))
+            wanted -= hits
+        if not wanted:
+            break
+    if wanted:
+        raise RuntimeError(f'saturation: no tone saturates low on units and parts {sorted(wanted)}')
+
+    channels = []
+    codes = []
+    for address in range(model.TONES // model.LANES):
+        special = address - len(found)
+        for _ in range(model.LANES):
+            if address < len(found):
+                channel, tone_codes = found[address]
+                channel, tone_codes = [list(user) for user in channel], list(tone_codes)
+            elif special < 2:
+                channel, tone_codes = silent_tone(generator, random_codes(generator))
+            else:
+                channel, tone_codes = typical_tone(generator), random_codes(generator)
+            channels.append(channel)
+            codes.append(tone_codes)
     return channels, codes
 
 
@@ -159,6 +226,7 @@ CASES = (
     ('extreme', 0xFFFF, extreme_case, 1004),
     ('refresh', 0x0400, refresh_case, 1002),
     ('strong', 0x2000, strong_case, 1005),
+    ('saturation', SATURATION_NOISE, saturation_case, 1005),
 )
 VECTOR_CASES = ('random', 'second', 'near_singular', 'extreme')
 
@@ -269,6 +337,8 @@ def main():
         failures.append(f'extreme: lane status {patterns["extreme"]} does not cover every combination')
     if not any(patterns['near_singular']):
         failures.append('near_singular: no sticky bit set')
+    if any(not status & model.STATUS_RSQRT_RANGE for status in patterns['saturation']):
+        failures.append(f'saturation: lane status {patterns["saturation"]} lacks rsqrt_range')
 
     lines = pick_vectors({name: solved[name] for name in VECTOR_CASES})
     (arguments.output / 'tone_vectors.hex').write_text(''.join(line + '\n' for line in lines))

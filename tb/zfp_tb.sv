@@ -1412,10 +1412,12 @@ module zfp_tb;
 
   `include "zfp_tb_resets.svh"
   `include "zfp_tb_directed.svh"
+  `include "zfp_tb_lane_tests.svh"
 
   function automatic real watchdog_of(string name);
     case (name)
       "back_to_back": return 60000.0;
+      "lane_state": return 100000.0;
       "core_reset", "mac_reset", "collisions", "stream_stalls": return 50000.0;
       "registers", "stall_reset": return 10000.0;
       default: return 35000.0;
@@ -1437,6 +1439,7 @@ module zfp_tb;
       "resets_alone": run_resets_alone();
       "feedback_refresh": run_feedback_refresh();
       "small_norms": run_small_norms();
+      "lane_state": run_lane_state();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
