@@ -153,6 +153,9 @@ def strong_case(seed):
     generator = random.Random(seed)
     channels = [strong_tone(generator) for _ in range(model.TONES)]
     codes = [random_codes(generator) for _ in range(model.TONES)]
+    return channels, codes
+
+
 def unit_of_operations():
     placement, _, _ = zfp_schedule.schedule(zfp_schedule.Graph(model.PROGRAM), LANE_MULTIPLIERS)
     return placement.unit
