@@ -61,7 +61,7 @@ top-cts:
 
 # global route, detailed route and filler cells
 top-route:
-	$(TOP_ORFS) route
+	$(TOP_ORFS) NUM_CORES=6 route
 
 # metal fill, final report, final netlist and the GDS with the lanes merged
 top-final:
