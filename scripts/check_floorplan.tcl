@@ -438,7 +438,7 @@ foreach inst [$block getInsts] {
   if {[scan::is_scan_flop $inst]} {
     set net [[$inst findITerm SE] getNet]
     set reached 0
-    for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    for {set level 0} {$level < 64 && $net ne "NULL"} {incr level} {
       if {$net eq $enable} {
         set reached 1
         break
