@@ -36,7 +36,7 @@ TARGET_INPUTS = --lane-floorplan $(LANE_FLOORPLAN) --top-floorplan $(TOP_FLOORPL
 	--lane-db $(LANE_DB) --top-db $(TOP_DB) --threads $(CHECK_THREADS)
 
 .PHONY: scan-check scan-check-lane scan-check-top scan-check-fault reset-check reset-check-fault \
-	flat-timing targets-check targets-check-fault coverage checks
+	flat-timing targets-check targets-check-fault coverage checks power-sources power-sources-fault
 
 checks: scan-check scan-check-fault reset-check reset-check-fault flat-timing targets-check targets-check-fault coverage
 
@@ -118,3 +118,26 @@ targets-check-fault:
 # line and branch coverage of the bench
 coverage:
 	signoff run signoff/zfp_top.toml --only coverage -j $(CHECK_THREADS) --out build/signoff/ci_coverage
+
+# static IR feed points of both levels, from their grids
+POWER_TOP_DB ?= $(TOP_OUT)/2_floorplan.odb
+POWER_LANE_DB ?= $(LANE_OUT)/2_floorplan.odb
+POWER_SOURCES = openroad -python -no_splash -no_init -exit scripts/power_sources.py
+
+power-sources:
+	$(POWER_SOURCES) --top-db $(POWER_TOP_DB) --lane-db $(POWER_LANE_DB) \
+		--top-out signoff/zfp_top.sources.toml --lane-out signoff/zfp_lane.sources.toml
+
+# the generator must stop on a missing database, on a lane floorplan from
+# before its grid, and on a database without the top's M7 straps
+POWER_FAULT_DIR = $(CHECKS_BUILD)/power_sources
+power_fault = set -o pipefail; ! $(POWER_SOURCES) --top-db $(1) --lane-db $(2) \
+	--top-out $(POWER_FAULT_DIR)/top.toml --lane-out $(POWER_FAULT_DIR)/lane.toml 2>&1 | tee $(POWER_FAULT_DIR)/$(3).log && \
+	grep -q "^power-sources: FAIL: .*$(4)" $(POWER_FAULT_DIR)/$(3).log
+
+power-sources-fault:
+	rm -rf $(POWER_FAULT_DIR) && mkdir -p $(POWER_FAULT_DIR)
+	$(call power_fault,$(POWER_TOP_DB),$(LANE_OUT)/missing.odb,missing,not found)
+	$(call power_fault,$(POWER_TOP_DB),$(LANE_OUT)/2_1_floorplan.odb,no_grid,no net VDD)
+	$(call power_fault,$(POWER_LANE_DB),$(POWER_LANE_DB),no_straps,net VDD has no straps on M7)
+	test ! -e $(POWER_FAULT_DIR)/top.toml -a ! -e $(POWER_FAULT_DIR)/lane.toml
