@@ -682,6 +682,8 @@ The static drop budget is 3% of each rail, shared between the levels because the
 
 Lanes strap on M5 and M6 and the top on M6 and M7. The top's vertical M7 straps pass over the lanes, and the vias where they cross a lane's horizontal M6 straps are the lane's only feed.
 
+For the static drop the SoC's M8 straps are taken as horizontal lines above the top's core, VDD at 20 + 40k um and VSS at 40 + 40k um from the core's lower edge (k = 0, 1, 2 and so on, up to the core's upper edge). The top is fed at every point where such a line crosses an M7 strap of its net inside the core. A lane is fed at every crossing of a top M7 strap with one of its M6 straps of the same net, where each strap spans the other's whole width. The lane is signed off with the points of ``u_lane0``, the westmost lane. The other lanes see the same M6 rows under M7 straps shifted by the lane spacing modulo the M7 pitch, so their number of points can differ by one strap. Feed points are given in each level's own die coordinates, and ``make power-sources`` writes them from the two floorplan databases.
+
 .. list-table:: Power estimate at TT
    :header-rows: 1
 

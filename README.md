@@ -42,6 +42,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
 | `make scan-check`, `make reset-check`, `make flat-timing`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, and the targets that sign-off does not measure |
+| `make power-sources` | the static-IR feed points of both levels (`signoff/zfp_lane.sources.toml`, `signoff/zfp_top.sources.toml`), written from the floorplan databases |
 
 `.ci/run` installs what is missing and calls `make -j4 ci`.
 
