@@ -1,7 +1,7 @@
 Loches-ZFP integration notes
 ============================
 
-Loches-ZFP is delivered as one hard block, ``zfp_top``, with a core of about 652 x 218 um that contains four hardened lanes. The SoC carries three copies, one per radio. The ports, registers and packets are given in the Loches-ZFP interface, and the floorplan, clocking and budgets in the Loches-ZFP design plan.
+Loches-ZFP is delivered as one hard block, ``zfp_top``, with a core of about 646 x 215 um that contains four hardened lanes. The SoC carries three copies, one per radio. The ports, registers and packets are given in the Loches-ZFP interface, and the floorplan, clocking and budgets in the Loches-ZFP design plan.
 
 Clocks
 ------

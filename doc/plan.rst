@@ -445,7 +445,7 @@ Operations count the 168 multiply-accumulates, 8 reciprocal square roots and the
 Floorplan
 ---------
 
-The top's core is 652 x 218 um, long from west to east (2.99:1), and each lane is 112 x 208 um. From west to east the core holds the west region, the four lanes with 8 um channels between them, and the east strip. The spine, a top-level strip 8 um tall, runs along the north edge of the lane row.
+The top's core is 645.6 x 215.2 um, long from west to east (3.00:1), and each lane is 110 x 205 um. From west to east the core holds the west region, the four lanes with 8 um channels between them, and the east strip. The spine, a top-level strip 8 um tall, runs along the north edge of the lane row.
 
 The plan first sized the lane for 27,000 cells, which gave a lane of 78 x 146 um and a top core of 461 x 154 um. The first RTL release synthesizes to 69,587 cells and 9,261 um2 of cells per lane, mostly in the register file's read ports and the three multiply-accumulate units (runs/lane_synthesis_size.rst). At the planned height of 146 um such a lane is 159 um wide, and the top would be 5.3:1. The lane's shape is therefore solved from the top's aspect ratio, as below, and fixed at RTL freeze from the measured areas.
 
@@ -461,25 +461,25 @@ Utilization is cell and macro area over core area. It is measured on the floorpl
      - Value
      - Basis
    * - lane cells with scan flops
-     - about 9,800 um2
-     - first release, synthesized, with the growth of each flop into its scan twin
+     - about 9,460 um2
+     - frozen RTL, synthesized (65,282 cells), with the growth of each flop into its scan twin
    * - lane SRAMs
      - 1,686 um2
      - 6 x 8.36 x 33.6 um
    * - lane core needed
-     - about 23,000 um2
-     - (cells + SRAMs) / 0.50
-   * - lane core taken
-     - 111.6 x 207.5 um
-     - height from the top's aspect ratio, width from the area
+     - about 22,300 um2
+     - (cells + SRAMs) / 0.50, 11,142 um2 of cells and SRAMs
+   * - lane die taken
+     - 110 x 205 um
+     - height from the top's aspect ratio, width from the area, each rounded up to a whole micron
    * - top core
-     - 652 x 218 um
-     - west region, 4 lanes of 112 um, 3 channels of 8 um, east strip of 12 um; lane height, spine and scan band
+     - 645.6 x 215.2 um
+     - west region, 4 lanes of 110 um, 3 channels of 8 um, east strip of 12 um; lane height, spine and scan band
    * - top aspect
-     - 2.99:1
+     - 3.00:1
      - the specification's "about 3:1"
 
-The lane width ``w`` and height ``h`` follow from two conditions: ``w x h`` is the lane core needed, and the top core, ``W = west + 4w + 3 x 8 + 12`` wide and ``H = h + 8 + 2`` tall, is 3:1. With the west region of the top's floorplan this gives ``w`` = 112 um and ``h`` = 208 um.
+The lane width ``w`` and height ``h`` follow from two conditions: ``w x h`` is the lane core needed, and the top core, ``W = west + 4w + 3 x 8 + 12`` wide and ``H = h + 8 + 2`` tall, is 3:1. With the west region of the top's floorplan this gives a lane die of ``w`` = 110 um and ``h`` = 205 um for the frozen RTL (``flow/lane/outline.tcl``, which also writes the size that the top's floorplan checks the lane's abstract against). The first release, 4% larger, had given 112 x 208 um.
 
 Feedback SRAMs
 ~~~~~~~~~~~~~~
@@ -735,6 +735,11 @@ Every functional flop is replaced by an ASAP7 scan flop after synthesis by a scr
      - ``scan_in[39:0]``, ``scan_out[39:0]``
 
 A chain never mixes clocks, so the MAC-domain flops have chains of their own. A chain never ends on the first stage of a synchronizer, to avoid sending a value captured from an asynchronous input straight to a scan output. Shift runs at 100 MHz in mode ``shift``, with both clocks at 10 ns and ``scan_en`` = 1. Because ``scan_en`` is also the test enable of every clock gate, gated flops shift as well. The flow writes the flop order of every chain, and a shift simulation through every chain is run on the final netlists.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0ef10ca``: ``rtl/``, ``models/`` and the generated ``rtl/zfp_program_pkg.sv`` as they stand there. The lane's RTL has not changed since the cycle-exact restructuring that followed the first release (``5653b23``), and the lane's layouts from this freeze on are built from it. The last top-level changes before the freeze came from the second reading of the plan (design review R12 and R15). A later RTL change needs a reason from a report, a review or a failing test, and is listed here with it. The pivot clamp is not an RTL change of the frozen design: it is the patch in ``eco/`` and a script on the frozen lane's database.
 
 Late change
 -----------
