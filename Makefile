@@ -45,9 +45,10 @@ top-synth: lane-views
 top-early: top-synth
 	signoff run signoff/zfp_top.toml --early build/top/results/asap7/zfp_top/base/1_2_yosys.v --out build/signoff/ci_top_early
 
-# CI stops the lane after placement, so its views come from the placed database
+# CI stops the lane after placement, so its views come from the placed database.
+# Coverage runs from the RTL freeze on.
 ci: LANE_STAGE = 3_place
-ci: model-check bench mutants trace trace-fault lane-place early
+ci: model-check bench coverage mutants trace trace-fault lane-place early
 
 clean:
 	rm -rf build/*
