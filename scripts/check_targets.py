@@ -11,6 +11,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
+import icarus_rtl  # noqa: E402
+
 CHECKS = ("utilization", "channels", "aspect", "slvt", "latency", "trace")
 UTILIZATION_START = {"lane": 0.50, "top": 0.52}
 CHANNEL_MAX_UM = 12.0
@@ -18,7 +20,6 @@ ASPECT_BAND = (2.8, 3.2)
 SLVT_MAX = 0.28
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 LATENCY_BENCH = "tests/latency/zfp_latency_tb.sv"
-MODELS = ["models/fakeram_256x128.v", "models/fakeregfile_128x64.v", "models/ICGx1_ASAP7_75t_L.v"]
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 
 
@@ -243,49 +244,35 @@ LATENCY_FAULT = (
 
 
 def check_latency(args, results):
-    from reset_xcheck import flatten_tables, index_tables
-
     work = os.path.join(args.work, "latency")
-    os.makedirs(work)
-    design = json.load(open(os.path.join(ROOT, "design.json")))
     limit = "map_rd_valid 8 cycles after map_rd_en"
-    package = [name for name in design["files"] if os.path.basename(name) == "zfp_program_pkg.sv"]
-    package_text, tables = flatten_tables(open(os.path.join(ROOT, package[0])).read())
-    sources = []
-    for name in design["files"]:
-        if name == package[0]:
-            text = package_text
-        else:
-            text = index_tables(open(os.path.join(ROOT, name)).read(), tables)
-        if args.fault == "latency" and os.path.basename(name) == "zfp_map_port.sv":
-            for old, new in LATENCY_FAULT:
-                if text.count(old) != 1:
-                    results.add("east read latency", limit, "fault: zfp_map_port.sv has changed", "FAIL")
-                    return
-                text = text.replace(old, new)
-        copy = os.path.join(work, os.path.basename(name))
-        with open(copy, "w") as handle:
-            handle.write(text)
-        sources.append(copy)
+
+    def add_register(text):
+        for old, new in LATENCY_FAULT:
+            if text.count(old) != 1:
+                raise icarus_rtl.CopyError("fault: zfp_map_port.sv has changed")
+            text = text.replace(old, new)
+        return text
+
+    try:
+        sources, _ = icarus_rtl.write_rtl(work, {"zfp_map_port.sv": add_register} if args.fault == "latency" else None)
+    except icarus_rtl.CopyError as error:
+        results.add("east read latency", limit, str(error), "FAIL")
+        return
 
     binary = os.path.join(work, "latency.vvp")
     log = os.path.join(work, "build.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "zfp_latency_tb"]
-                                + [os.path.join(ROOT, name) for name in MODELS] + sources
-                                + [os.path.join(ROOT, LATENCY_BENCH)], stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        results.add("east read latency", limit, f"iverilog ended with {result.returncode}, see {log}", "FAIL")
+    status = icarus_rtl.compile_bench(binary, "zfp_latency_tb", sources, LATENCY_BENCH, log)
+    if status != 0:
+        results.add("east read latency", limit, f"iverilog ended with {status}, see {log}", "FAIL")
         return
     log = os.path.join(work, "sim.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT)
-    lines = open(log).read().splitlines()
+    status, lines = icarus_rtl.simulate(binary, log)
     for line in lines:
         if line.startswith("latency: "):
             print(f"targets: {line}")
     summary = [line for line in lines if line.startswith("latency: ") and " reads, " in line]
-    if result.returncode != 0 or not summary:
+    if status != 0 or not summary:
         results.add("east read latency", limit, f"the simulation ended without a result, see {log}", "FAIL")
     elif "LATENCY PASS 8 cycles" in lines:
         results.add("east read latency", limit, summary[0][len("latency: "):] + ", each 8 cycles", "pass")
