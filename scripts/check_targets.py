@@ -13,11 +13,12 @@ sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import icarus_rtl  # noqa: E402
 
-CHECKS = ("utilization", "channels", "aspect", "slvt", "latency", "trace")
+CHECKS = ("utilization", "channels", "aspect", "slvt", "latency", "trace", "insertion", "skew")
 UTILIZATION_START = {"lane": 0.50, "top": 0.52}
 CHANNEL_MAX_UM = 12.0
 ASPECT_BAND = (2.8, 3.2)
 SLVT_MAX = 0.28
+LANE_INSERTION_MAX_PS = 200.0
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 LATENCY_BENCH = "tests/latency/zfp_latency_tb.sv"
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
@@ -296,6 +297,70 @@ def check_trace(args, results):
     results.add("lane trace", limit, f"'{' '.join(command[:3])}' ended with {result.returncode}: {tail[0]}", verdict)
 
 
+def measure_clock(args, level, database, spef, fault):
+    log = os.path.join(args.work, f"clock_{level}{'_fault' if fault else ''}.log")
+    env = dict(os.environ, FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"), CLOCK_LEVEL=level,
+               CLOCK_CORNER="slow", CLOCK_DB=database, CLOCK_SPEF=spef or "",
+               CLOCK_FAULT="insertion" if fault == "insertion" else "",
+               LANE_VIEWS=args.lane_views, CHECK_THREADS=str(args.threads))
+    with open(log, "w") as handle:
+        result = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", "-threads", str(args.threads),
+                                 os.path.join(ROOT, "scripts", "clock_tree.tcl")],
+                                env=env, stdout=handle, stderr=subprocess.STDOUT)
+    lines = open(log).read().splitlines()
+    clocks = {}
+    for line in lines:
+        if line.startswith("CLOCK "):
+            words = line.split()
+            clocks[words[1]] = {key: float(value) for key, value in zip(words[2::2], words[3::2])}
+    if result.returncode != 0 or not clocks or "CLOCK TREE MEASURED" not in lines:
+        reasons = [line[len("FAIL: "):] for line in lines if line.startswith("FAIL: ")]
+        reason = reasons[0] if reasons else f"OpenROAD ended with {result.returncode}"
+        return None, f"{reason}, see {log}"
+    return clocks, ""
+
+
+def check_clocks(args, results):
+    measured = {}
+
+    def clock_figures(level, fault=""):
+        if (level, fault) not in measured:
+            database = args.lane_db if level == "lane" else args.top_db
+            spef = args.lane_spef if level == "lane" else args.top_spef
+            # the skew fault names the lane's floorplan, which has no tree
+            if fault == "skew":
+                database, spef = args.lane_floorplan, ""
+            measured[(level, fault)] = measure_clock(args, level, database, spef, fault)
+        return measured[(level, fault)]
+
+    if "insertion" in args.only:
+        limit = f"lane at most {LANE_INSERTION_MAX_PS:g} ps at SS, latest register"
+        clocks, error = clock_figures("lane", "insertion" if args.fault == "insertion" else "")
+        if clocks is None:
+            results.add("lane clock insertion", limit, error, "FAIL")
+        else:
+            figure = clocks["core_clk"]
+            verdict = "pass" if figure["max"] <= LANE_INSERTION_MAX_PS else "FAIL"
+            results.add("lane clock insertion", limit,
+                        f"{figure['min']:.1f} / {figure['mean']:.1f} / {figure['max']:.1f} ps min / mean / max over "
+                        f"{figure['registers']:,.0f} registers", verdict)
+
+    if "skew" in args.only:
+        for level in ("lane", "top"):
+            fault = "skew" if args.fault == "skew" and level == "lane" else ""
+            clocks, error = clock_figures(level, fault)
+            if clocks is None:
+                results.add(f"{level} clock skew", "reported, no limit in the plan", error, "FAIL")
+                continue
+            for name, figure in sorted(clocks.items()):
+                detail = f"{figure['skew']:.1f} ps over {figure['registers']:,.0f} registers"
+                if figure["lanes"]:
+                    detail += f" with {figure['lanes']:.0f} lane pins"
+                if figure["srams"]:
+                    detail += f", SRAM clock pins {figure['sram_min']:.1f} to {figure['sram_max']:.1f} ps"
+                results.add(f"{level} {name} skew at SS", "reported, no limit in the plan", detail, "reported")
+
+
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--measure":
         measure(json.load(open(sys.argv[2])))
@@ -306,6 +371,10 @@ def main():
     parser.add_argument("--top-floorplan", required=True)
     parser.add_argument("--lane-db", required=True, help="final or placed lane database")
     parser.add_argument("--top-db", required=True, help="final or placed top database")
+    parser.add_argument("--lane-spef", help="extracted lane parasitics; without them they are estimated")
+    parser.add_argument("--top-spef", help="extracted top parasitics")
+    parser.add_argument("--lane-views", default=os.path.join(ROOT, "build", "lane", "views"),
+                        help="the lane's timing views, for the top's clock tree")
     parser.add_argument("--work", required=True)
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=list(CHECKS))
     parser.add_argument("--fault", choices=CHECKS, help="feed that check a bad input, which it must fail")
@@ -324,6 +393,8 @@ def main():
         check_latency(args, results)
     if "trace" in args.only:
         check_trace(args, results)
+    if "insertion" in args.only or "skew" in args.only:
+        check_clocks(args, results)
 
     print(f"targets: {time.time() - started:.0f} s")
     if results.failures:

@@ -3,26 +3,20 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECKS_BUILD = build/checks
 CHECK_THREADS ?= 2
 
-# The checks read the final views by default. CHECK_STAGE=placed runs them
-# on the placed databases, with netlists and estimated parasitics written
-# from 3_place.odb, until the final views exist.
+# The checks read the final views by default. CHECK_STAGE=placed or cts
+# runs them on 3_place.odb or 4_cts.odb, with netlists and estimated
+# parasitics written from the database, until the final views exist.
+# Placed databases have no tree, so their clocks stay ideal.
 CHECK_STAGE ?= final
 LANE_OUT ?= build/lane/results/asap7/zfp_lane/base
 TOP_OUT ?= build/top/results/asap7/zfp_top/base
+LANE_VIEWS ?= build/lane/views
 LANE_CHAINS ?= $(LANE_OUT)/scan_chains.txt
 TOP_CHAINS ?= $(TOP_OUT)/scan_chains_core.txt $(TOP_OUT)/scan_chains_mac.txt
 LANE_FLOORPLAN ?= $(LANE_OUT)/2_1_floorplan.odb
 TOP_FLOORPLAN ?= $(TOP_OUT)/2_1_floorplan.odb
 
-ifeq ($(CHECK_STAGE),placed)
-LANE_NETLIST ?= $(CHECKS_BUILD)/placed/zfp_lane.v
-TOP_NETLIST ?= $(CHECKS_BUILD)/placed/zfp_top.v
-LANE_SPEF ?= $(CHECKS_BUILD)/placed/zfp_lane.spef
-TOP_SPEF ?= $(CHECKS_BUILD)/placed/zfp_top.spef
-LANE_DB ?= $(LANE_OUT)/3_place.odb
-TOP_DB ?= $(TOP_OUT)/3_place.odb
-FLAT_ENV = FLAT_IDEAL_CLOCKS=1
-else
+ifeq ($(CHECK_STAGE),final)
 LANE_NETLIST ?= $(LANE_OUT)/6_final.v
 TOP_NETLIST ?= $(TOP_OUT)/6_final.v
 LANE_SPEF ?= $(LANE_OUT)/6_final.spef
@@ -30,29 +24,53 @@ TOP_SPEF ?= $(TOP_OUT)/6_final.spef
 LANE_DB ?= $(LANE_OUT)/6_final.odb
 TOP_DB ?= $(TOP_OUT)/6_final.odb
 FLAT_ENV =
+CLOCK_ENV =
+CLOCK_SPEF_lane = $(LANE_SPEF)
+CLOCK_SPEF_top = $(TOP_SPEF)
+else ifneq ($(filter placed cts,$(CHECK_STAGE)),)
+CHECK_DB_STAGE = $(if $(filter cts,$(CHECK_STAGE)),4_cts,3_place)
+LANE_NETLIST ?= $(CHECKS_BUILD)/$(CHECK_STAGE)/zfp_lane.v
+TOP_NETLIST ?= $(CHECKS_BUILD)/$(CHECK_STAGE)/zfp_top.v
+LANE_SPEF ?= $(CHECKS_BUILD)/$(CHECK_STAGE)/zfp_lane.spef
+TOP_SPEF ?= $(CHECKS_BUILD)/$(CHECK_STAGE)/zfp_top.spef
+LANE_DB ?= $(LANE_OUT)/$(CHECK_DB_STAGE).odb
+TOP_DB ?= $(TOP_OUT)/$(CHECK_DB_STAGE).odb
+FLAT_ENV = $(if $(filter placed,$(CHECK_STAGE)),FLAT_IDEAL_CLOCKS=1)
+CLOCK_ENV = $(if $(filter placed,$(CHECK_STAGE)),CLOCK_IDEAL=1)
+CLOCK_SPEF_lane =
+CLOCK_SPEF_top =
+else
+$(error CHECK_STAGE is placed, cts or final, not $(CHECK_STAGE))
 endif
+CLOCK_DB_lane = $(LANE_DB)
+CLOCK_DB_top = $(TOP_DB)
 
 TARGET_INPUTS = --lane-floorplan $(LANE_FLOORPLAN) --top-floorplan $(TOP_FLOORPLAN) \
-	--lane-db $(LANE_DB) --top-db $(TOP_DB) --threads $(CHECK_THREADS)
+	--lane-db $(LANE_DB) --top-db $(TOP_DB) --lane-views $(LANE_VIEWS) --threads $(CHECK_THREADS) \
+	$(if $(CLOCK_SPEF_lane),--lane-spef $(CLOCK_SPEF_lane)) $(if $(CLOCK_SPEF_top),--top-spef $(CLOCK_SPEF_top))
 
 .PHONY: scan-check scan-check-lane scan-check-top scan-check-fault reset-check reset-check-fault \
-	flat-timing targets-check targets-check-fault coverage checks
+	flat-timing flat-timing-fault clock-tree clock-tree-lane clock-tree-top targets-check targets-check-fault \
+	coverage checks
 
-checks: scan-check scan-check-fault reset-check reset-check-fault flat-timing targets-check targets-check-fault coverage
+checks: scan-check scan-check-fault reset-check reset-check-fault flat-timing flat-timing-fault clock-tree \
+	targets-check targets-check-fault coverage
 
-# placed views
-$(CHECKS_BUILD)/placed/zfp_lane.v: $(LANE_OUT)/3_place.odb
+# netlists and estimated parasitics of an unrouted database
+ifneq ($(CHECK_STAGE),final)
+$(CHECKS_BUILD)/$(CHECK_STAGE)/zfp_lane.v: $(LANE_DB)
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< VIEW_NETLIST=$@ VIEW_SPEF=$(@:.v=.spef) \
 		openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/placed_views.tcl > $(@:.v=.log)
 
-$(CHECKS_BUILD)/placed/zfp_top.v: $(TOP_OUT)/3_place.odb
+$(CHECKS_BUILD)/$(CHECK_STAGE)/zfp_top.v: $(TOP_DB)
 	mkdir -p $(@D)
 	FLOW_HOME=$(FLOW_HOME) PLACED_ODB=$< VIEW_NETLIST=$@ VIEW_SPEF=$(@:.v=.spef) \
 		openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/placed_views.tcl > $(@:.v=.log)
 
-$(CHECKS_BUILD)/placed/%.spef: $(CHECKS_BUILD)/placed/%.v
+$(CHECKS_BUILD)/$(CHECK_STAGE)/%.spef: $(CHECKS_BUILD)/$(CHECK_STAGE)/%.v
 	test -s $@
+endif
 
 # scan shift through every chain
 scan-check: scan-check-lane scan-check-top
@@ -85,17 +103,43 @@ reset-check-fault:
 	grep -q "^xcheck: FAIL: control outputs unknown after reset" $(CHECKS_BUILD)/xcheck_fault.log
 
 # flat timing of the top with its four lanes, one session per mode and corner
-flat-timing: $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_SPEF) $(LANE_SPEF)
+FLAT_INPUTS = $(TOP_NETLIST) $(LANE_NETLIST) $(TOP_SPEF) $(LANE_SPEF)
+FLAT_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) $(FLAT_ENV) \
+	TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF) \
+	sta -no_splash -exit scripts/flat_timing.tcl
+
+flat-timing: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS_BUILD)/flat
 	status=0; \
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			log=$(CHECKS_BUILD)/flat/$${mode}_$${corner}.log; \
-			FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) $(FLAT_ENV) FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-				TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF) \
-				sta -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+			FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) > $$log 2>&1 || status=1; \
 			sed -n '/^flat timing, mode/,$$p' $$log | grep . || tail -5 $$log; \
 		done; \
+	done; \
+	exit $$status
+
+# flat timing must fail when a net into lane 0 is one period slower
+flat-timing-fault: $(FLAT_INPUTS)
+	mkdir -p $(CHECKS_BUILD)/flat
+	if FLAT_FAULT=top_to_lane FLAT_MODE=func FLAT_CORNER=slow $(FLAT_RUN) > $(CHECKS_BUILD)/flat/fault.log 2>&1; then \
+		tail -20 $(CHECKS_BUILD)/flat/fault.log; echo "flat-timing-fault: passed on a bad input"; exit 1; \
+	fi
+	grep "^fault: \|^FAIL: top to lane: setup" $(CHECKS_BUILD)/flat/fault.log
+
+# insertion and skew of each level's tree, one session per corner
+clock-tree: clock-tree-lane clock-tree-top
+
+clock-tree-lane clock-tree-top: clock-tree-%:
+	mkdir -p $(CHECKS_BUILD)/clock
+	status=0; \
+	for corner in slow fast; do \
+		log=$(CHECKS_BUILD)/clock/$*_$$corner.log; \
+		FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) $(CLOCK_ENV) CLOCK_LEVEL=$* CLOCK_CORNER=$$corner \
+			CLOCK_DB=$(CLOCK_DB_$*) CLOCK_SPEF=$(CLOCK_SPEF_$*) LANE_VIEWS=$(LANE_VIEWS) \
+			openroad -no_splash -no_init -exit -threads $(CHECK_THREADS) scripts/clock_tree.tcl > $$log 2>&1 || status=1; \
+		sed -n '/^clock tree of/,$$p' $$log | grep -v '^CLOCK ' | grep . || tail -5 $$log; \
 	done; \
 	exit $$status
 
@@ -106,7 +150,7 @@ targets-check:
 # each target check must fail on its own bad input
 targets-check-fault:
 	mkdir -p $(CHECKS_BUILD)
-	for check in utilization channels aspect slvt latency trace; do \
+	for check in utilization channels aspect slvt latency trace insertion skew; do \
 		log=$(CHECKS_BUILD)/targets_fault_$$check.log; \
 		if python3 scripts/check_targets.py $(TARGET_INPUTS) --only $$check --fault $$check \
 			--work $(CHECKS_BUILD)/targets_fault/$$check > $$log 2>&1; then \

@@ -29,18 +29,8 @@ if {$mode ni {func shift} || $corner ni {slow fast}} {
 }
 sta::set_thread_count [expr {[info exists ::env(CHECK_THREADS)] ? $::env(CHECK_THREADS) : 2}]
 
-# libraries of one corner
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set tag [dict get {slow SS fast FF} $corner]
-foreach vt {LVT SLVT} {
-  foreach name {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
-    read_liberty $lib_dir/asap7sc7p5t_[format $name $vt $tag]
-  }
-}
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+read_corner_libraries $corner
 
 # both levels, the lane linked as a module and never as a Liberty macro
 read_verilog $::env(LANE_NETLIST)
@@ -94,6 +84,9 @@ if {![info exists ::env(FLAT_IDEAL_CLOCKS)]} {
   set ::clock_tree_built 1
 }
 read_sdc [file join [file dirname [info script]] .. constraints zfp_top_$mode.sdc]
+if {![info exists ::env(FLAT_IDEAL_CLOCKS)]} {
+  set_propagated_clock [all_clocks]
+}
 
 # The top's SDC times each lane as a macro, so the lane's own derate of its
 # typical-only SRAMs is added here.
@@ -123,6 +116,31 @@ proc worst_path {from to delay} {
     }
   }
   return $worst
+}
+
+# A slow top cell in front of lane 0, in memory: the last top cell on the
+# worst setup path into u_lane0 is derated until that path misses by half a
+# core period, which the top-to-lane section must report.
+if {[info exists ::env(FLAT_FAULT)] && $::env(FLAT_FAULT) ne ""} {
+  if {$::env(FLAT_FAULT) ne "top_to_lane"} {
+    puts "FAIL: fault $::env(FLAT_FAULT) unknown"
+    exit 1
+  }
+  set end [lindex [find_timing_paths -from $top_from -to $lane_cells(u_lane0) -path_delay max] 0]
+  set points [expr {$end eq "" ? {} : [get_property $end points]}]
+  set entry [lsearch -glob [lmap point $points {get_full_name [get_property $point pin]}] u_lane0/*]
+  set driver [expr {$entry > 0 ? [get_property [lindex $points $entry-1] pin] : ""}]
+  if {$driver eq "" || [get_cells -quiet -of_objects $driver] eq ""} {
+    puts "FAIL: fault: no top cell drives the worst path into u_lane0"
+    exit 1
+  }
+  set cell [get_cells -of_objects $driver]
+  set delay [expr {$entry > 1 ? [get_property [lindex $points $entry-1] arrival] -
+                   [get_property [lindex $points $entry-2] arrival] : 0}]
+  set period [get_property [get_clocks core_clk] period]
+  set factor [expr {$delay > 1 ? 1 + ([get_property $end slack] + $period / 2) / $delay : 50}]
+  set_timing_derate -late -cell_delay $factor $cell
+  puts [format "fault: %s (%s) derated %.1f-fold late" [get_full_name $cell] [get_property $cell ref_name] $factor]
 }
 
 # Each section keeps the worst path over its pairs of start and end sets.
