@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. flow common checks.tcl]
 source [file join [file dirname [info script]] .. flow common scan.tcl]
 source [file join [file dirname [info script]] .. flow lane floorplan.tcl]
+source [file join [file dirname [info script]] floorplan_common.tcl]
 
 foreach name {FLOORPLAN_ODB PLACED_ODB SCAN_CHAINS} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -31,51 +32,7 @@ proc inst_area {block inst} {
   return [expr {[um $block [$master getWidth]] * [um $block [$master getHeight]]}]
 }
 
-proc is_physical {inst} {
-  return [regexp {WELLTAP|ENDCAP|SPACER} [[$inst getMaster] getType]]
-}
-
-# utilization with scan flops, without taps
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
-set floorplan [[$floorplan_db getChip] getBlock]
-set cells 0.0
-set macros 0.0
-set flops 0
-set scan_flops 0
-foreach inst [$floorplan getInsts] {
-  if {[is_physical $inst]} {
-    continue
-  }
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    set macros [expr {$macros + [inst_area $floorplan $inst]}]
-  } else {
-    set cells [expr {$cells + [inst_area $floorplan $inst]}]
-  }
-  if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-    incr flops
-    if {[string match SDF* [$master getName]]} {
-      incr scan_flops
-    }
-  }
-}
-set core [$floorplan getCoreArea]
-set core_area [expr {[um $floorplan [$core dx]] * [um $floorplan [$core dy]]}]
-set utilization [expr {($cells + $macros) / $core_area}]
-set message [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
-  [expr {100 * $utilization}] $cells $macros $core_area]
-lassign $utilization_band low high
-if {$utilization < $low || $utilization > $high} {
-  checks::fail "$message, outside [expr {100 * $low}] to [expr {100 * $high}]%"
-} else {
-  checks::pass $message
-}
-if {$scan_flops != $flops} {
-  checks::fail "[expr {$flops - $scan_flops}] of $flops flops are not scan flops"
-} else {
-  checks::pass "all $flops flops are scan flops"
-}
+floorplan::utilization $::env(FLOORPLAN_ODB) $utilization_band
 
 read_db $::env(PLACED_ODB)
 set block [ord::get_db_block]
@@ -116,13 +73,7 @@ foreach bterm [$block getBTerms] {
 if {!$misplaced} {
   checks::pass "[llength [$block getBTerms]] pins on their planned sides and layers"
 }
-set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set offset [um $block [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
-if {$offset > 2.0} {
-  checks::fail [format "core_clk lies %.2f um from the middle of the north edge" $offset]
-} else {
-  checks::pass [format "core_clk within %.2f um of the middle of the north edge" $offset]
-}
+floorplan::clock_in_middle $block
 
 # chain pins of one bit at one height on both edges
 set skewed 0
@@ -249,7 +200,7 @@ foreach blockage [$block getBlockages] {
   set inside 0.0
   set box [$blockage getBBox]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [is_physical $inst]} {
+    if {[[$inst getMaster] isBlock] || [floorplan::is_physical $inst]} {
       continue
     }
     lassign [scan::centre $inst] x y
@@ -277,7 +228,7 @@ if {$region eq "NULL"} {
   set area [expr {[um $block [$box getDX]] * [um $block [$box getDY]]}]
   set inside 0.0
   foreach inst [$block getInsts] {
-    if {[is_physical $inst]} {
+    if {[floorplan::is_physical $inst]} {
       continue
     }
     lassign [scan::centre $inst] x y

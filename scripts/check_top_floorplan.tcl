@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] .. flow common checks.tcl]
 source [file join [file dirname [info script]] .. flow common scan.tcl]
 source [file join [file dirname [info script]] .. flow top floorplan.tcl]
+source [file join [file dirname [info script]] floorplan_common.tcl]
 
 foreach name {FLOORPLAN_ODB PLACED_ODB} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -24,65 +25,16 @@ set sides {
   south {scan_en scan_in* scan_out*}
 }
 
-proc inst_area {inst} {
-  return [netlist::area [list $inst]]
-}
-
-proc is_physical {inst} {
-  return [regexp {WELLTAP|ENDCAP|SPACER} [[$inst getMaster] getType]]
-}
-
 proc box_um {box} {
   return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {netlist::microns $value}]
 }
 
 read_db $::env(PLACED_ODB)
 
-# utilization on the floorplan database, scan flops in, taps out, lane
-# outlines out of the core and channels and spine left in
-set floorplan_db [odb::dbDatabase_create]
-odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
-set floorplan [[$floorplan_db getChip] getBlock]
-set cells 0.0
-set srams 0.0
-set lanes 0.0
-set flops 0
-set scan_flops 0
-foreach inst [$floorplan getInsts] {
-  if {[is_physical $inst]} {
-    continue
-  }
-  set master [$inst getMaster]
-  if {[$master getName] eq $top::lane_master} {
-    set lanes [expr {$lanes + [inst_area $inst]}]
-  } elseif {[$master isBlock]} {
-    set srams [expr {$srams + [inst_area $inst]}]
-  } else {
-    set cells [expr {$cells + [inst_area $inst]}]
-  }
-  if {![$master isBlock] && [$master isSequential] && ![scan::is_clock_gate $inst]} {
-    incr flops
-    if {[scan::is_scan_flop $inst]} {
-      incr scan_flops
-    }
-  }
-}
+# utilization with the lane outlines out of the core and the channels and
+# spine left in
+set floorplan [floorplan::utilization $::env(FLOORPLAN_ODB) $utilization_band $top::lane_master]
 lassign [box_um [$floorplan getCoreArea]] core_lx core_ly core_ux core_uy
-set core_area [expr {($core_ux - $core_lx) * ($core_uy - $core_ly)}]
-set utilization [expr {($cells + $srams) / ($core_area - $lanes)}]
-set message [format "utilization %.1f%% (cells %.0f um2, SRAMs %.0f um2, core %.0f um2 less %.0f um2 of lanes)" \
-  [expr {100 * $utilization}] $cells $srams $core_area $lanes]
-lassign $utilization_band low high
-if {$utilization < $low || $utilization > $high} {
-  checks::fail "$message, outside [expr {100 * $low}] to [expr {100 * $high}]%"
-} else {
-  checks::pass $message
-}
-if {$scan_flops != $flops} {
-  checks::fail "[expr {$flops - $scan_flops}] of $flops flops are not scan flops"
-} else {
-  checks::pass "all $flops flops are scan flops"
-}
 
 # outline aspect
 set aspect [expr {($core_ux - $core_lx) / ($core_uy - $core_ly)}]
@@ -173,13 +125,7 @@ foreach bterm [$block getBTerms] {
 if {!$misplaced} {
   checks::pass "[llength [$block getBTerms]] pins on their planned sides"
 }
-set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set offset [netlist::microns [expr {abs(([$clock_box xMin] + [$clock_box xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
-if {$offset > 2.0} {
-  checks::fail [format "core_clk lies %.2f um from the middle of the north edge" $offset]
-} else {
-  checks::pass [format "core_clk within %.2f um of the middle of the north edge" $offset]
-}
+floorplan::clock_in_middle $block
 
 # mac domain registers and clock gates within the strip along the west edge
 set limit [expr {$core_lx + $top::mac_width}]
@@ -212,7 +158,7 @@ if {$far || !$count} {
 # the top's own cells against the specification's ceiling
 set own 0
 foreach inst [$block getInsts] {
-  if {![is_physical $inst] && ![[$inst getMaster] isBlock]} {
+  if {![floorplan::is_physical $inst] && ![[$inst getMaster] isBlock]} {
     incr own
   }
 }
