@@ -310,14 +310,13 @@ def measure_clock(args, level, database, spef, fault):
     lines = open(log).read().splitlines()
     clocks = {}
     for line in lines:
-        if line.startswith("CLOCK "):
+        if line.startswith("CLOCK ") and not line.startswith("CLOCK TREE "):
             words = line.split()
             clocks[words[1]] = {key: float(value) for key, value in zip(words[2::2], words[3::2])}
-    if result.returncode != 0 or not clocks or "CLOCK TREE MEASURED" not in lines:
-        reasons = [line[len("FAIL: "):] for line in lines if line.startswith("FAIL: ")]
-        reason = reasons[0] if reasons else f"OpenROAD ended with {result.returncode}"
-        return None, f"{reason}, see {log}"
-    return clocks, ""
+    problems = [line[len("FAIL: "):] for line in lines if line.startswith("FAIL: ")]
+    if result.returncode != 0 or "CLOCK TREE MEASURED" not in lines:
+        problems = problems or [f"OpenROAD ended with {result.returncode}"]
+    return clocks, "; ".join(problems) + f", see {log}" if problems else ""
 
 
 def check_clocks(args, results):
@@ -336,29 +335,31 @@ def check_clocks(args, results):
     if "insertion" in args.only:
         limit = f"lane at most {LANE_INSERTION_MAX_PS:g} ps at SS, latest register"
         clocks, error = clock_figures("lane", "insertion" if args.fault == "insertion" else "")
-        if clocks is None:
-            results.add("lane clock insertion", limit, error, "FAIL")
+        if "core_clk" not in clocks:
+            results.add("lane clock insertion", limit, error or "core_clk not measured", "FAIL")
         else:
             figure = clocks["core_clk"]
-            verdict = "pass" if figure["max"] <= LANE_INSERTION_MAX_PS else "FAIL"
+            verdict = "pass" if figure["max"] <= LANE_INSERTION_MAX_PS and not error else "FAIL"
             results.add("lane clock insertion", limit,
                         f"{figure['min']:.1f} / {figure['mean']:.1f} / {figure['max']:.1f} ps min / mean / max over "
-                        f"{figure['registers']:,.0f} registers", verdict)
+                        f"{figure['registers']:,.0f} registers" + (f" ({error})" if error else ""), verdict)
 
     if "skew" in args.only:
         for level in ("lane", "top"):
             fault = "skew" if args.fault == "skew" and level == "lane" else ""
             clocks, error = clock_figures(level, fault)
-            if clocks is None:
+            if not clocks:
                 results.add(f"{level} clock skew", "reported, no limit in the plan", error, "FAIL")
-                continue
             for name, figure in sorted(clocks.items()):
                 detail = f"{figure['skew']:.1f} ps over {figure['registers']:,.0f} registers"
                 if figure["lanes"]:
                     detail += f" with {figure['lanes']:.0f} lane pins"
                 if figure["srams"]:
                     detail += f", SRAM clock pins {figure['sram_min']:.1f} to {figure['sram_max']:.1f} ps"
-                results.add(f"{level} {name} skew at SS", "reported, no limit in the plan", detail, "reported")
+                if error:
+                    detail += f" ({error})"
+                results.add(f"{level} {name} skew at SS", "reported, no limit in the plan", detail,
+                            "FAIL" if error else "reported")
 
 
 def main():

@@ -126,7 +126,8 @@ flat-timing-fault: $(FLAT_INPUTS)
 	if FLAT_FAULT=top_to_lane FLAT_MODE=func FLAT_CORNER=slow $(FLAT_RUN) > $(CHECKS_BUILD)/flat/fault.log 2>&1; then \
 		tail -20 $(CHECKS_BUILD)/flat/fault.log; echo "flat-timing-fault: passed on a bad input"; exit 1; \
 	fi
-	grep "^fault: \|^FAIL: top to lane: setup" $(CHECKS_BUILD)/flat/fault.log
+	grep "^fault: " $(CHECKS_BUILD)/flat/fault.log
+	grep "^FAIL: top to lane: setup" $(CHECKS_BUILD)/flat/fault.log
 
 # insertion and skew of each level's tree, one session per corner
 clock-tree: clock-tree-lane clock-tree-top

@@ -190,6 +190,15 @@ if {$level eq "top"} {
 
 set lane_cells [get_cells -quiet -filter "ref_name == zfp_lane" *]
 set sram_cells [get_cells -quiet -hierarchical -filter "ref_name =~ fake*" *]
+set unclocked {}
+foreach pin [get_pins -quiet -of_objects [concat $lane_cells $sram_cells] -filter "direction == input"] {
+  if {[get_property $pin is_clock] && ![llength [get_property $pin clocks]]} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] macro clock pins see no clock, first [lindex $unclocked 0]"
+}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
   set sinks {}
