@@ -1,7 +1,8 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench bench-top bench-lane mutants early top-early trace trace-fault clean
+.PHONY: all ci bench bench-top bench-lane mutants early top-early trace trace-fault clean \
+	signoff signoff-run-lane signoff-run-top
 
 all: ci
 
@@ -50,3 +51,38 @@ ci: model-check bench mutants trace trace-fault lane-place early
 
 clean:
 	rm -rf build/*
+
+# Sign-off from the sources: both levels are removed and rebuilt to GDS, the
+# lane's views are written from its final database, then each level is
+# signed off and the own checks run. Each step runs alone, with the others
+# taken as done, and its wall time and peak memory go into the record.
+# The routed ECO stage has no make targets yet, so ECO_SIGNOFF_TARGETS is
+# empty.
+ECO_SIGNOFF_TARGETS =
+SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
+	lane-views top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
+	signoff-run-lane signoff-run-top checks
+SIGNOFF_LOGS = build/signoff_make
+SIGNOFF_RECORD = runs/signoff_make.rst
+
+signoff:
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	git rev-parse HEAD > $(SIGNOFF_LOGS)/commit
+	git status --porcelain --untracked-files=no > $(SIGNOFF_LOGS)/changes
+	date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/started
+	mkdir -p $(SIGNOFF_LOGS); $(MAKE) --no-print-directory -j1 $(addprefix timed-,$(SIGNOFF_STEPS)); \
+		echo $$? > $(SIGNOFF_LOGS)/status
+	python3 scripts/signoff_record.py $(SIGNOFF_LOGS) $(SIGNOFF_RECORD) $(SIGNOFF_STEPS)
+	exit $$(cat $(SIGNOFF_LOGS)/status)
+
+timed-%:
+	@echo "signoff: $* from $$(date +%H:%M)"
+	/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory $* \
+		$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1
+
+signoff-run-lane:
+	signoff run signoff/zfp_lane.toml --out build/signoff/make_lane
+
+signoff-run-top:
+	signoff run signoff/zfp_top.toml --out build/signoff/make_top

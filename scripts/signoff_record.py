@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+import os
+import re
+import sys
+
+
+def read(path, default=""):
+    return open(path).read().strip() if os.path.isfile(path) else default
+
+
+def seconds(text):
+    parts = [float(part) for part in text.split(":")]
+    total = 0.0
+    for part in parts:
+        total = total * 60 + part
+    return total
+
+
+def duration(total):
+    hours, rest = divmod(int(round(total)), 3600)
+    minutes, rest = divmod(rest, 60)
+    return f"{hours}:{minutes:02d}:{rest:02d}"
+
+
+def step_figures(logs, step):
+    text = read(os.path.join(logs, f"{step}.time"))
+    if not text:
+        return None
+    wall = re.search(r"Elapsed \(wall clock\) time \(h:mm:ss or m:ss\): (\S+)", text)
+    memory = re.search(r"Maximum resident set size \(kbytes\): (\d+)", text)
+    status = re.search(r"Exit status: (\d+)", text)
+    return {"wall": seconds(wall.group(1)) if wall else None,
+            "memory": int(memory.group(1)) / 1024 if memory else None,
+            "status": int(status.group(1)) if status else None}
+
+
+def main():
+    logs, record, steps = sys.argv[1], sys.argv[2], sys.argv[3:]
+    commit = read(os.path.join(logs, "commit"), "unknown")
+    changes = [line for line in read(os.path.join(logs, "changes")).splitlines() if line.strip()]
+    started = read(os.path.join(logs, "started"), "an unrecorded time")
+    tree = "a clean tree" if not changes else f"a tree with uncommitted changes to {len(changes)} files"
+
+    rows = []
+    total = 0.0
+    peak = 0.0
+    stopped = None
+    for step in steps:
+        figures = step_figures(logs, step)
+        if figures is None:
+            rows.append((step, "not run", "", ""))
+            continue
+        if figures["status"] != 0 and stopped is None:
+            stopped = step
+        total += figures["wall"] or 0.0
+        peak = max(peak, figures["memory"] or 0.0)
+        rows.append((step, "passed" if figures["status"] == 0 else f"failed ({figures['status']})",
+                     duration(figures["wall"]) if figures["wall"] is not None else "",
+                     f"{figures['memory']:,.0f}" if figures["memory"] is not None else ""))
+
+    if stopped:
+        outcome = f"The run stopped at ``{stopped}``, whose log is build/signoff_make/{stopped}.log."
+    elif any(row[1] == "not run" for row in rows):
+        outcome = "The run ended before every step had started."
+    else:
+        outcome = "Every step passed."
+
+    lines = ["make signoff", "============", "",
+             f"``make signoff`` ran on commit {commit} in {tree}, from {started}. {outcome} "
+             "Wall time and peak memory are those of GNU time for each step. Peak memory is the "
+             "resident size of the step's largest process.", "",
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - Step", "     - Result", "     - Wall time", "     - Peak memory (MB)"]
+    for row in rows + [("all steps", "", duration(total), f"{peak:,.0f}")]:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}".rstrip() for cell in row[1:]]
+    with open(record, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"signoff: record in {record}, {outcome}")
+
+
+if __name__ == "__main__":
+    main()

@@ -41,9 +41,14 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
-| `make scan-check`, `make reset-check`, `make flat-timing`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, and the targets that sign-off does not measure |
+| `make scan-check`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure. Each has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
+| `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views from its final database, `signoff run` on each level, and `make checks`, one step at a time. The wall time and peak memory of each step go into runs/signoff_make.rst, with the commit it ran on. |
 
 `.ci/run` installs what is missing and calls `make -j4 ci`.
+
+The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
+
+`make signoff` has no ECO step yet. The ECO on the routed lane has no make targets, so `ECO_SIGNOFF_TARGETS` in the Makefile is empty and the ECO revision is not rebuilt or signed off by it.
 
 ## Open items
 
@@ -58,5 +63,5 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - The pivot clamp patch adds two flops, not the one that was planned, because the base revision's register request keeps only write-data bits 1 and 3. The ECO on the routed lane has not been run; only the RTL patch, its bench, its digests and a trial clamp on the placed lane exist.
 - The testbench cannot see `tone_done`, so the 57-cycle spacing of a lane's tones (design review R8) is not checked by the project's bench. It was seen in a lane-level scratch simulation that is not kept.
 - CI takes about an hour, longer than the 20 minutes it aims at, mostly in the lane's placement with its checks (about 40 minutes) and the mutants (about 15 minutes). It was rehearsed in fresh clones in two parts, which both passed.
-- The top reached global route (no overflow, setup +9.0 ps at SS, hold +11.9 ps at FF with 10,786 hold buffers, 24,794 top cells against the ceiling of 26,000). Its detailed route stopped in the second pass with 2,336 violations left. `signoff run --record` on the global-route database ends SIGNOFF OPEN with 14 checks passed; its open items are the `zfp_top` rows of `signoff/pending` (runs/top_signoff_global_route.rst). `make signoff` (every level from a clean checkout to GDS) is not written.
+- The top reached global route (no overflow, setup +9.0 ps at SS, hold +11.9 ps at FF with 10,786 hold buffers, 24,794 top cells against the ceiling of 26,000). Its detailed route stopped in the second pass with 2,336 violations left. `signoff run --record` on the global-route database ends SIGNOFF OPEN with 14 checks passed; its open items are the `zfp_top` rows of `signoff/pending` (runs/top_signoff_global_route.rst). `make signoff` is written and its dry run (`make -n signoff`) reads as intended, but it has not been run.
 - RTL freeze has not been declared.
