@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci bench bench-top bench-lane mutants early top-early trace trace-fault clean \
-	signoff signoff-run-lane signoff-run-top
+	signoff signoff-run-lane signoff-run-top lane-outline
 
 all: ci
 
@@ -60,7 +60,7 @@ clean:
 # empty.
 ECO_SIGNOFF_TARGETS =
 SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
-	lane-views top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
+	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
 	signoff-run-lane signoff-run-top checks
 SIGNOFF_LOGS = build/signoff_make
 SIGNOFF_RECORD = runs/signoff_make.rst
@@ -80,6 +80,14 @@ timed-%:
 	@echo "signoff: $* from $$(date +%H:%M)"
 	/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory $* \
 		$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1
+
+# The top's floorplan takes the lane's size from this file and refuses an
+# abstract of another size, so it is written from the lane's final database
+# and never from the abstract itself.
+lane-outline:
+	LANE_DB=build/lane/results/asap7/zfp_lane/base/6_final.odb LANE_OUTLINE=build/lane/outline.txt \
+		openroad -no_splash -no_init -exit scripts/lane_outline.tcl
+	cat build/lane/outline.txt
 
 signoff-run-lane:
 	signoff run signoff/zfp_lane.toml --out build/signoff/make_lane

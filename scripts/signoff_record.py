@@ -39,7 +39,8 @@ def main():
     commit = read(os.path.join(logs, "commit"), "unknown")
     changes = [line for line in read(os.path.join(logs, "changes")).splitlines() if line.strip()]
     started = read(os.path.join(logs, "started"), "an unrecorded time")
-    tree = "a clean tree" if not changes else f"a tree with uncommitted changes to {len(changes)} files"
+    tree = "a clean tree" if not changes else \
+        f"a tree with uncommitted changes to {len(changes)} file{'s' if len(changes) > 1 else ''}"
 
     rows = []
     total = 0.0

@@ -13,6 +13,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | after placement: lane setup WNS +17.0 ps, top +167.7 ps. After the trees: lane setup -2.3 ps and hold -46.6 ps at FF, top setup +19.4 ps and hold -47.5 ps at FF | runs/lane_outline_3to1.rst, runs/top_outline_3to1.rst, runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
+| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | 334.8 ps, mean 295.8 ps, skew 69.1 ps, on the lane's clock tree of the current layout run (placement parasitics) | runs/clock_tree_checks.rst, `make targets-check` |
 | MAC stream clock | 600 MHz | top setup WNS +423.1 ps after placement | runs/top_outline_3to1.rst |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433 | bench `+test=workload` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers | `make program` |
@@ -42,7 +43,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
 | `make scan-check`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure. Each has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
-| `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views from its final database, `signoff run` on each level, and `make checks`, one step at a time. The wall time and peak memory of each step go into runs/signoff_make.rst, with the commit it ran on. |
+| `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`, one step at a time. The wall time and peak memory of each step go into runs/signoff_make.rst, with the commit it ran on. |
 
 `.ci/run` installs what is missing and calls `make -j4 ci`.
 
