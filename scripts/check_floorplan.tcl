@@ -40,39 +40,7 @@ set tech [[ord::get_db] getTech]
 set die [$block getDieArea]
 
 # pin sides and layers
-set misplaced 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-  set side ""
-  if {[$box xMin] == [$die xMin]} {set side west}
-  if {[$box xMax] == [$die xMax]} {set side east}
-  if {[$box yMax] == [$die yMax]} {set side north}
-  if {[$box yMin] == [$die yMin]} {set side south}
-  set expected ""
-  foreach {edge layers patterns} $sides {
-    foreach pattern $patterns {
-      if {$expected eq "" && [string match $pattern $name]} {
-        set expected $edge
-        set expected_layers $layers
-      }
-    }
-  }
-  if {$expected eq ""} {
-    checks::fail "pin $name has no planned side"
-    incr misplaced
-  } elseif {$side ne $expected || $layer ni $expected_layers} {
-    checks::fail "pin $name is on the $side edge on $layer, planned $expected on $expected_layers"
-    incr misplaced
-  }
-}
-if {!$misplaced} {
-  checks::pass "[llength [$block getBTerms]] pins on their planned sides and layers"
-}
+floorplan::pin_sides $block $sides
 floorplan::clock_in_middle $block
 
 # chain pins of one bit at one height on both edges

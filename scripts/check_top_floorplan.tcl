@@ -19,10 +19,10 @@ set aspect_band {2.8 3.6}
 set utilization_band {0.25 0.60}
 set cell_ceiling 26000
 set sides {
-  west  {s_axis_* m_axis_* mac_clk mac_rst_n}
-  north {core_clk core_rst_n}
-  east  {map_*}
-  south {scan_en scan_in* scan_out*}
+  west  {} {s_axis_* m_axis_* mac_clk mac_rst_n}
+  north {} {core_clk core_rst_n}
+  east  {} {map_*}
+  south {} {scan_en scan_in* scan_out*}
 }
 
 proc box_um {box} {
@@ -47,7 +47,6 @@ if {$aspect < $low || $aspect > $high} {
 }
 
 set block [ord::get_db_block]
-set die [$block getDieArea]
 
 # macros: legal, lanes in name order west to east in R0, srams in R0 and MY
 checks::macros_legal {R0 MY}
@@ -97,34 +96,7 @@ if {$turned} {
 }
 
 # pins: side, clock in the middle of the north edge
-set misplaced 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set name [$bterm getName]
-  set box [[lindex [$bterm getBPins] 0] getBBox]
-  set side ""
-  if {[$box xMin] == [$die xMin]} {set side west}
-  if {[$box xMax] == [$die xMax]} {set side east}
-  if {[$box yMax] == [$die yMax]} {set side north}
-  if {[$box yMin] == [$die yMin]} {set side south}
-  set expected ""
-  foreach {edge patterns} $sides {
-    foreach pattern $patterns {
-      if {$expected eq "" && [string match $pattern $name]} {
-        set expected $edge
-      }
-    }
-  }
-  if {$expected eq "" || $side ne $expected} {
-    checks::fail "pin $name is on the '$side' edge, planned '$expected'"
-    incr misplaced
-  }
-}
-if {!$misplaced} {
-  checks::pass "[llength [$block getBTerms]] pins on their planned sides"
-}
+floorplan::pin_sides $block $sides
 floorplan::clock_in_middle $block
 
 # mac domain registers and clock gates within the strip along the west edge

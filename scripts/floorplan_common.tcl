@@ -60,6 +60,50 @@ namespace eval floorplan {
     return $block
   }
 
+  # sides holds an edge, its layers and its port patterns for each edge. An
+  # empty layer list takes any layer.
+  proc pin_sides {block sides} {
+    set die [$block getDieArea]
+    set misplaced 0
+    set layered 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set name [$bterm getName]
+      set pin [lindex [$bterm getBPins] 0]
+      set box [$pin getBBox]
+      set layer [[[lindex [$pin getBoxes] 0] getTechLayer] getName]
+      set side ""
+      if {[$box xMin] == [$die xMin]} {set side west}
+      if {[$box xMax] == [$die xMax]} {set side east}
+      if {[$box yMax] == [$die yMax]} {set side north}
+      if {[$box yMin] == [$die yMin]} {set side south}
+      set expected ""
+      foreach {edge layers patterns} $sides {
+        foreach pattern $patterns {
+          if {$expected eq "" && [string match $pattern $name]} {
+            set expected $edge
+            set expected_layers $layers
+          }
+        }
+      }
+      if {$expected eq ""} {
+        checks::fail "pin $name has no planned side"
+        incr misplaced
+      } elseif {$side ne $expected || ([llength $expected_layers] && $layer ni $expected_layers)} {
+        checks::fail "pin $name is on the $side edge on $layer, planned $expected on [join $expected_layers]"
+        incr misplaced
+      }
+      if {[llength $expected_layers]} {
+        set layered 1
+      }
+    }
+    if {!$misplaced} {
+      checks::pass "[llength [$block getBTerms]] pins on their planned sides[expr {$layered ? " and layers" : ""}]"
+    }
+  }
+
   proc clock_in_middle {block} {
     set die [$block getDieArea]
     set clock_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
