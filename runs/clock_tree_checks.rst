@@ -39,6 +39,18 @@ The lane misses the plan's 200 ps at SS by 134.8 ps at its latest register, so `
    targets: lane clock insertion: 265.7 / 295.8 / 334.8 ps min / mean / max over 7,539 registers (lane at most 200 ps at SS, latest register): FAIL
    targets: lane core_clk skew at SS: 69.1 ps over 7,539 registers, SRAM clock pins 241.4 to 260.7 ps (reported, no limit in the plan): reported
 
+Top, separate build
+-------------------
+
+The layout run has no top database yet. To exercise the top's branch, a top was synthesized, placed and given its tree in a separate build, on lane views written from the lane's ``4_cts.odb`` by the steps of ``flow/lane/write_views.tcl``. Its figures say nothing about the layout run's top and are given only to show what the script reports. Each lane clock pin counts as one sink, whose registers span the pin's arrival plus the view's shortest (249.0 ps) to longest (385.5 ps) clock tree path at SS::
+
+   core_clk: 2071 register sinks (4 of them lane pins), insertion min 828.9  mean 942.4  max 1029.0 ps, skew 200.2 ps
+     u_lane0/core_clk         pin 611.6 ps, lane registers 860.6 to 997.0 ps
+     8 SRAM clock pins, insertion 844.9 to 912.1 ps
+   mac_clk: 997 register sinks, insertion min 185.9  mean 193.9  max 199.2 ps, skew 13.4 ps
+
+The same script was run in ``sta`` on the netlists and SPEF that ``scripts/placed_views.tcl`` writes from the two ``4_cts.odb``, which exercises the branch that the final views will take. The lane gave 302.2 / 334.3 / 402.5 ps and the top 1,103.7 ps of mean core_clk insertion. These are higher than the figures above because ``placed_views.tcl`` estimates clock wires with the kit's generic clock resistance, which is 2.7 times that of M5.
+
 Faults
 ------
 
@@ -67,4 +79,4 @@ The flat timing fault ran on the placed views (``CHECK_STAGE=placed``, ideal clo
 Not covered
 -----------
 
-No final database exists, so the SPEF branch of ``clock_tree.tcl`` and the flat timing on ``6_final.v`` and ``6_final.spef`` of both levels have not been run. The top's tree was measured only on a top of a separate build, not on the layout run's own top.
+No final database exists, so neither ``clock_tree.tcl`` nor the flat timing has read a routed netlist with extracted SPEF. The top's tree was measured only on a top of a separate build, not on the layout run's own top.

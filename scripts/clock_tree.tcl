@@ -88,7 +88,7 @@ if {$ideal} {
 }
 if {$spef ne ""} {
   read_spef $spef
-  set parasitics "extracted, $spef"
+  set parasitics "read from $spef"
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   set_wire_rc -clock -layer M5
