@@ -53,9 +53,10 @@ clean:
 	rm -rf build/*
 
 # Sign-off from the sources: both levels are removed and rebuilt to GDS, the
-# lane's views are written from its final database, then each level is
+# lane's views and outline come from its final database, then each level is
 # signed off and the own checks run. Each step runs alone, with the others
-# taken as done, and its wall time and peak memory go into the record.
+# taken as done, and its wall time and peak memory go into the record. The
+# steps run with -k so that every check runs even after one has failed.
 # The routed ECO stage has no make targets yet, so ECO_SIGNOFF_TARGETS is
 # empty.
 ECO_SIGNOFF_TARGETS =
@@ -71,6 +72,7 @@ signoff:
 	git rev-parse HEAD > $(SIGNOFF_LOGS)/commit
 	git status --porcelain --untracked-files=no > $(SIGNOFF_LOGS)/changes
 	date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/started
+# make -n runs the next line alone, so it makes its own folder
 	mkdir -p $(SIGNOFF_LOGS); $(MAKE) --no-print-directory -j1 $(addprefix timed-,$(SIGNOFF_STEPS)); \
 		echo $$? > $(SIGNOFF_LOGS)/status
 	python3 scripts/signoff_record.py $(SIGNOFF_LOGS) $(SIGNOFF_RECORD) $(SIGNOFF_STEPS)
@@ -78,7 +80,7 @@ signoff:
 
 timed-%:
 	@echo "signoff: $* from $$(date +%H:%M)"
-	/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory $* \
+	/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory -k $* \
 		$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1
 
 # The top's floorplan takes the lane's size from this file and refuses an
