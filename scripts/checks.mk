@@ -120,7 +120,7 @@ flat-timing: $(FLAT_INPUTS)
 	done; \
 	exit $$status
 
-# flat timing must fail when a net into lane 0 is one period slower
+# flat timing must fail when the top cell in front of lane 0 is slowed
 flat-timing-fault: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS_BUILD)/flat
 	if FLAT_FAULT=top_to_lane FLAT_MODE=func FLAT_CORNER=slow $(FLAT_RUN) > $(CHECKS_BUILD)/flat/fault.log 2>&1; then \
@@ -144,7 +144,8 @@ clock-tree-lane clock-tree-top: clock-tree-%:
 	done; \
 	exit $$status
 
-# utilization, channels, aspect, SLVT share, east latency and lane trace
+# utilization, channels, aspect, SLVT share, east latency, lane trace, and
+# the clock insertion and skew
 targets-check:
 	python3 scripts/check_targets.py $(TARGET_INPUTS) --work $(CHECKS_BUILD)/targets
 
