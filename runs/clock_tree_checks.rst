@@ -68,13 +68,18 @@ Each new check was run once on a bad input and failed.
    * - skew
      - the lane's floorplan database, which has no tree
      - FAIL, no clock buffer drives a register of core_clk
-   * - flat timing
+   * - flat timing, placed views, ideal clocks
      - the last top cell on the worst setup path into ``u_lane0`` (``input752``, ``BUFx2``) derated 17.6-fold late
      - FAIL, top to lane setup -532.6 ps against +508.8 ps without the fault
+   * - flat timing, ``4_cts.odb`` views, propagated clocks
+     - the same, here ``hold11746`` (``BUFx2``) derated 28.7-fold late
+     - FAIL, top to lane setup -558.5 ps against +10.4 ps without the fault
 
 The insertion fault fails on a lane that already fails, so it shows only that the judgement reads the figure. No database in this run meets 200 ps.
 
-The flat timing fault ran on the placed views (``CHECK_STAGE=placed``, ideal clocks) of the lane's ``3_place.odb`` and a top placed for this purpose in a separate build on lane views written from the lane's floorplan database. Without the fault, the four sessions miss only hold inside the top and inside the lanes at SS and FF in mode ``func`` (-6.3 and -12.9 ps at worst), as expected before the trees. ``make targets-check-fault`` failed all eight checks on their bad inputs.
+The first flat timing fault ran on the placed views (``CHECK_STAGE=placed``, ideal clocks) of the lane's ``3_place.odb`` and a top placed for this purpose in a separate build on lane views written from the lane's floorplan database. Without the fault, the four sessions miss only hold inside the top and inside the lanes at SS and FF in mode ``func`` (-6.3 and -12.9 ps at worst), as expected before the trees. ``make targets-check-fault`` failed all eight checks on their bad inputs.
+
+The second ran with ``CHECK_STAGE=cts`` on views of the lane's ``4_cts.odb`` and of the separate top's, so the clocks were propagated through both trees and the top-to-lane paths saw the lanes' own insertion. A session took about 20 minutes there, against about 5 with ideal clocks, and only mode ``func`` at SS was run to the end without the fault. The slack figures of that top are not the project's.
 
 Not covered
 -----------
