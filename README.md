@@ -42,7 +42,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
-| `make scan-check`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure. Each has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
+| `make scan-check`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure, among them the lane's insertion limit. Each of them but `make clock-tree`, which only reports, has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
 | `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`, one step at a time. The wall time and peak memory of each step go into runs/signoff_make.rst, with the commit it ran on. |
 
 `.ci/run` installs what is missing and calls `make -j4 ci`.
