@@ -79,7 +79,7 @@ The insertion fault fails on a lane that already fails, so it shows only that th
 
 The first flat timing fault ran on the placed views (``CHECK_STAGE=placed``, ideal clocks) of the lane's ``3_place.odb`` and a top placed for this purpose in a separate build on lane views written from the lane's floorplan database. Without the fault, the four sessions miss only hold inside the top and inside the lanes at SS and FF in mode ``func`` (-6.3 and -12.9 ps at worst), as expected before the trees. ``make targets-check-fault`` failed all eight checks on their bad inputs.
 
-The second ran with ``CHECK_STAGE=cts`` on views of the lane's ``4_cts.odb`` and of the separate top's, so the clocks were propagated through both trees and the top-to-lane paths saw the lanes' own insertion. A session took about 20 minutes there, against about 5 with ideal clocks, and only mode ``func`` at SS was run to the end without the fault. The slack figures of that top are not the project's.
+The second ran with ``CHECK_STAGE=cts`` on views of the lane's ``4_cts.odb`` and of the separate top's, so the clocks were propagated through both trees and the top-to-lane paths saw the lanes' own insertion. A session took about 20 minutes there, against about 5 with ideal clocks. Mode ``func`` ran at SS and FF, and the two ``shift`` sessions were stopped for time. The slack figures of that top are not the project's, but the FF session shows what the flat run is for: its worst top-to-lane hold was -322.1 ps, from ``u_map_port.pre_rd_addr[4]`` into ``u_lane0/u_store/request_address[4]``, a path that the top's own timing against the lane's view does not see in that form.
 
 Not covered
 -----------
