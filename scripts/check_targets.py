@@ -11,14 +11,16 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
-CHECKS = ("utilization", "channels", "aspect", "slvt", "latency", "trace")
+import icarus_rtl  # noqa: E402
+
+CHECKS = ("utilization", "channels", "aspect", "slvt", "latency", "trace", "insertion", "skew")
 UTILIZATION_START = {"lane": 0.50, "top": 0.52}
 CHANNEL_MAX_UM = 12.0
 ASPECT_BAND = (2.8, 3.2)
 SLVT_MAX = 0.28
+LANE_INSERTION_MAX_PS = 200.0
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 LATENCY_BENCH = "tests/latency/zfp_latency_tb.sv"
-MODELS = ["models/fakeram_256x128.v", "models/fakeregfile_128x64.v", "models/ICGx1_ASAP7_75t_L.v"]
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL", "ENDCAP")
 
 
@@ -243,49 +245,35 @@ LATENCY_FAULT = (
 
 
 def check_latency(args, results):
-    from reset_xcheck import flatten_tables, index_tables
-
     work = os.path.join(args.work, "latency")
-    os.makedirs(work)
-    design = json.load(open(os.path.join(ROOT, "design.json")))
     limit = "map_rd_valid 8 cycles after map_rd_en"
-    package = [name for name in design["files"] if os.path.basename(name) == "zfp_program_pkg.sv"]
-    package_text, tables = flatten_tables(open(os.path.join(ROOT, package[0])).read())
-    sources = []
-    for name in design["files"]:
-        if name == package[0]:
-            text = package_text
-        else:
-            text = index_tables(open(os.path.join(ROOT, name)).read(), tables)
-        if args.fault == "latency" and os.path.basename(name) == "zfp_map_port.sv":
-            for old, new in LATENCY_FAULT:
-                if text.count(old) != 1:
-                    results.add("east read latency", limit, "fault: zfp_map_port.sv has changed", "FAIL")
-                    return
-                text = text.replace(old, new)
-        copy = os.path.join(work, os.path.basename(name))
-        with open(copy, "w") as handle:
-            handle.write(text)
-        sources.append(copy)
+
+    def add_register(text):
+        for old, new in LATENCY_FAULT:
+            if text.count(old) != 1:
+                raise icarus_rtl.CopyError("fault: zfp_map_port.sv has changed")
+            text = text.replace(old, new)
+        return text
+
+    try:
+        sources, _ = icarus_rtl.write_rtl(work, {"zfp_map_port.sv": add_register} if args.fault == "latency" else None)
+    except icarus_rtl.CopyError as error:
+        results.add("east read latency", limit, str(error), "FAIL")
+        return
 
     binary = os.path.join(work, "latency.vvp")
     log = os.path.join(work, "build.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "zfp_latency_tb"]
-                                + [os.path.join(ROOT, name) for name in MODELS] + sources
-                                + [os.path.join(ROOT, LATENCY_BENCH)], stdout=handle, stderr=subprocess.STDOUT)
-    if result.returncode != 0:
-        results.add("east read latency", limit, f"iverilog ended with {result.returncode}, see {log}", "FAIL")
+    status = icarus_rtl.compile_bench(binary, "zfp_latency_tb", sources, LATENCY_BENCH, log)
+    if status != 0:
+        results.add("east read latency", limit, f"iverilog ended with {status}, see {log}", "FAIL")
         return
     log = os.path.join(work, "sim.log")
-    with open(log, "w") as handle:
-        result = subprocess.run(["vvp", "-n", binary], stdout=handle, stderr=subprocess.STDOUT)
-    lines = open(log).read().splitlines()
+    status, lines = icarus_rtl.simulate(binary, log)
     for line in lines:
         if line.startswith("latency: "):
             print(f"targets: {line}")
     summary = [line for line in lines if line.startswith("latency: ") and " reads, " in line]
-    if result.returncode != 0 or not summary:
+    if status != 0 or not summary:
         results.add("east read latency", limit, f"the simulation ended without a result, see {log}", "FAIL")
     elif "LATENCY PASS 8 cycles" in lines:
         results.add("east read latency", limit, summary[0][len("latency: "):] + ", each 8 cycles", "pass")
@@ -309,6 +297,71 @@ def check_trace(args, results):
     results.add("lane trace", limit, f"'{' '.join(command[:3])}' ended with {result.returncode}: {tail[0]}", verdict)
 
 
+def measure_clock(args, level, database, spef, fault):
+    log = os.path.join(args.work, f"clock_{level}{'_fault' if fault else ''}.log")
+    env = dict(os.environ, FLOW_HOME=os.environ.get("FLOW_HOME", "/opt/orfs/flow"), CLOCK_LEVEL=level,
+               CLOCK_CORNER="slow", CLOCK_DB=database, CLOCK_SPEF=spef or "",
+               CLOCK_FAULT="insertion" if fault == "insertion" else "",
+               LANE_VIEWS=args.lane_views, CHECK_THREADS=str(args.threads))
+    with open(log, "w") as handle:
+        result = subprocess.run(["openroad", "-no_splash", "-no_init", "-exit", "-threads", str(args.threads),
+                                 os.path.join(ROOT, "scripts", "clock_tree.tcl")],
+                                env=env, stdout=handle, stderr=subprocess.STDOUT)
+    lines = open(log).read().splitlines()
+    clocks = {}
+    for line in lines:
+        if line.startswith("CLOCK ") and not line.startswith("CLOCK TREE "):
+            words = line.split()
+            clocks[words[1]] = {key: float(value) for key, value in zip(words[2::2], words[3::2])}
+    problems = [line[len("FAIL: "):] for line in lines if line.startswith("FAIL: ")]
+    if result.returncode != 0 or "CLOCK TREE MEASURED" not in lines:
+        problems = problems or [f"OpenROAD ended with {result.returncode}"]
+    return clocks, "; ".join(problems) + f", see {log}" if problems else ""
+
+
+def check_clocks(args, results):
+    measured = {}
+
+    def clock_figures(level, fault=""):
+        if (level, fault) not in measured:
+            database = args.lane_db if level == "lane" else args.top_db
+            spef = args.lane_spef if level == "lane" else args.top_spef
+            # the skew fault names the lane's floorplan, which has no tree
+            if fault == "skew":
+                database, spef = args.lane_floorplan, ""
+            measured[(level, fault)] = measure_clock(args, level, database, spef, fault)
+        return measured[(level, fault)]
+
+    if "insertion" in args.only:
+        limit = f"lane at most {LANE_INSERTION_MAX_PS:g} ps at SS, latest register"
+        clocks, error = clock_figures("lane", "insertion" if args.fault == "insertion" else "")
+        if "core_clk" not in clocks:
+            results.add("lane clock insertion", limit, error or "core_clk not measured", "FAIL")
+        else:
+            figure = clocks["core_clk"]
+            verdict = "pass" if figure["max"] <= LANE_INSERTION_MAX_PS and not error else "FAIL"
+            results.add("lane clock insertion", limit,
+                        f"{figure['min']:.1f} / {figure['mean']:.1f} / {figure['max']:.1f} ps min / mean / max over "
+                        f"{figure['registers']:,.0f} registers" + (f" ({error})" if error else ""), verdict)
+
+    if "skew" in args.only:
+        for level in ("lane", "top"):
+            fault = "skew" if args.fault == "skew" and level == "lane" else ""
+            clocks, error = clock_figures(level, fault)
+            if not clocks:
+                results.add(f"{level} clock skew", "reported, no limit in the plan", error, "FAIL")
+            for name, figure in sorted(clocks.items()):
+                detail = f"{figure['skew']:.1f} ps over {figure['registers']:,.0f} registers"
+                if figure["lanes"]:
+                    detail += f" with {figure['lanes']:.0f} lane pins"
+                if figure["srams"]:
+                    detail += f", SRAM clock pins {figure['sram_min']:.1f} to {figure['sram_max']:.1f} ps"
+                if error:
+                    detail += f" ({error})"
+                results.add(f"{level} {name} skew at SS", "reported, no limit in the plan", detail,
+                            "FAIL" if error else "reported")
+
+
 def main():
     if len(sys.argv) == 3 and sys.argv[1] == "--measure":
         measure(json.load(open(sys.argv[2])))
@@ -319,6 +372,10 @@ def main():
     parser.add_argument("--top-floorplan", required=True)
     parser.add_argument("--lane-db", required=True, help="final or placed lane database")
     parser.add_argument("--top-db", required=True, help="final or placed top database")
+    parser.add_argument("--lane-spef", help="extracted lane parasitics; without them they are estimated")
+    parser.add_argument("--top-spef", help="extracted top parasitics")
+    parser.add_argument("--lane-views", default=os.path.join(ROOT, "build", "lane", "views"),
+                        help="the lane's timing views, for the top's clock tree")
     parser.add_argument("--work", required=True)
     parser.add_argument("--only", nargs="+", choices=CHECKS, default=list(CHECKS))
     parser.add_argument("--fault", choices=CHECKS, help="feed that check a bad input, which it must fail")
@@ -337,6 +394,8 @@ def main():
         check_latency(args, results)
     if "trace" in args.only:
         check_trace(args, results)
+    if "insertion" in args.only or "skew" in args.only:
+        check_clocks(args, results)
 
     print(f"targets: {time.time() - started:.0f} s")
     if results.failures:
