@@ -119,12 +119,12 @@ def cell_models(work, masters):
     run(["yosys", "-q", "-p", f"{script} write_verilog -noattr {models}"], os.path.join(work, "cells.log"))
     known = set(MODULE.findall(open(models).read()))
 
-    # Liberty gives no function for the clock gate, so each flavour in use
+    # Liberty gives no function for the clock gate, so each size and flavour in use
     # gets a renamed copy of the project's own model.
     gate_text = open(os.path.join(ROOT, CLOCK_GATE_MODEL)).read()
     extra = []
     for master in sorted(masters - known):
-        if re.fullmatch(r"ICGx1_ASAP7_75t_(L|SL|R)", master):
+        if re.fullmatch(r"ICGx\d+_ASAP7_75t_(L|SL|R)", master):
             extra.append(gate_text.replace("ICGx1_ASAP7_75t_L", master))
         elif re.fullmatch(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+", master):
             extra.append(f"module {master};\nendmodule\n")
