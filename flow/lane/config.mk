@@ -67,6 +67,9 @@ export LANE_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export LANE_HOLD_BUFFER_PERCENT = 9
 
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
+
 # finish
 # The fake register files have no layout.
 export GDS_ALLOW_EMPTY = fakeregfile.*
