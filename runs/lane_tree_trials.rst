@@ -78,4 +78,29 @@ Global routing of that database warned about one net::
 
    [WARNING GRT-0281] Net scan_en has a large fanout of 7649 terminals.
 
-The functional SDC held ``scan_en`` at 0 by case analysis, and port buffering and design repair skip a port held so, which left the port driving every scan enable itself. The flow now leaves ``scan_en`` free (``SCAN_EN_FREE``), and the lane was placed again from its floorplan.
+The functional SDC held ``scan_en`` at 0 by case analysis, and port buffering and design repair skip a port held so, which left the port driving every scan enable itself. The flow now leaves ``scan_en`` free (``SCAN_EN_FREE``) and untimed, and the lane was synthesized and placed again.
+
+The lane's tree
+---------------
+
+On the new placement (setup +122.4 ps at SS and hold -13.0 ps at FF before the tree, 63,996 cells, 49.5% utilization, 23.5% SLVT), ``make lane-cts`` took 8 minutes. Hold repair found 2,768 endpoints (worst -110.9 ps at FF) and inserted 4,553 buffers. The flow's figures at the end of the stage, on placement parasitics, are -3.9 ps of setup at SS and +14.4 ps of hold at FF.
+
+``make clock-tree-lane CHECK_STAGE=cts`` measures the tree from the clock pin, without the SDC's port driver, as the midpoint of early and late arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion min / mean / max (ps)
+     - Skew (ps)
+     - SRAM clock pins (ps)
+   * - SS
+     - 258.7 / 293.6 / 349.7
+     - 91.0
+     - 238.4 to 257.7
+   * - FF
+     - 169.7 / 194.3 / 246.2
+     - 76.4
+     - 166.5 to 185.4
+
+The plan's 200 ps at SS is missed by 150 ps at the latest register. This is the second attempt, after the first tree's 374 ps mean; both used the stock builder. It stays open in signoff/pending.
