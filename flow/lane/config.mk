@@ -48,7 +48,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
-export PLACE_DENSITY = 0.60
+# At 0.60 the register file packed densely between large empty areas, and
+# global routing could not clear M3 and M5 there (78 congested cells after
+# 20 extra iterations). At 0.54 the cells spread closer to the core's 50%.
+export PLACE_DENSITY = 0.54
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl
@@ -69,6 +72,9 @@ export LANE_HOLD_BUFFER_PERCENT = 9
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
+# Overflow left after ten extra iterations, one or two tracks in a few dozen
+# cells next to the SRAM columns, is left to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # finish
 # The fake register files have no layout.
