@@ -1,0 +1,49 @@
+Lane global route
+=================
+
+The lane's first global route, on the tree database of the frozen RTL, did not converge. It was still removing overflow after 12 extra iterations, about 3 minutes each, and gave no figure before it ended. A separate run of the router on the same database, with no extra iterations and the overflow allowed, showed where the demand lies::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              519682        287856           55.39%             0 /  1 / 57
+   M3              667029        623249           93.44%             0 / 11 / 83499
+   M4              527269        206493           39.16%             1 /  2 / 50
+   M5              495012        348458           70.39%             0 /  6 / 22053
+   M6              362709        111779           30.82%             1 /  1 /  5
+
+The vertical layers M3 and M5 carry the lane's data between the register file, the multiply-accumulate units and the store, which lie above and below each other in a core of 110 x 205 um. The horizontal layers have room to spare. M1 is not routed and the lane ends at M6, so no other vertical layer is available.
+
+Changes
+-------
+
+Three changes were made, each after the run before it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - A
+     - M3 and M5 derated by 10% instead of the platform's 25% (``flow/lane/pre_global_route.tcl``), placement density 0.60
+     - congested cells after 5, 10, 15 and 20 extra iterations: 224, 94, 89, 78; stopped
+   * - B
+     - placement density 0.54 instead of 0.60, placed and clocked again; at most 10 extra iterations, the rest left to the detailed router
+     - 298 congested cells after 5 iterations; after 10 the router took the tree's non-default rule off one clock net (GRT-0273) and ran its 10 iterations again, three times
+   * - B, again
+     - the non-default rule taken off the lane's 237 clock nets that had one, before global routing
+     - 139 overflows left after 10 iterations
+
+The overflow that is left lies in cells next to the SRAM columns, one or two tracks each::
+
+   M2              519687        326783           62.88%             3 /  0 /  3
+   M3              789945        627793           79.47%             0 /  5 / 23
+   M4              527269        273718           51.91%             1 /  1 /  5
+   M5              570759        315202           55.23%             0 /  6 / 106
+   M6              362709        148283           40.88%             1 /  0 /  2
+
+Run B's tree stage ended at +0.9 ps of setup at SS and +14.8 ps of hold at FF, with 4,805 hold buffers. Its clock nets are routed at the default width and spacing.
+
+Not done
+--------
+
+The lane's floorplan was not changed. Placing the multiply-accumulate units beside the register file rather than above it would turn much of the demand onto the horizontal layers, but it needs region constraints that were not written.
