@@ -67,3 +67,55 @@ eco-trial-clamp:
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
 		WORK_HOME=$(ECO_BUILD)/orfs NUM_CORES=2 \
 		run RUN_SCRIPT=$(CURDIR)/eco/trial_clamp.tcl RUN_LOG_NAME_STEM=trial_clamp
+
+# ECO lane: the patched RTL through the lane's own synthesis, and the cones
+# that differ from the frozen netlist copied into the frozen database
+ECO_LANE = $(ECO_BUILD)/lane
+ECO_START = $(ECO_LANE)/start
+ECO_SYNTH_RESULTS = $(ECO_LANE)/synth/results/asap7/zfp_lane/base
+ECO_LANE_RESULTS = $(ECO_LANE)/results/asap7/zfp_lane/base
+ECO_BASE_RESULTS ?= $(LANE_RESULTS)
+ECO_STAGE ?= 6_final
+
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
+	DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=4
+
+ECO_RUN = $(ECO_ORFS) WORK_HOME=$(ECO_LANE) run RUN_SCRIPT=$(CURDIR)/eco/lane_eco.tcl \
+	ECO_BASE_NETLIST=$(ECO_START)/1_synth.odb ECO_NETLIST=$(ECO_SYNTH_RESULTS)/1_synth.odb \
+	ECO_CHAINS=$(ECO_START)/scan_chains.txt
+
+.PHONY: eco-synth eco-start eco-lane-place eco-lane eco-lane-views
+
+$(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_PATCH) $(wildcard rtl/zfp_*.sv) flow/lane/config.mk
+	$(MAKE) --no-print-directory eco-tree
+	$(ECO_ORFS) WORK_HOME=$(ECO_LANE)/synth LANE_RTL=$(ECO_TREE)/rtl synth
+
+eco-synth: $(ECO_SYNTH_RESULTS)/1_synth.odb
+
+# the frozen netlist, chains and database that the ECO starts from
+eco-start:
+	mkdir -p $(ECO_START)
+	cp $(ECO_BASE_RESULTS)/1_synth.odb $(ECO_BASE_RESULTS)/scan_chains.txt $(ECO_START)/
+	cp $(ECO_BASE_RESULTS)/$(ECO_STAGE).odb $(ECO_START)/
+	if [ -f $(ECO_BASE_RESULTS)/$(ECO_STAGE).sdc ]; then cp $(ECO_BASE_RESULTS)/$(ECO_STAGE).sdc $(ECO_START)/; fi
+
+# placement and timing on the placed lane, with estimated wires
+eco-lane-place: eco-synth
+	$(MAKE) --no-print-directory eco-start ECO_STAGE=3_place
+	$(ECO_RUN) FLOW_VARIANT=place RUN_LOG_NAME_STEM=eco_place ECO_START=$(ECO_START)/3_place.odb
+
+# the routed lane: ECO round, then the flow's final report and GDS
+eco-lane: eco-synth
+	$(MAKE) --no-print-directory eco-start ECO_STAGE=6_final
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_route ECO_START=$(ECO_START)/6_final.odb
+	cp $(ECO_START)/6_final.sdc $(ECO_LANE_RESULTS)/6_1_fill.sdc
+	$(ECO_ORFS) WORK_HOME=$(ECO_LANE) do-6_report do-gds
+
+# one corner a session, as for the frozen lane
+eco-lane-views:
+	for corner in slow typical fast; do \
+		$(ECO_ORFS) WORK_HOME=$(ECO_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lane/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc \
+			LANE_TIMING_VIEW=1 LANE_VIEW_STAGE=6_final LANE_VIEWS=$(ECO_LANE)/views || exit 1; \
+	done
