@@ -85,7 +85,7 @@ ECO_RUN = $(ECO_ORFS) WORK_HOME=$(ECO_LANE) run RUN_SCRIPT=$(CURDIR)/eco/lane_ec
 	ECO_BASE_NETLIST=$(ECO_START)/1_synth.odb ECO_NETLIST=$(ECO_SYNTH_RESULTS)/1_synth.odb \
 	ECO_CHAINS=$(ECO_START)/scan_chains.txt
 
-.PHONY: eco-synth eco-start eco-lane-place eco-lane eco-lane-views
+.PHONY: eco-synth eco-start eco-lane-early eco-lane eco-lane-views
 
 $(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_PATCH) $(wildcard rtl/zfp_*.sv) flow/lane/config.mk
 	$(MAKE) --no-print-directory eco-tree
@@ -100,10 +100,14 @@ eco-start:
 	cp $(ECO_BASE_RESULTS)/$(ECO_STAGE).odb $(ECO_START)/
 	if [ -f $(ECO_BASE_RESULTS)/$(ECO_STAGE).sdc ]; then cp $(ECO_BASE_RESULTS)/$(ECO_STAGE).sdc $(ECO_START)/; fi
 
-# placement and timing on the placed lane, with estimated wires
-eco-lane-place: eco-synth
-	$(MAKE) --no-print-directory eco-start ECO_STAGE=3_place
-	$(ECO_RUN) FLOW_VARIANT=place RUN_LOG_NAME_STEM=eco_place ECO_START=$(ECO_START)/3_place.odb
+# The same script on an earlier database of the frozen lane (3_place,
+# 4_cts or 5_1_grt), written to a variant of that name, without detailed
+# routing.
+ECO_EARLY ?= 3_place
+
+eco-lane-early: eco-synth
+	$(MAKE) --no-print-directory eco-start ECO_STAGE=$(ECO_EARLY)
+	$(ECO_RUN) FLOW_VARIANT=$(ECO_EARLY) RUN_LOG_NAME_STEM=eco_$(ECO_EARLY) ECO_START=$(ECO_START)/$(ECO_EARLY).odb
 
 # the routed lane: ECO round, then the flow's final report and GDS
 eco-lane: eco-synth
@@ -119,3 +123,32 @@ eco-lane-views:
 			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc \
 			LANE_TIMING_VIEW=1 LANE_VIEW_STAGE=6_final LANE_VIEWS=$(ECO_LANE)/views || exit 1; \
 	done
+
+# the frozen top merged with the ECO lane's GDS
+ECO_TOP = $(ECO_BUILD)/top
+ECO_TOP_RESULTS = $(ECO_TOP)/results/asap7/zfp_top/base
+ECO_TOP_FROZEN ?= $(TOP_RESULTS)
+
+.PHONY: eco-top eco-copy-configs eco-lane-signoff eco-top-signoff
+
+eco-top:
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(ECO_TOP_FROZEN)/1_2_yosys.v $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.def \
+		$(ECO_TOP_FROZEN)/6_final.v $(ECO_TOP_FROZEN)/6_final.sdc $(ECO_TOP_RESULTS)/
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+		WORK_HOME=$(ECO_TOP) DONT_USE_CELLS='$(TOP_DONT_USE)' LANE_VIEWS=$(ECO_LANE)/views \
+		LANE_GDS=$(ECO_LANE_RESULTS)/6_final.gds do-gds
+
+# Sign-off runs from the patched copy, whose bench reads the patched cases.
+# The copy takes the configurations of the working tree.
+eco-copy-configs:
+	test -d $(ECO_TREE)/rtl || $(MAKE) --no-print-directory eco-tree
+	cp signoff/zfp_lane_eco.toml signoff/zfp_top_eco.toml signoff/pending $(ECO_TREE)/signoff/
+
+ECO_SIGNOFF_ARGS ?=
+
+eco-lane-signoff: eco-copy-configs
+	cd $(ECO_TREE) && signoff run signoff/zfp_lane_eco.toml -j 4 $(ECO_SIGNOFF_ARGS) --out build/signoff/zfp_lane_eco
+
+eco-top-signoff: eco-copy-configs
+	cd $(ECO_TREE) && signoff run signoff/zfp_top_eco.toml -j 4 $(ECO_SIGNOFF_ARGS) --out build/signoff/zfp_top_eco

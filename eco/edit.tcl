@@ -10,6 +10,7 @@ namespace eval edit {
   variable moved {}
   variable touched [dict create]
   variable dropped {}
+  variable endpoints {}
   variable serial 0
 
   proc read_block {path} {
@@ -184,6 +185,7 @@ namespace eval edit {
     variable patched
     variable registers
     variable dropped
+    variable endpoints
     lassign $sink owner pin
     if {$owner eq "port"} {
       error "eco: output port $pin changes, which this script does not handle"
@@ -196,6 +198,7 @@ namespace eval edit {
       return
     }
     set net [net_for [cones::sink_net $patched $sink]]
+    lappend endpoints $owner/$pin
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
     if {$old eq $net} {
@@ -285,7 +288,6 @@ namespace eval edit {
   proc place {region_name} {
     variable block
     variable added
-    variable moved
     set region [$block findRegion $region_name]
     set group [$block findGroup $region_name]
     set box [lindex [$region getBoundaries] 0]
@@ -322,7 +324,19 @@ namespace eval edit {
     foreach inst $added {
       $group addInst $inst
     }
+    legalize
+    utl::info FLW 953 "eco: [llength $added] cells placed in $region_name"
+  }
 
+  # detailed placement with every frozen cell locked
+  proc legalize {} {
+    variable block
+    variable added
+    variable moved
+    set new [dict create]
+    foreach inst $added {
+      dict set new [$inst getName] 1
+    }
     set frozen [dict create]
     foreach inst [$block getInsts] {
       if {[dict exists $new [$inst getName]]} {
@@ -342,12 +356,122 @@ namespace eval edit {
       lassign $state status location orient
       set inst [$block findInst $name]
       $inst setPlacementStatus $status
-      if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      if {([$inst getLocation] ne $location || [$inst getOrient] ne $orient) && $name ni $moved} {
         lappend moved $name
       }
     }
     check_placement -verbose
-    utl::info FLW 953 "eco: [llength $added] cells placed in $region_name, [llength $moved] frozen cells moved"
+    utl::info FLW 958 "eco: [llength $moved] frozen cells moved so far"
+  }
+
+  proc violating_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    return [lsort -unique $pins]
+  }
+
+  # A net that the patch loads beyond its slew or capacitance limit gets a
+  # buffer beside its driver for the new loads. Nets that broke the limit
+  # before the patch are left alone.
+  proc repair_drive {frozen_violations buffer_master} {
+    variable block
+    variable added
+    variable touched
+    variable serial
+    set new [dict create]
+    foreach inst $added {
+      dict set new [$inst getName] 1
+    }
+    set frozen_nets [dict create]
+    foreach pin $frozen_violations {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net ne ""} {
+        dict set frozen_nets [get_full_name $net] 1
+      }
+    }
+    set nets [dict create]
+    foreach pin [violating_pins] {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+      if {$net eq ""} {
+        continue
+      }
+      set name [get_full_name $net]
+      if {![dict exists $frozen_nets $name]} {
+        dict set nets $name 1
+      }
+    }
+    set count 0
+    dict for {name flag} $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set source [cones::driver $net]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $new [[$iterm getInst] getName]]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+      if {$source eq "" || ![llength $loads]} {
+        utl::warn FLW 959 "eco: $name breaks a drive limit and has no new loads to buffer"
+        continue
+      }
+      lassign [centre [$source getInst]] x y
+      set buffer [add_buffer $buffer_master $loads $x $y eco_drive]
+      touch $net
+      utl::info FLW 960 "eco: [llength $loads] new loads of $name behind [$buffer getName]"
+      incr count
+    }
+    return $count
+  }
+
+  # insert_buffer appends a number to the names it is given
+  proc add_buffer {master loads x y prefix} {
+    variable block
+    variable added
+    set inst [insert_buffer -buffer_cell $master -load_pins $loads \
+      -location [list [netlist::microns $x] [netlist::microns $y]] \
+      -buffer_name $prefix -net_name ${prefix}_net]
+    set buffer [$block findInst [get_full_name $inst]]
+    lappend added $buffer
+    touch [[$buffer getFirstOutput] getNet]
+    return $buffer
+  }
+
+  # delay buffers ahead of the patched register inputs that miss hold
+  proc repair_hold {buffer_master margin estimate} {
+    variable block
+    variable endpoints
+    variable added
+    variable serial
+    for {set round 0} {$round < 4} {incr round} {
+      set count 0
+      foreach name $endpoints {
+        set pin [get_pins $name]
+        set slack [slack_of [find_timing_paths -to $pin -path_delay min -scenes fast]]
+        if {$slack eq "" || $slack >= $margin} {
+          continue
+        }
+        set split [string last / $name]
+        lassign [centre [$block findInst [string range $name 0 $split-1]]] x y
+        set buffer [add_buffer $buffer_master $pin $x $y eco_hold]
+        utl::info FLW 961 [format "eco: hold %.1f ps at %s, %s added" $slack $name [$buffer getName]]
+        incr count
+      }
+      if {!$count} {
+        return
+      }
+      legalize
+      {*}$estimate
+    }
   }
 
   proc read_chains {path} {
@@ -522,7 +646,7 @@ namespace eval edit {
   proc timing_figures {} {
     set pivots {u_rsqrt/pivot* u_rsqrt/norm*}
     set first {u_rsqrt/first_*}
-    set status {u_regs/sticky_* u_regs/reg_rsp_data\[2\]*}
+    set status {u_regs/sticky_* u_regs/reg_rsp_data*}
     return [dict create \
       pivot_setup [path_slack $pivots $first max slow] \
       pivot_hold [path_slack $pivots $first min fast] \
@@ -530,7 +654,9 @@ namespace eval edit {
       status_hold [path_slack {} $status min fast] \
       setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] \
       setup_total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]] \
-      hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]]
+      hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] \
+      slew_violations [sta::max_slew_violation_count] \
+      capacitance_violations [sta::max_capacitance_violation_count]]
   }
 
   proc report_timing {tag} {
@@ -538,7 +664,7 @@ namespace eval edit {
     report_checks -from [get_cells {u_rsqrt/pivot* u_rsqrt/norm*}] -to [get_cells u_rsqrt/first_*] \
       -path_delay max -scenes slow -digits 1 -fields {fanout cap slew}
     puts "\n$tag: status registers, slow"
-    report_checks -to [get_cells {u_regs/sticky_* u_regs/reg_rsp_data\[2\]*}] -path_delay max -scenes slow -digits 1
+    report_checks -to [get_cells {u_regs/sticky_* u_regs/reg_rsp_data*}] -path_delay max -scenes slow -digits 1
   }
 
   proc report_figures {before after} {

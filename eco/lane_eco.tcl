@@ -6,33 +6,39 @@ source [file join $here cones.tcl]
 source [file join $here edit.tcl]
 set_thread_count $::env(NUM_CORES)
 
+# 3_place, 4_cts, 5_1_grt or 6_final
 set start $::env(ECO_START)
-set routed [expr {![string match *3_place* [file tail $start]]}]
+set stage [file rootname [file tail $start]]
 read_db $start
 set block [ord::get_db_block]
-if {$routed} {
+if {$stage ne "3_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(LANE_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$routed} {
+if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
 }
+set global_routed [expr {$stage in {5_1_grt 6_final}}]
+set routed [expr {$stage eq "6_final"}]
 
 proc parasitics {} {
-  if {$::routed && [edit::routed]} {
+  if {$::routed} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-  } elseif {$::routed} {
+  } elseif {$::global_routed} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
 }
 
-# frozen timing
+# frozen timing, and the drive limits that the frozen lane already breaks
+# under the estimate that the edits are judged with
 parasitics
 set before [edit::timing_figures]
 edit::report_timing frozen
+estimate_parasitics -placement
+set frozen_violations [edit::violating_pins]
 
 # what the patched netlist changes
 set base_netlist [edit::read_block $::env(ECO_BASE_NETLIST)]
@@ -54,7 +60,7 @@ foreach sink $changed {
 }
 
 # routing is opened before the edits so that it follows them
-if {$routed} {
+if {$global_routed} {
   source $::env(FASTROUTE_TCL)
   remove_fillers
   global_route -start_incremental
@@ -71,11 +77,23 @@ global_connect
 # placement in the clamp region, every other cell locked
 edit::place eco_clamp
 edit::join_clock_and_scan $::env(ECO_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
+
+# drive and hold of the new logic
+estimate_parasitics -placement
+if {[edit::repair_drive $frozen_violations BUFx4f_ASAP7_75t_L]} {
+  edit::legalize
+  estimate_parasitics -placement
+}
+edit::repair_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
 edit::report_cells $::env(REPORTS_DIR)/eco_cells.txt
 
 if {$routed} {
   edit::destroy_touched_wires
+}
+if {$global_routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+}
+if {$routed} {
   edit::detailed_route $::env(REPORTS_DIR)/eco_route_drc.rpt
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
@@ -91,5 +109,5 @@ edit::report_figures $before $after
 if {$routed} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 } else {
-  write_db $::env(RESULTS_DIR)/3_place.odb
+  write_db $::env(RESULTS_DIR)/$stage.odb
 }
