@@ -643,11 +643,28 @@ namespace eval edit {
     return [slack_of [find_timing_paths {*}$options]]
   }
 
-  proc timing_figures {} {
+  # worst slack at the inputs that the patch rewires or adds
+  proc endpoint_slack {names kind scene} {
+    set pins {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      return ""
+    }
+    return [slack_of [find_timing_paths -to $pins -path_delay $kind -scenes $scene -group_path_count 200]]
+  }
+
+  proc timing_figures {{names {}}} {
     set pivots {u_rsqrt/pivot* u_rsqrt/norm*}
     set first {u_rsqrt/first_*}
     set status {u_regs/sticky_* u_regs/reg_rsp_data*}
     return [dict create \
+      patched_setup [endpoint_slack $names max slow] \
+      patched_hold [endpoint_slack $names min fast] \
       pivot_setup [path_slack $pivots $first max slow] \
       pivot_hold [path_slack $pivots $first min fast] \
       status_setup [path_slack {} $status max slow] \

@@ -32,14 +32,6 @@ proc parasitics {} {
   }
 }
 
-# frozen timing, and the drive limits that the frozen lane already breaks
-# under the estimate that the edits are judged with
-parasitics
-set before [edit::timing_figures]
-edit::report_timing frozen
-estimate_parasitics -placement
-set frozen_violations [edit::violating_pins]
-
 # what the patched netlist changes
 set base_netlist [edit::read_block $::env(ECO_BASE_NETLIST)]
 set patched [edit::read_block $::env(ECO_NETLIST)]
@@ -58,6 +50,20 @@ utl::info FLW 950 "eco: [llength $changed] register and port inputs differ from 
 foreach sink $changed {
   puts "  [join $sink /]"
 }
+set inputs {}
+foreach sink $changed {
+  if {[lindex $sink 1] ne "CLK"} {
+    lappend inputs [join $sink /]
+  }
+}
+
+# frozen timing, and the drive limits that the frozen lane already breaks
+# under the estimate that the edits are judged with
+parasitics
+set before [edit::timing_figures $inputs]
+edit::report_timing frozen
+estimate_parasitics -placement
+set frozen_violations [edit::violating_pins]
 
 # routing is opened before the edits so that it follows them
 if {$global_routed} {
@@ -102,7 +108,7 @@ if {$routed} {
 
 # timing of the patched lane
 parasitics
-set after [edit::timing_figures]
+set after [edit::timing_figures $inputs]
 edit::report_timing patched
 edit::report_figures $before $after
 
