@@ -510,12 +510,13 @@ namespace eval edit {
 
   # Each new flop takes the clock net of the nearest register on the same
   # clock in the patched netlist, and goes into the chain right after the
-  # nearest scan flop.
+  # nearest scan flop on that net, so that its shift paths see no skew.
   proc join_clock_and_scan {chains_in chains_out} {
     variable block
     variable patched
     variable patched_ids
     variable registers
+    variable endpoints
     set chains [read_chains $chains_in]
     dict for {name flop} $registers {
       set clock_id [cones::net_id $patched_ids [[[$patched findInst $name] findITerm CLK] getNet]]
@@ -548,6 +549,9 @@ namespace eval edit {
         set members [lindex $chains $index 3]
         for {set position 0} {$position < [llength $members]} {incr position} {
           set other [$block findInst [lindex $members $position]]
+          if {[[$other findITerm CLK] getNet] ne $leaf} {
+            continue
+          }
           set gap [distance $flop $other]
           if {$best eq "" || $gap < $best} {
             set best $gap
@@ -567,6 +571,10 @@ namespace eval edit {
       hook [$flop findITerm SI] [$next getNet]
       hook $next [[$flop findITerm QN] getNet]
       hook [$flop findITerm SE] [[$previous findITerm SE] getNet]
+      lappend endpoints $name/SI
+      if {[[$next getMTerm] getName] eq "SI"} {
+        lappend endpoints [[$next getInst] getName]/SI
+      }
       lset chains $index 3 [linsert $members $position+1 $name]
       utl::info FLW 955 "eco: $name joins chain $number after [$previous getName]"
     }

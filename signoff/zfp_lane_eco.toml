@@ -36,6 +36,17 @@ sdc = ["constraints/zfp_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/zfp_lane_shift.sdc"]
 
+# register bus bits that no lane register uses
+[[allow]]
+what = "constant_output"
+names = ["reg_rsp_data[16]", "reg_rsp_data[17]", "reg_rsp_data[18]", "reg_rsp_data[19]", "reg_rsp_data[20]", "reg_rsp_data[21]", "reg_rsp_data[22]", "reg_rsp_data[23]", "reg_rsp_data[24]", "reg_rsp_data[25]", "reg_rsp_data[26]", "reg_rsp_data[27]", "reg_rsp_data[28]", "reg_rsp_data[29]", "reg_rsp_data[30]", "reg_rsp_data[31]"]
+reason = "the lane registers are at most 16 bits wide, and the response carries the top's 32-bit register data, whose upper half reads 0"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_req_wdata[0]", "reg_req_wdata[4]", "reg_req_wdata[5]", "reg_req_wdata[6]", "reg_req_wdata[7]", "reg_req_wdata[8]", "reg_req_wdata[9]", "reg_req_wdata[10]", "reg_req_wdata[11]", "reg_req_wdata[12]", "reg_req_wdata[13]", "reg_req_wdata[14]", "reg_req_wdata[15]", "reg_req_wdata[16]", "reg_req_wdata[17]", "reg_req_wdata[18]", "reg_req_wdata[19]", "reg_req_wdata[20]", "reg_req_wdata[21]", "reg_req_wdata[22]", "reg_req_wdata[23]", "reg_req_wdata[24]", "reg_req_wdata[25]", "reg_req_wdata[26]", "reg_req_wdata[27]", "reg_req_wdata[28]", "reg_req_wdata[29]", "reg_req_wdata[30]", "reg_req_wdata[31]"]
+reason = "only LANE_STATUS bits 1, 2 and 3 are written (write 1 to clear), and the other write data bits have no register behind them"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
