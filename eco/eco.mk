@@ -76,10 +76,11 @@ ECO_SYNTH_RESULTS = $(ECO_LANE)/synth/results/asap7/zfp_lane/base
 ECO_LANE_RESULTS = $(ECO_LANE)/results/asap7/zfp_lane/base
 ECO_BASE_RESULTS ?= $(LANE_RESULTS)
 ECO_STAGE ?= 6_final
+ECO_CORES ?= 4
 
 ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
-	DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=4
+	DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=$(ECO_CORES)
 
 ECO_RUN = $(ECO_ORFS) WORK_HOME=$(ECO_LANE) run RUN_SCRIPT=$(CURDIR)/eco/lane_eco.tcl \
 	ECO_BASE_NETLIST=$(ECO_START)/1_synth.odb ECO_NETLIST=$(ECO_SYNTH_RESULTS)/1_synth.odb \
