@@ -88,7 +88,9 @@ ECO_RUN = $(ECO_ORFS) WORK_HOME=$(ECO_LANE) run RUN_SCRIPT=$(CURDIR)/eco/lane_ec
 
 .PHONY: eco-synth eco-start eco-lane-early eco-lane eco-lane-views
 
-$(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_PATCH) $(wildcard rtl/zfp_*.sv) flow/lane/config.mk
+ECO_LANE_RTL = $(wildcard rtl/zfp_lane*.sv) rtl/zfp_pkg.sv rtl/zfp_program_pkg.sv rtl/zfp_clock_gate.sv rtl/zfp_sram_2p.sv
+
+$(ECO_SYNTH_RESULTS)/1_synth.odb: $(ECO_PATCH) $(ECO_LANE_RTL) flow/lane/config.mk
 	$(MAKE) --no-print-directory eco-tree
 	$(ECO_ORFS) WORK_HOME=$(ECO_LANE)/synth LANE_RTL=$(ECO_TREE)/rtl synth
 
