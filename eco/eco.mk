@@ -155,3 +155,9 @@ eco-lane-signoff: eco-copy-configs
 
 eco-top-signoff: eco-copy-configs
 	cd $(ECO_TREE) && signoff run signoff/zfp_top_eco.toml -j 4 $(ECO_SIGNOFF_ARGS) --out build/signoff/zfp_top_eco
+
+# the [frozen] except list of the last ECO run, for signoff/zfp_lane_eco.toml
+eco-frozen-except:
+	python3 eco/frozen_except.py $(ECO_LANE)/reports/asap7/zfp_lane/$(ECO_VARIANT)/eco_cells.txt
+
+ECO_VARIANT ?= base
