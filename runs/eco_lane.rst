@@ -115,7 +115,7 @@ The drive buffers serve the register request logic of ``zfp_lane_regs`` (``reque
      - 14
      - 14
 
-The worst clamped path runs from ``pivot[16]`` through the copied compare and the leading-zero count into ``first_zero_pairs[0]``, 12 gates and 372.6 ps after the register on the clock tree database, against 6 gates and 195.6 ps on the frozen path. The pivot path keeps 665.1 ps of setup slack, 150.2 ps less than the frozen path. The frozen lane's worst figures do not move. The frozen tree database already missed hold at ``reg_rsp_data[2]`` (-24.8 ps), and the ECO's input to it leaves 19.0 ps.
+The worst clamped path runs from ``pivot[16]`` through the copied compare and the leading-zero count into ``first_zero_pairs[0]``, 12 gates and 372.5 ps after the register output on the clock tree database, against 6 gates and 195.8 ps on the frozen path from ``pivot[4]``. The pivot path keeps 665.1 ps of setup slack, 150.2 ps less than the frozen path. The frozen lane's worst figures do not move. The frozen tree database already missed hold at ``reg_rsp_data[2]`` (-24.8 ps), and the ECO's input to it leaves 19.0 ps.
 
 Checks
 ------
