@@ -119,12 +119,17 @@ eco-lane: eco-synth
 	cp $(ECO_START)/6_final.sdc $(ECO_LANE_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) WORK_HOME=$(ECO_LANE) do-6_report do-gds
 
-# one corner a session, as for the frozen lane
+# one corner a session, as for the frozen lane; an earlier ECO database
+# gives views with ECO_VIEW_STAGE=4_cts, in a folder of their own
+ECO_VIEW_STAGE ?= 6_final
+ECO_VIEW_VARIANT = $(if $(filter 6_final,$(ECO_VIEW_STAGE)),base,$(ECO_VIEW_STAGE))
+ECO_VIEWS ?= $(ECO_LANE)/views$(if $(filter 6_final,$(ECO_VIEW_STAGE)),,_$(ECO_VIEW_STAGE))
+
 eco-lane-views:
 	for corner in slow typical fast; do \
-		$(ECO_ORFS) WORK_HOME=$(ECO_LANE) run RUN_SCRIPT=$(CURDIR)/flow/lane/write_views.tcl \
+		$(ECO_ORFS) WORK_HOME=$(ECO_LANE) FLOW_VARIANT=$(ECO_VIEW_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/lane/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc \
-			LANE_TIMING_VIEW=1 LANE_VIEW_STAGE=6_final LANE_VIEWS=$(ECO_LANE)/views || exit 1; \
+			LANE_TIMING_VIEW=1 LANE_VIEW_STAGE=$(ECO_VIEW_STAGE) LANE_VIEWS=$(ECO_VIEWS) || exit 1; \
 	done
 
 # the frozen top merged with the ECO lane's GDS

@@ -433,6 +433,46 @@ namespace eval edit {
     return $count
   }
 
+  # An input port that only the patch reads gets a buffer at its pin, as
+  # the flow's port buffering gives every other one.
+  proc buffer_ports {master} {
+    variable block
+    variable added
+    variable touched
+    set new [dict create]
+    foreach inst $added {
+      dict set new [$inst getName] 1
+    }
+    set count 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![dict exists $touched [$net getName]]} {
+        continue
+      }
+      set loads {}
+      set frozen 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[dict exists $new [[$iterm getInst] getName]]} {
+          lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        } else {
+          set frozen 1
+        }
+      }
+      if {$frozen || ![llength $loads]} {
+        continue
+      }
+      set box [$bterm getBBox]
+      set buffer [add_buffer $master $loads [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] eco_port]
+      utl::info FLW 963 "eco: input [$bterm getName] buffered by [$buffer getName]"
+      incr count
+    }
+    return $count
+  }
+
   # insert_buffer appends a number to the names it is given
   proc add_buffer {master loads x y prefix} {
     variable block

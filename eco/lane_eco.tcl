@@ -84,7 +84,10 @@ global_connect
 edit::place eco_clamp
 edit::join_clock_and_scan $::env(ECO_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
 
-# drive and hold of the new logic
+# ports, drive and hold of the new logic
+if {[edit::buffer_ports BUFx4f_ASAP7_75t_L]} {
+  edit::legalize
+}
 estimate_parasitics -placement
 if {[edit::repair_drive $frozen_violations BUFx4f_ASAP7_75t_L]} {
   edit::legalize
