@@ -88,6 +88,7 @@ namespace eval edit {
       set flop [new_inst $twin $owner]
       set output [new_net]
       [$flop findITerm QN] connect $output
+      touch $output
       dict set registers $owner $flop
       utl::info FLW 951 "eco: new register $owner ($twin)"
     }
@@ -170,12 +171,15 @@ namespace eval edit {
     set copy [new_inst [[$gate getMaster] getName] eco_[incr serial]]
     set output [new_net]
     [$copy findITerm [[$source getMTerm] getName]] connect $output
+    touch $output
     dict set mapped $id $output
     foreach iterm [cones::signal_iterms $gate] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      [$copy findITerm [[$iterm getMTerm] getName]] connect [net_for [$iterm getNet]]
+      set input [net_for [$iterm getNet]]
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $input
+      touch $input
     }
     return $output
   }
