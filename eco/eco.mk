@@ -137,7 +137,7 @@ ECO_TOP = $(ECO_BUILD)/top
 ECO_TOP_RESULTS = $(ECO_TOP)/results/asap7/zfp_top/base
 ECO_TOP_FROZEN ?= $(TOP_RESULTS)
 
-.PHONY: eco-top eco-copy-configs eco-lane-signoff eco-top-signoff
+.PHONY: eco-top eco-top-check eco-copy-configs eco-lane-signoff eco-top-signoff
 
 eco-top:
 	mkdir -p $(ECO_TOP_RESULTS)
@@ -146,6 +146,20 @@ eco-top:
 	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 		WORK_HOME=$(ECO_TOP) DONT_USE_CELLS='$(TOP_DONT_USE)' LANE_VIEWS=$(ECO_LANE)/views \
 		LANE_GDS=$(ECO_LANE_RESULTS)/6_final.gds do-gds
+
+# the frozen top's timing with a set of lane views (the ECO lane's by
+# default), on a copy of one of its databases
+ECO_TOP_STAGE ?= 6_final
+ECO_TOP_VIEWS ?= $(ECO_LANE)/views
+
+eco-top-check:
+	mkdir -p $(ECO_TOP)/start
+	cp $(ECO_TOP_FROZEN)/$(ECO_TOP_STAGE).odb $(ECO_TOP)/start/
+	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
+		WORK_HOME=$(ECO_TOP) FLOW_VARIANT=check DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=$(ECO_CORES) \
+		LANE_VIEWS=$(ECO_TOP_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/top_check.tcl \
+		RUN_LOG_NAME_STEM=top_check_$(ECO_TOP_STAGE)_$(notdir $(ECO_TOP_VIEWS)) \
+		ECO_TOP_START=$(ECO_TOP)/start/$(ECO_TOP_STAGE).odb TOP_SDC=$(CURDIR)/constraints/zfp_top_func.sdc
 
 # Sign-off runs from the patched copy, whose bench reads the patched cases.
 # The copy takes the configurations of the working tree.

@@ -85,10 +85,11 @@ edit::place eco_clamp
 edit::join_clock_and_scan $::env(ECO_CHAINS) $::env(RESULTS_DIR)/scan_chains.txt
 
 # ports, drive and hold of the new logic
+estimate_parasitics -placement
 if {[edit::buffer_ports BUFx4f_ASAP7_75t_L]} {
   edit::legalize
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
 if {[edit::repair_drive $frozen_violations BUFx4f_ASAP7_75t_L]} {
   edit::legalize
   estimate_parasitics -placement
