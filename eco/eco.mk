@@ -157,7 +157,7 @@ eco-top-check:
 	cp $(ECO_TOP_FROZEN)/$(ECO_TOP_STAGE).odb $(ECO_TOP)/start/
 	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 		WORK_HOME=$(ECO_TOP) FLOW_VARIANT=check DONT_USE_CELLS='$(TOP_DONT_USE)' NUM_CORES=$(ECO_CORES) \
-		LANE_VIEWS=$(ECO_TOP_VIEWS) run RUN_SCRIPT=$(CURDIR)/eco/top_check.tcl \
+		LANE_VIEWS=$(abspath $(ECO_TOP_VIEWS)) run RUN_SCRIPT=$(CURDIR)/eco/top_check.tcl \
 		RUN_LOG_NAME_STEM=top_check_$(ECO_TOP_STAGE)_$(notdir $(ECO_TOP_VIEWS)) \
 		ECO_TOP_START=$(ECO_TOP)/start/$(ECO_TOP_STAGE).odb TOP_SDC=$(CURDIR)/constraints/zfp_top_func.sdc
 
