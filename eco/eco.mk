@@ -82,7 +82,14 @@ ECO_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/lane/config.mk \
 	DONT_USE_CELLS='$(LANE_DONT_USE)' NUM_CORES=$(ECO_CORES)
 
-ECO_RUN = $(ECO_ORFS) WORK_HOME=$(ECO_LANE) run RUN_SCRIPT=$(CURDIR)/eco/lane_eco.tcl \
+# The frozen top never had a hold path into reg_req_wdata[2], which no
+# base lane register reads, so its spine has no hold buffers there. With a
+# 24 ps margin inside the lane, the top missed hold at that pin by 27 ps at
+# global route, so a path from a newly read port keeps 70 ps in the lane.
+ECO_PORT_HOLD_MARGIN ?= 70
+
+ECO_RUN = $(ECO_ORFS) WORK_HOME=$(ECO_LANE) ECO_PORT_HOLD_MARGIN=$(ECO_PORT_HOLD_MARGIN) \
+	run RUN_SCRIPT=$(CURDIR)/eco/lane_eco.tcl \
 	ECO_BASE_NETLIST=$(ECO_START)/1_synth.odb ECO_NETLIST=$(ECO_SYNTH_RESULTS)/1_synth.odb \
 	ECO_CHAINS=$(ECO_START)/scan_chains.txt
 

@@ -11,6 +11,7 @@ namespace eval edit {
   variable touched [dict create]
   variable dropped {}
   variable endpoints {}
+  variable buffered_ports {}
   variable serial 0
 
   proc read_block {path} {
@@ -443,6 +444,7 @@ namespace eval edit {
     variable block
     variable added
     variable touched
+    variable buffered_ports
     set new [dict create]
     foreach inst $added {
       dict set new [$inst getName] 1
@@ -472,6 +474,7 @@ namespace eval edit {
       set buffer [add_buffer $master $loads [expr {([$box xMin] + [$box xMax]) / 2}] \
         [expr {([$box yMin] + [$box yMax]) / 2}] eco_port]
       utl::info FLW 963 "eco: input [$bterm getName] buffered by [$buffer getName]"
+      lappend buffered_ports [$bterm getName]
       incr count
     }
     return $count
@@ -490,18 +493,27 @@ namespace eval edit {
     return $buffer
   }
 
-  # delay buffers ahead of the patched register inputs that miss hold
-  proc repair_hold {buffer_master margin estimate} {
+  # Delay buffers ahead of the patched register inputs that miss hold. A
+  # path from a port that only the patch reads takes its own margin.
+  proc repair_hold {buffer_master margin port_margin estimate} {
     variable block
     variable endpoints
     variable added
     variable serial
-    for {set round 0} {$round < 4} {incr round} {
+    variable buffered_ports
+    for {set round 0} {$round < 8} {incr round} {
       set count 0
       foreach name $endpoints {
         set pin [get_pins $name]
-        set slack [slack_of [find_timing_paths -to $pin -path_delay min -scenes fast]]
-        if {$slack eq "" || $slack >= $margin} {
+        set ends [find_timing_paths -to $pin -path_delay min -scenes fast]
+        set slack [slack_of $ends]
+        set target $margin
+        foreach end $ends {
+          if {[get_full_name [lindex [[$end path] pins] 0]] in $buffered_ports} {
+            set target $port_margin
+          }
+        }
+        if {$slack eq "" || $slack >= $target} {
           continue
         }
         set split [string last / $name]

@@ -94,7 +94,8 @@ if {[edit::repair_drive $frozen_violations BUFx4f_ASAP7_75t_L]} {
   edit::legalize
   estimate_parasitics -placement
 }
-edit::repair_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) {estimate_parasitics -placement}
+edit::repair_hold BUFx2_ASAP7_75t_L $::env(HOLD_SLACK_MARGIN) $::env(ECO_PORT_HOLD_MARGIN) \
+  {estimate_parasitics -placement}
 global_connect
 edit::report_cells $::env(REPORTS_DIR)/eco_cells.txt
 
