@@ -509,7 +509,7 @@ namespace eval edit {
         set slack [slack_of $ends]
         set target $margin
         foreach end $ends {
-          if {[get_full_name [lindex [[$end path] pins] 0]] in $buffered_ports} {
+          if {[get_full_name [lindex [[$end path] pins] end]] in $buffered_ports} {
             set target $port_margin
           }
         }
