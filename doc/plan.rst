@@ -759,6 +759,6 @@ The base revision is prepared for it:
 * The pivot register and the status register are on an ungated clock leaf, so the new flop joins a leaf that clocks every cycle. The ECO script joins it to the nearest scan chain and writes the new chain order.
 * The low-density region around the first stage (see Floorplan) lets the clamp be placed without moving its neighbours.
 
-The ECO revision's layout is the frozen lane database with the patch applied by script. The patched RTL is synthesized with the lane's own settings. Every register, macro and output port input whose function differs between the frozen and the patched netlist gets the fan-in cone of the patched netlist. Nets that the frozen netlist has with the same structure are taken from the database, so only new logic is added, and cells left without loads are removed. The new registers keep their netlist names (``u_regs/sticky_clamped``, ``u_regs/request_clear_clamped``) and become scan flops. Each takes the clock leaf of the nearest register on the same clock and joins the scan chain right after the nearest flop on that leaf, and the ECO revision has its own chain file. New cells are placed in the clamp region while every frozen cell stays where it is. A new load that breaks a slew or capacitance limit gets a buffer beside its driver, and a patched register input below the flow's 15 ps hold margin gets delay buffers. Only the nets whose pins change are routed again.
+The ECO revision's layout is the frozen lane database with the patch applied by script. The patched RTL is synthesized with the lane's own settings. Every register, macro and output port input whose function differs between the frozen and the patched netlist gets the fan-in cone of the patched netlist. Nets that the frozen netlist has with the same structure are taken from the database, so only new logic is added, and cells left without loads are removed. The new registers keep their netlist names (``u_regs/sticky_clamped``, ``u_regs/request_clear_clamped``) and become scan flops. Each takes the clock leaf of the nearest register on the same clock and joins the scan chain right after the nearest flop on that leaf, and the ECO revision has its own chain file. New cells are placed in the clamp region while every frozen cell stays where it is. A new load that breaks a slew or capacitance limit gets a buffer beside its driver, and a patched register input below the flow's 15 ps hold margin gets delay buffers. An input port that only the ECO revision reads (``reg_req_wdata[2]``) gets a buffer at its pin, and its path keeps 70 ps of hold margin inside the lane, because the frozen top has no hold buffers on a bit that no base lane register reads. Only the nets whose pins change are routed again.
 
 The lane's port trace is checked against digests by ``make trace``. For every testbench run, a digest of each lane's port trace is kept from the first RTL release that passes the whole testbench (commit ``5653b23``, digests in ``tests/trace/base.digests``), and a second set from that release with the clamp patch applied (``tests/trace/eco.digests``, ``make eco-trace``). Every later base revision must match the first set and every ECO revision the second. A run added to the testbench later takes its lines in both sets from the revision that adds it, traced with and without the patch (``make eco-trace-write`` traces the patched copy), and a write must leave every older line unchanged. The one exception so far is ``+test=collisions``, whose resent feedback waits for dispatch since feedback began to wait during a sounding, so its lines were written again. The two sets are equal on every run in which no pivot falls below the floor.
