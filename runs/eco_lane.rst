@@ -25,7 +25,7 @@ New cells start at the mean place of their placed neighbours, inside the clamp r
 Runs
 ----
 
-The frozen lane was rebuilt three times during this work, on unchanged lane RTL and an identical synthesized netlist. The figures below are from the build whose placed database dates from 09:05 and whose clock tree database from 09:30. The script ran on a copy of each (``make eco-lane-early ECO_EARLY=3_place`` and ``ECO_EARLY=4_cts``, 4 threads, about 5 and 13 minutes). Timing uses ``constraints/zfp_lane_func.sdc`` with the 5% derates and placement parasitics, at SS for setup and FF for hold. The placed database has ideal clocks, the clock tree database propagated ones.
+The frozen lane was rebuilt three times during this work, on unchanged lane RTL and an identical synthesized netlist. The figures below are from the build whose placed database dates from 09:05 and whose clock tree database from 09:30. The script ran on a copy of each (``make eco-lane-early ECO_EARLY=3_place`` and ``ECO_EARLY=4_cts``, 4 threads, about 8 and 13 minutes, most of it in the rounds of hold repair). Timing uses ``constraints/zfp_lane_func.sdc`` with the 5% derates and placement parasitics, at SS for setup and FF for hold. The placed database has ideal clocks, the clock tree database propagated ones.
 
 The same 29 inputs were found on both databases, and the same cells were copied and removed. From the clock tree run::
 
@@ -57,16 +57,16 @@ The copied cone is 75 gates. Of the 39 removed cells, 21 are the inverters that 
      - 2
      - 2
    * - port buffer (``BUFx4f``)
-     - PLACED_PORT
+     - 1
      - 1
    * - drive buffers (``BUFx4f``)
-     - PLACED_DRIVE
+     - 5
      - 4
    * - hold buffers (``BUFx2``)
-     - PLACED_HOLD
+     - 3
      - 9
    * - added, in total
-     - PLACED_ADDED
+     - 86
      - 91
    * - removed
      - 39
@@ -86,38 +86,38 @@ The drive buffers serve the register request logic of ``zfp_lane_regs`` (``reque
      - Tree, frozen
      - Tree, ECO
    * - pivot register to first stage, setup at SS
-     - PLACED_PIVOT_F
-     - PLACED_PIVOT_E
+     - 841.9
+     - 669.9
      - 815.3
      - 665.1
    * - pivot register to first stage, hold at FF
-     - PLACED_PHOLD_F
-     - PLACED_PHOLD_E
+     - 22.4
+     - 22.4
      - 21.5
      - 21.5
    * - rewired and new register inputs, setup at SS
-     - PLACED_INS_F
-     - PLACED_INS_E
+     - 802.0
+     - 513.6
      - 775.8
      - 394.3
    * - rewired and new register inputs, hold at FF
-     - PLACED_INH_F
-     - PLACED_INH_E
+     - 33.2
+     - 32.0
      - -24.8
      - 23.7
    * - lane, worst setup at SS
-     - PLACED_WNS_F
-     - PLACED_WNS_E
+     - 122.4
+     - 122.4
      - 20.1
      - 20.1
    * - lane, worst hold at FF
-     - PLACED_WHS_F
-     - PLACED_WHS_E
+     - -13.0
+     - -13.0
      - -64.5
      - -64.5
    * - slew limit violations
-     - PLACED_SLEW_F
-     - PLACED_SLEW_E
+     - 0
+     - 0
      - 14
      - 14
 
