@@ -6,7 +6,7 @@ The pivot clamp was applied by script to the frozen lane's databases. ``eco/lane
 Method
 ------
 
-The script reads the frozen netlist (``1_synth.odb`` of the frozen lane) and the patched one beside the database. Both are labelled structurally, so that a net carries one id if it has the same gates over the same register outputs and ports in either netlist. A random simulation over these ids, with equal values on equal register outputs and ports, then finds the register, macro and output port inputs whose function differs. Half of the 2,048 patterns are biased towards 0 or 1, so that the wide compares of the clamp are exercised. The patched synthesis re-maps the whole of ``zfp_lane_rsqrt`` and ``zfp_lane_regs``, and a structural compare alone flagged 1,004 register inputs in four units, most of them behind the re-mapped outputs of the reciprocal square root. The simulation leaves 29::
+The script reads the frozen netlist (``1_synth.odb`` of the frozen lane) and the patched one beside the database. Both are labelled structurally, so that a net carries one id if it has the same gates over the same register outputs and ports in either netlist. A random simulation over these ids, with equal values on equal register outputs and ports, then finds the register, macro and output port inputs whose function differs. Half of the 2,048 patterns are biased towards 0 or 1, so that the wide compares of the clamp are exercised. The patched synthesis re-maps the whole of ``zfp_lane_rsqrt`` and ``zfp_lane_regs``, and a structural compare alone flagged 1,004 register inputs in four units (456 in ``u_regfile``, 394 in ``u_store``, 101 in ``u_rsqrt`` and 53 in ``u_regs``). The simulation leaves 29::
 
    [INFO FLW-0950] eco: 29 register and port inputs differ from the frozen netlist
      u_regs/reg_rsp_data\[2\]$_SDFF_PN0_/D
@@ -25,7 +25,7 @@ New cells start at the mean place of their placed neighbours, inside the clamp r
 Runs
 ----
 
-The frozen lane was rebuilt three times during this work, on unchanged lane RTL and an identical synthesized netlist. The figures below are from the build whose placed database dates from 09:05 and whose clock tree database from 09:30. The script ran on a copy of each (``make eco-lane-early ECO_EARLY=3_place`` and ``ECO_EARLY=4_cts``, 4 threads, about 8 and 13 minutes, most of it in the rounds of hold repair). Timing uses ``constraints/zfp_lane_func.sdc`` with the 5% derates and placement parasitics, at SS for setup and FF for hold. The placed database has ideal clocks, the clock tree database propagated ones.
+The frozen lane was built three times during this work, on unchanged lane RTL and an identical synthesized netlist. The figures below are from the build whose placed database dates from 09:05 and whose clock tree database from 09:30. The script ran on a copy of each (``make eco-lane-early ECO_EARLY=3_place`` and ``ECO_EARLY=4_cts``, 4 threads, about 8 and 13 minutes, most of it in the rounds of hold repair). Timing uses ``constraints/zfp_lane_func.sdc`` with the 5% derates and placement parasitics, at SS for setup and FF for hold. The placed database has ideal clocks, the clock tree database propagated ones.
 
 The same 29 inputs were found on both databases, and the same cells were copied and removed. From the clock tree run::
 
