@@ -168,11 +168,11 @@ Sign-off runs from the patched copy (``make eco-lane-signoff``), whose bench rea
      - Checks
      - Result
    * - clock tree ECO, final script
-     - structure, frozen, equiv, placement, grid, size
-     - passed
-   * - clock tree ECO, before the port buffer and margin
-     - rtl, gatesim, macros
-     - passed. grid failed once on that run with 16 supply pins of the repair buffers on no net (inserted after the script's ``global_connect``), and passed once the script connected them.
+     - structure, frozen, equiv, rtl, gatesim, placement, grid, size, macros
+     - passed (gatesim 4 of 4 items, 974 s)
+   * - clock tree ECO, an earlier run
+     - grid
+     - failed with 16 supply pins of the repair buffers on no net (inserted after the script's ``global_connect``), and passed once the script connected them
    * - placed ECO, before the port buffer and margin
      - structure, frozen, equiv
      - passed
