@@ -59,9 +59,8 @@ clean:
 # signed off and the own checks run. Each step runs alone, with the others
 # taken as done, and its wall time and peak memory go into the record. The
 # steps run with -k so that every check runs even after one has failed.
-# The routed ECO stage has no make targets yet, so ECO_SIGNOFF_TARGETS is
-# empty.
-ECO_SIGNOFF_TARGETS =
+# The ECO revision is built on the routed lane, then signed off with the top.
+ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top eco-lane-signoff eco-top-signoff
 SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
 	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
 	signoff-run-lane signoff-run-top checks

@@ -2,9 +2,9 @@
 
 Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access point radio: four users, four transmit chains, 512 tones. Channel feedback arrives as packets on a 128-bit AXI4-Stream, four solver lanes form each tone's loaded Gram matrix, factor it and solve for the precoders, and the TX spatial mapper reads them by tone address on the east port, 8 cycles after the request. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `zfp_top` around four hardened lanes `zfp_lane`.
 
-![top level after placement: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east](runs/zfp_top_place.png)
+![top level after detailed routing: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east; cells shown, wires not](runs/zfp_top_route.png)
 
-**Status: not signed off.** Both levels are placed on their designed floorplans at 850 MHz with positive setup slack at SS, and both have been taken through their clock trees. Routing, GDS and the sign-off of routed databases have not been done, so every routing, power, IR, DRC and LVS check is open, and `signoff run` on the lane's placed database ends SIGNOFF OPEN. The layouts carry the first RTL release (5653b23); the figures below come from the runs named, on the tree of this commit.
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). The top is routed with no detailed-route violation on lane views from the lane's clock tree database. The lane's own route is still running at this commit, after its global route had to be reworked for vertical congestion (runs/lane_global_route.rst), so neither level has a GDS yet and DRC and LVS are open at both. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named, on the tree of this commit.
 
 ## Targets
 
@@ -12,24 +12,26 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | after placement: lane setup WNS +17.0 ps, top +167.7 ps. After the trees: lane setup -2.3 ps and hold -46.6 ps at FF, top setup +19.4 ps and hold -47.5 ps at FF | runs/lane_outline_3to1.rst, runs/top_outline_3to1.rst, runs/lane_clock_tree.rst, runs/top_clock_tree.rst |
-| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | 334.8 ps, mean 295.8 ps, skew 69.1 ps, on the lane's clock tree of the current layout run (placement parasitics) | runs/clock_tree_checks.rst, `make targets-check` |
-| MAC stream clock | 600 MHz | top setup WNS +423.1 ps after placement | runs/top_outline_3to1.rst |
-| sounding of 512 tones | at most 8,400 core cycles | 7,433 | bench `+test=workload` |
-| tone time per lane | 64 cycles | 57 cycles with three multipliers | `make program` |
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: +122.4 ps after placement; after the tree -3.9 ps (density 0.60) and +0.9 ps (density 0.54), hold +14.4 and +14.8 ps at FF, placement parasitics. Top: after the tree +13.3 ps, hold -28.1 ps at FF; routed, sign-off figures in runs/signoff.csv | runs/lane_tree_trials.rst, runs/lane_global_route.rst, `make top-cts` log |
+| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | 339.6 ps latest, 297.5 ps mean, skew 87.3 ps (FF: 234.6, 197.6, 71.5 ps), on the lane's tree at density 0.54, placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, `make clock-tree CHECK_STAGE=cts` |
+| MAC stream clock | 600 MHz | top setup +427.0 ps after placement | `make top-place` report |
+| sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
+| tone time per lane | 64 cycles | 57 cycles with three multipliers, asserted between every two tones in the trace builds | `make program`, `make trace` |
 | east read latency | 8 cycles | 8 cycles, checked on every read of the bench | bench, `make targets-check` |
-| lane trace match | every bench run, cycle for cycle | 48 of 48 digests (base), 48 of 48 (ECO revision) | `make trace`, `make eco-trace` |
-| pivot path before the clamp | at least 250 ps of slack | +835.2 ps; 167.6 ps of trial clamp leaves +662.4 ps | runs/lane_outline_3to1.rst, runs/r3_trial_clamp.rst |
-| scan | full scan, 100 MHz shift | 7,806 lane flops in 8 chains of 975 or 976; shift simulated through every lane chain on the placed netlist, and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
+| lane trace match | every bench run, cycle for cycle | 48 of 48 digests (base), 48 of 48 (ECO revision), 12 runs | `make trace`, `make eco-trace` |
+| pivot path before the clamp | at least 250 ps of slack | +841.9 ps placed; the scripted clamp on the tree database leaves +665.1 ps | runs/eco_lane.rst |
+| scan | full scan, 100 MHz shift | 7,539 lane flops in 8 chains of 942 or 943, each clock net's flops kept together; shift simulated through every chain on placed netlists, and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
 | west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
 | east I/O | 470 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
-| SLVT share | at most 28% of cells | lane 15.5%, top 3.0%, placed | `make targets-check` |
-| starting utilization | lane 50%, top 52% | lane 49.6%, top 26.5% (missed, see Open items) | `make targets-check`, runs/top_outline_3to1.rst |
+| SLVT share | at most 28% of cells | lane 23.5%, placed | `make targets-check` |
+| starting utilization | lane 50%, top 52% | lane 49.5%, top 27.0% (missed, see Open items) | `make lane-place`, `make top-place` checks |
 | channels between lanes | at most 12 um | 8.0 um | `make targets-check` |
-| outline | about 3:1, long west to east | top core 654.5 x 218.2 um, 3.00:1; lanes 112 x 208 um | `make targets-check`, runs/lane_outline_3to1.rst |
-| layers | lane M1-M6, top M1-M7 | set in the flows; not yet routed | |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured: needs routed nets | signoff/pending |
-| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 69,587 synthesized, 67,694 placed, 77,837 after the tree; top 13,233 placed, 24,794 after global route with its hold buffers | runs/lane_synthesis_size.rst, runs/lane_clock_tree.rst |
+| outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
+| layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top: see runs/signoff.csv; lane not measured (no routed lane) | signoff/pending |
+| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree; top 14,223 placed, 24,759 after global route with its hold buffers | synthesis and placement reports |
+| coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
+| mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
 
 ## Running
 
@@ -50,7 +52,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` has no ECO step yet. The ECO on the routed lane has no make targets, so `ECO_SIGNOFF_TARGETS` in the Makefile is empty and the ECO revision is not rebuilt or signed off by it.
+`make signoff` runs the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. It has been read with `make -n` only; no full run has been made, and the routed ECO stage has not run at all, because no routed lane existed while it was written (runs/eco_lane.rst).
 
 ## Open items
 
