@@ -141,3 +141,57 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 4,357 after pass 1
      -
      - top_signoff_global_route
+   * - lane, 110 x 205 um, frozen RTL, density 0.60
+     - 0ef10ca (lane as 9bb36e1)
+     - detailed placement
+     - +122.4 / 0
+     - -13.0
+     -
+     -
+     - 9,401 + 1,685
+     - lane_tree_trials
+   * - lane tree trials, 7 settings
+     - 0ef10ca
+     - clock tree without repair
+     -
+     -
+     -
+     -
+     -
+     - lane_tree_trials
+   * - lane, density 0.60, clock tree
+     - 0ef10ca
+     - clock tree, hold repaired (4,553 buffers)
+     - -3.9 / (placement parasitics)
+     - +14.4
+     -
+     -
+     -
+     - lane_tree_trials
+   * - lane, density 0.60, global route
+     - 0ef10ca
+     - global route, stopped after 20 extra iterations (78 congested cells)
+     -
+     -
+     - 83,499 on M3 at 0 iterations (25% derate)
+     -
+     -
+     - lane_global_route
+   * - lane, density 0.54, clock tree and global route
+     - 0ef10ca
+     - global route with 139 overflows left to the detailed router; detailed route running at this commit
+     - +0.9 / (after the tree)
+     - +14.8
+     - 139 (global route)
+     -
+     -
+     - lane_global_route
+   * - top, 645.6 x 215.2 um, on the lane's tree views
+     - 0ef10ca
+     - detailed route, fill
+     - -23.5 (sign-off, 1 endpoint)
+     - -62.7 (sign-off, 10 endpoints)
+     - 0 (global route)
+     - 0 after detailed routing (4,640 after its first pass, 86 minutes on 6 threads)
+     -
+     - signoff.csv
