@@ -75,6 +75,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl
 # Overflow left after ten extra iterations, one or two tracks in a few dozen
 # cells next to the SRAM columns, is left to the detailed router.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The incremental route after the repair that follows global routing does
+# not take that allowance, and stopped with GRT-0232 after 45 minutes. Timing
+# is repaired after the tree, and the routed lane is judged by sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # finish
 # The fake register files have no layout.
