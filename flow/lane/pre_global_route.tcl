@@ -24,16 +24,3 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 935 "pre_global_route: non-default rule taken off $cleared clock nets"
-
-# The incremental routes that follow, after power recovery, read the
-# congestion allowance again from their own arguments and stopped with
-# GRT-0116, so every global_route call keeps it.
-if {[info commands ::global_route_stock] eq ""} {
-  rename ::global_route ::global_route_stock
-  proc ::global_route {args} {
-    if {"-allow_congestion" ni $args} {
-      lappend args -allow_congestion
-    }
-    ::global_route_stock {*}$args
-  }
-}
