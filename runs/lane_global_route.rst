@@ -43,6 +43,29 @@ The overflow that is left lies in cells next to the SRAM columns, one or two tra
 
 Run B's tree stage ended at +0.9 ps of setup at SS and +14.8 ps of hold at FF, with 4,805 hold buffers. Its clock nets are routed at the default width and spacing.
 
+The stage still did not finish
+------------------------------
+
+After global routing the stock stage repairs, legalizes and routes the changed nets incrementally, and that incremental route does not accept leftover overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - After global routing
+     - Result
+   * - B
+     - repair inserted 310 buffers in 206 nets
+     - the incremental route after repair ran 45 minutes and stopped with GRT-0232 (congestion too high)
+   * - C (B's tree database, repair skipped)
+     - power recovery, then the incremental route
+     - GRT-0116 (finished with congestion)
+   * - C, with the allowance added to every ``global_route`` call
+     - the incremental route passed
+     - the stage stopped at ``estimate_parasitics -global_routing`` with EST-0005: the incremental route had left no routes; the change was taken back
+
+So the lane has no global-route database from the flow, and its detailed route has not started. Two ways remain. One is a global routing step of the project's own that routes with the allowance, writes the database and the guides, and leaves the incremental steps out, so that the detailed router takes the last overflow. The other is less vertical demand, with the multiply-accumulate units beside the register file rather than above it.
+
 Not done
 --------
 
