@@ -179,7 +179,7 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - lane_global_route
    * - lane, density 0.54, clock tree and global route
      - 0ef10ca
-     - global route with 139 overflows left to the detailed router; detailed route running at this commit
+     - global route with 139 overflows left; the stage's incremental route stopped (GRT-0232 with repair, GRT-0116 without)
      - +0.9 / (after the tree)
      - +14.8
      - 139 (global route)

@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after detailed routing: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east; cells shown, wires not](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). The top is routed with no detailed-route violation on lane views from the lane's clock tree database. The lane's own route is still running at this commit, after its global route had to be reworked for vertical congestion (runs/lane_global_route.rst), so neither level has a GDS yet and DRC and LVS are open at both. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named, on the tree of this commit.
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). The top is routed with no detailed-route violation on lane views from the lane's clock tree database. The lane is not routed: its global route leaves overflow on the vertical layers M3 and M5, and the flow's stage cannot finish with overflow left (runs/lane_global_route.rst). So neither level has a GDS yet, and DRC, LVS, power and IR are open at both. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named, on the tree of this commit.
 
 ## Targets
 
@@ -58,14 +58,14 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
-- Routing, GDS, power, IR, DRC, LVS and all timing on extracted parasitics are not run at either level. The lane's detailed route was not started, because the clock tree (23.7 minutes) and hold repair took the time.
-- The lane's clock tree has 374 ps of mean insertion at SS against the plan's 200 ps, and hold at FF is -46.6 ps after the hold-buffer cap. The gated and ungated registers sit in two trees in series (runs/lane_clock_tree.rst). The top's tree balances to that insertion with long delay chains and leaves -47.5 ps of hold on scan inputs (runs/top_clock_tree.rst).
-- The lane is 2.5 times the planned cell count (69,587 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units. This is within the sign-off's synthesis ceiling of 81,000 but forced the outline change recorded as R11 in the design review.
-- The top's utilization is 26.5% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse.
-- Mutants: the top's run passes (at least 26 of 30 and 14 of 20 caught), but the lane's own draw catches 25 of 30 (83.3%). Its survivors in `zfp_lane_cmac`, `zfp_lane_regs`, `zfp_lane_input` and `zfp_lane_sequencer` have no better test yet. The top's draw leaves three survivors (a response FIFO reset term, a register-file write enable with its valid stuck at 1, and the sequencer's idle condition), which no port-level test has yet shown.
-- The lane's `rtl` equivalence fails because the layout carries 5653b23 while `rtl/` holds the cycle-exact restructuring since (same lane trace, different registers). The next lane run takes the restructured RTL.
-- The pivot clamp patch adds two flops, not the one that was planned, because the base revision's register request keeps only write-data bits 1 and 3. The ECO on the routed lane has not been run; only the RTL patch, its bench, its digests and a trial clamp on the placed lane exist.
-- The testbench cannot see `tone_done`, so the 57-cycle spacing of a lane's tones (design review R8) is not checked by the project's bench. It was seen in a lane-level scratch simulation that is not kept.
-- CI takes about an hour, longer than the 20 minutes it aims at, mostly in the lane's placement with its checks (about 40 minutes) and the mutants (about 15 minutes). It was rehearsed in fresh clones in two parts, which both passed.
-- The top reached global route (no overflow, setup +9.0 ps at SS, hold +11.9 ps at FF with 10,786 hold buffers, 24,794 top cells against the ceiling of 26,000). Its detailed route stopped in the second pass with 2,336 violations left. `signoff run --record` on the global-route database ends SIGNOFF OPEN with 14 checks passed; its open items are the `zfp_top` rows of `signoff/pending` (runs/top_signoff_global_route.rst). `make signoff` is written and its dry run (`make -n signoff`) reads as intended, but it has not been run.
-- RTL freeze has not been declared.
+- The lane is not routed. Its data runs north and south, and global routing overloads the vertical layers (M3 at 93% with 83,499 overflows at the platform's derate). With M3 and M5 derated less, density 0.54 and no non-default rule on the clock nets, 139 overflows are left, but the flow's global-route stage cannot finish with any overflow left (runs/lane_global_route.rst). A global routing step of the project's own, or a floorplan with the multiply-accumulate units beside the register file, is the next step. So the lane has no GDS, views from a routed database or full sign-off, the top has no GDS, and the own checks have not run on final netlists.
+- The lane's clock tree reaches its latest register 339.6 ps after the pin at SS, against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
+- The top is routed with no violation on the lane's tree views. Sign-off on that database (runs/signoff.csv) finds setup -23.5 ps on one path into lane 0, hold -62.7 ps on ten shift paths of the mapper port, and 15 pins over the slew limit; a scripted timing ECO on the routed top is being written. Its DRC, LVS, power and IR wait for the lane's GDS.
+- The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
+- The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
+- The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
+- Mutants: both draws pass (lane and top 29 of 30). Three lane survivors and two of the top's are taken as equivalent at the ports by reasoning, not by a proof.
+- `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
+- The lane's static-IR feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
+- CI takes about an hour, longer than the 20 minutes it aims at, mostly in the lane's placement with its checks and in the mutants and coverage.
+- `make signoff` is written and read with `make -n`, but no full run has been made.
