@@ -64,7 +64,12 @@ After global routing the stock stage repairs, legalizes and routes the changed n
      - the incremental route passed
      - the stage stopped at ``estimate_parasitics -global_routing`` with EST-0005: the incremental route had left no routes; the change was taken back
 
-So the lane has no global-route database from the flow, and its detailed route has not started. Two ways remain. One is a global routing step of the project's own that routes with the allowance, writes the database and the guides, and leaves the incremental steps out, so that the detailed router takes the last overflow. The other is less vertical demand, with the multiply-accumulate units beside the register file rather than above it.
+So the stock stage gives the lane no global-route database. The lane now has a global routing stage of its own (``flow/lane/global_route.tcl``, ``make lane-grt``), which routes once with the allowance, writes the database and the guides, and leaves the incremental steps out, so that the detailed router takes the last overflow. On run C's tree database it wrote ``5_1_grt.odb`` in 18 minutes with the same 139 overflows, and reads on global-route parasitics::
+
+   worst slack max -119.54
+   worst slack min -55.71
+
+Setup has lost 120 ps and hold 70 ps against the tree stage's placement figures, and nothing repairs them before detailed routing. The detailed route was not started, since it could not finish before this stop. The other way, less vertical demand with the multiply-accumulate units beside the register file rather than above it, was not tried.
 
 Not done
 --------

@@ -55,11 +55,14 @@ lane-cts-trial:
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/cts_trial.tcl RUN_LOG_NAME_STEM=cts_trial_$(LANE_CTS_TRIAL) \
 		LANE_CTS_TRIAL_NAME=$(LANE_CTS_TRIAL) LANE_CTS_TRIAL_ARGS='$(LANE_CTS_TRIAL_ARGS)' LANE_ICG_MASTER=$(LANE_ICG_MASTER)
 
-lane-grt:
-	$(LANE_ORFS) grt
+# global routing by the project's own stage, see flow/lane/global_route.tcl
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 
 # detailed routing takes most of the run, so it gets more threads
-lane-route:
+lane-route: lane-grt
 	$(LANE_ORFS) NUM_CORES=8 route
 
 lane-final:

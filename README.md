@@ -58,9 +58,9 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
-- The lane is not routed. Its data runs north and south, and global routing overloads the vertical layers (M3 at 93% with 83,499 overflows at the platform's derate). With M3 and M5 derated less, density 0.54 and no non-default rule on the clock nets, 139 overflows are left, but the flow's global-route stage cannot finish with any overflow left (runs/lane_global_route.rst). A global routing step of the project's own, or a floorplan with the multiply-accumulate units beside the register file, is the next step. So the lane has no GDS, views from a routed database or full sign-off, the top has no GDS, and the own checks have not run on final netlists.
+- The lane is not routed. Its data runs north and south, and global routing overloads the vertical layers (M3 at 93% with 83,499 overflows at the platform's derate). With M3 and M5 derated less, density 0.54 and no non-default rule on the clock nets, 139 overflows are left, but the flow's global-route stage cannot finish with any overflow left (runs/lane_global_route.rst). The lane's own global routing stage (`make lane-grt`) then wrote a global-route database with the overflow left to the detailed router, at -119.5 ps of setup and -55.7 ps of hold on global-route parasitics with no repair; its detailed route was not started. So the lane has no GDS, views from a routed database or full sign-off, the top has no GDS, and the own checks have not run on final netlists.
 - The lane's clock tree reaches its latest register 339.6 ps after the pin at SS, against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
-- The top is routed with no violation on the lane's tree views. Sign-off on that database (runs/signoff.csv) finds setup -23.5 ps on one path into lane 0, hold -62.7 ps on ten shift paths of the mapper port, and 15 pins over the slew limit; a scripted timing ECO on the routed top is being written. Its DRC, LVS, power and IR wait for the lane's GDS.
+- The top is routed with no violation on the lane's tree views. Sign-off on that database (runs/signoff.csv) finds setup -23.5 ps on one path into lane 0, hold -62.7 ps on ten shift paths of the mapper port, and 15 pins over the slew limit; no timing ECO has been run on it yet. Its DRC, LVS, power and IR wait for the lane's GDS.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
 - The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
