@@ -39,7 +39,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and program check, `signoff run --only lock,design,bench` on both levels, mutants, lane trace digests, the lane through global placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: model and program check, `signoff run --only lock,design,bench` on both levels, coverage (from the RTL freeze on), mutants, lane trace digests, the lane through global placement with its checks, and `signoff run --early` on both levels |
 | `make program`, `make cases` | regenerate the lane program table and the test cases from the reference model |
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
