@@ -1,5 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 4_cts.odb 4_cts.sdc
+# LANE_GRT_INPUT names the input stage: the tree database, or the one
+# that flow/lane/grt_repair.tcl repaired on global-route parasitics.
+set input [expr {[info exists ::env(LANE_GRT_INPUT)] ? $::env(LANE_GRT_INPUT) : "4_cts"}]
+load_design $input.odb $input.sdc
 source [file join [file dirname [info script]] pre_global_route.tcl]
 
 # The stock stage repairs and routes the changed nets incrementally after
