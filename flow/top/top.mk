@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	LANE_OUTLINE=$(LANE_OUTLINE)
 
 .PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-route \
-	top-final top-route-picture top-clean top-r7-column top-r7-row
+	top-route-eco top-route-report top-final top-route-picture top-clean top-r7-column top-r7-row
 
 # synthesis reads the lane's port list only
 $(TOP_BUILD)/zfp_lane_ports.sv: rtl/zfp_lane.sv
@@ -62,6 +62,31 @@ top-cts:
 # global route, detailed route and filler cells
 top-route:
 	$(TOP_ORFS) NUM_CORES=6 route
+
+# timing ECO on the routed top
+# The routed database is kept as 5_route_base.odb and every run starts from
+# it. The ECO result is written as 5_route.odb, which top-final takes. A
+# newer detailed route replaces the base.
+TOP_ECO_ENDPOINTS = $(CURDIR)/$(TOP_FLOW)/eco_endpoints.txt
+
+top-route-eco:
+	if [ ! -f $(TOP_RESULTS)/5_route_base.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_route_base.odb ]; then \
+		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_base.odb; \
+		cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_base.sdc; \
+	fi
+	$(TOP_ORFS) NUM_CORES=6 run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing \
+		TOP_ECO_ENDPOINTS=$(TOP_ECO_ENDPOINTS)
+	cp $(TOP_RESULTS)/5_route_base.sdc $(TOP_RESULTS)/5_route.sdc
+
+# timing of a routed database with extracted parasitics, in both modes
+TOP_REPORT_STAGE ?= 5_route
+
+top-route-report:
+	for mode in func shift; do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/report_route.tcl RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE)_$$mode \
+			TOP_REPORT_ODB=$(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb TOP_REPORT_TAG=$(TOP_REPORT_STAGE) \
+			TOP_REPORT_SDC=$(CURDIR)/constraints/zfp_top_$$mode.sdc TOP_ECO_ENDPOINTS=$(TOP_ECO_ENDPOINTS) || exit 1; \
+	done
 
 # metal fill, final report, final netlist and the GDS with the lanes merged
 top-final:
