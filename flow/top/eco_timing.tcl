@@ -187,17 +187,23 @@ utl::info FLW 974 "eco: [llength $added] cells added, $moved unchanged cells mov
 report_endpoints "edited"
 
 # rewire
+# The detailed router routes every net from its guide, wire or not, and the
+# old wires then stand in its way. With only the touched nets' wires removed
+# it counted 239,000 violations at 30% of its first pass, against 1,053 in the
+# routed top's own first pass. Every signal wire is removed instead, and the
+# guides of the incremental global route are kept.
 set touched [lsort -unique $touched]
-foreach net $touched {
-  if {[$net getWire] ne "NULL"} {
+utl::info FLW 975 "eco: [llength $touched] nets with changed pins"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set removed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr removed
   }
 }
-utl::info FLW 975 "eco: wires of [llength $touched] nets removed"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 976 "eco: wires of $removed nets removed"
 
-# DRT-1231 can stop the router on nets that were not touched. Their wires are
-# removed and the route runs again.
 set arguments [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 append_env_var arguments dbProcessNode -db_process_node 1
@@ -205,31 +211,8 @@ append_env_var arguments OR_SEED -or_seed 1
 append_env_var arguments OR_K -or_k 1
 append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$arguments} message]} {
-    break
-  }
-  if {$attempt == 2 || ![string match *1231* $message]} {
-    error $message
-  }
-  set cleared 0
-  foreach word [regexp -all -inline {[^\s()]+/[^\s()/]+} $message] {
-    set split [string last / $word]
-    set inst [$block findInst [string range $word 0 $split-1]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $word $split+1 end]]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-      odb::dbWire_destroy [[$iterm getNet] getWire]
-      incr cleared
-    }
-  }
-  if {!$cleared} {
-    error $message
-  }
-  utl::warn FLW 976 "eco: $cleared nets without pin access cleared, routing again"
-}
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$arguments
 set violations 0
 if {[file exists $::env(REPORTS_DIR)/5_route_eco_drc.rpt]} {
   set violations [regexp -all -line {^\s*violation type} [read [open $::env(REPORTS_DIR)/5_route_eco_drc.rpt]]]
@@ -244,5 +227,5 @@ check_placement
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-utl::info FLW 978 [format "eco: %d cells added, %d swapped, %d nets rerouted, %.1f minutes" \
+utl::info FLW 978 [format "eco: %d cells added, %d swapped, %d nets with changed pins, %.1f minutes" \
   [llength $added] [llength $swapped] [llength $touched] [expr {([clock seconds] - $started) / 60.0}]]
