@@ -661,6 +661,18 @@ Hold is checked at FF with 8 ps of uncertainty. The SRAM views are typical only 
 
 Flops and clock buffers are LVT. SLVT is used only on paths that need it, at most 28% of cells by count (the specification's limit) and planned under 20%.
 
+Timing closure after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Misses that sign-off finds on the routed top are closed by a scripted ECO on the routed database (``make top-route-eco``), and the endpoints are listed in ``flow/top/eco_endpoints.txt``. Timing in the ECO is taken at SS and FF with parasitics extracted by the flow's RCX rules, and with the SDCs read as sign-off reads them.
+
+* A hold endpoint gets delay cells (``HB1xp67``, ``HB2xp67`` or ``HB4xp67``, LVT) at its pin until it keeps 15 ps of hold slack at both corners.
+* A setup endpoint is closed by sizing. LVT cells on its worst path go to their SLVT twins, from the endpoint back, until it keeps 10 ps of setup slack. A swap that leaves a hold path through the cell under 15 ps is undone. The twins have the same footprint and pins.
+* Unchanged cells keep their places, and only the new cells are legalized.
+* Every signal net is routed again in detailed routing, from the guides of an incremental global route.
+
+The routed database is kept as ``5_route_base.odb``, and the ECO always starts from it.
+
 Power
 -----
 
