@@ -664,12 +664,13 @@ Flops and clock buffers are LVT. SLVT is used only on paths that need it, at mos
 Timing closure after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Misses that sign-off finds on the routed top are closed by a scripted ECO on the routed database (``make top-route-eco``), and the endpoints are listed in ``flow/top/eco_endpoints.txt``. Timing in the ECO is taken at SS and FF with parasitics extracted by the flow's RCX rules, and with the SDCs read as sign-off reads them.
+Misses that remain on a routed database are closed by a scripted ECO on it (``flow/common/eco_timing.tcl``; ``make top-route-eco``, ``make lane-route-eco``). Timing in the ECO is taken at SS and FF with parasitics extracted by the flow's RCX rules, and with each mode's SDC read as sign-off reads it, one mode a session: shift first, then func. The endpoints are found by the script: every endpoint under the margin at either corner.
 
-* A hold endpoint gets delay cells (``HB1xp67``, ``HB2xp67`` or ``HB4xp67``, LVT) at its pin until it keeps 15 ps of hold slack at both corners.
-* A setup endpoint is closed by sizing. LVT cells on its worst path go to their SLVT twins, from the endpoint back, until it keeps 10 ps of setup slack. A swap that leaves a hold path through the cell under 15 ps is undone. The twins have the same footprint and pins.
-* Unchanged cells keep their places, and only the new cells are legalized.
-* Every signal net is routed again in detailed routing, from the guides of an incremental global route.
+* Slew and capacitance are repaired by ``repair_design``.
+* A setup endpoint is closed by sizing. LVT cells on its worst path go to their SLVT twins, from the endpoint back, until it keeps the setup margin. A swap that leaves a hold path through the cell under the hold margin is undone. The twins have the same footprint and pins.
+* A hold endpoint gets delay cells (``HB1xp67``, ``HB2xp67`` or ``HB4xp67``, LVT) at its pin until it keeps the hold margin at both corners. A delay cell that would leave the endpoint's setup under its margin is taken out again.
+* Unchanged cells keep their places, and only new and resized cells are legalized; the script stops if an unchanged cell moved.
+* Every signal net is routed again, global and detailed, since the detailed router routes every net from its guide and old wires stood in its way.
 
 The routed database is kept as ``5_route_base.odb``, and the ECO always starts from it.
 

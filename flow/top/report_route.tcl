@@ -54,24 +54,3 @@ foreach item $failing {
   lassign $item corner delay slack pin
   puts [format "  %-5s %-3s %7.1f ps  %s" $corner $delay $slack $pin]
 }
-
-# the endpoints that the timing ECO repairs
-puts "\nECO endpoints"
-set names [split [string trim [read [open $::env(TOP_ECO_ENDPOINTS)]]] \n]
-foreach line $names {
-  if {[regexp {^\s*(#|$)} $line]} {
-    continue
-  }
-  lassign $line kind name
-  set delay [expr {$kind eq "setup" ? "max" : "min"}]
-  set line [format "  %-5s %-52s" $kind $name]
-  foreach corner $::env(CORNERS) {
-    set paths [find_timing_paths -to [get_pins $name] -path_delay $delay -corner $corner]
-    if {[llength $paths]} {
-      append line [format "  %-5s %7.1f ps" $corner [ps [[lindex $paths 0] slack]]]
-    } else {
-      append line [format "  %-5s %7s   " $corner "-"]
-    }
-  }
-  puts $line
-}

@@ -63,19 +63,22 @@ top-cts:
 top-route:
 	$(TOP_ORFS) NUM_CORES=6 route
 
-# timing ECO on the routed top
+# timing ECO on the routed top, see flow/common/eco_timing.tcl
 # The routed database is kept as 5_route_base.odb and every run starts from
-# it. The ECO result is written as 5_route.odb, which top-final takes. A
-# newer detailed route replaces the base.
-TOP_ECO_ENDPOINTS = $(CURDIR)/$(TOP_FLOW)/eco_endpoints.txt
-
+# it: shift mode first (edits only), then func, which routes again. The
+# result is written as 5_route.odb, which top-final takes. A newer detailed
+# route replaces the base.
 top-route-eco:
 	if [ ! -f $(TOP_RESULTS)/5_route_base.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_route_base.odb ]; then \
 		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_base.odb; \
 		cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_base.sdc; \
 	fi
-	$(TOP_ORFS) NUM_CORES=6 run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing \
-		TOP_ECO_ENDPOINTS=$(TOP_ECO_ENDPOINTS)
+	$(TOP_ORFS) NUM_CORES=6 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+		ECO_IN=$(TOP_RESULTS)/5_route_base.odb ECO_OUT=$(TOP_RESULTS)/5_4_eco_shift.odb ECO_ROUTE=0 \
+		ECO_SDC=$(CURDIR)/constraints/zfp_top_shift.sdc ECO_LOG=$(TOP_REPORTS)/eco_shift.txt
+	$(TOP_ORFS) NUM_CORES=6 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_func \
+		ECO_IN=$(TOP_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_ROUTE=1 \
+		ECO_SDC=$(CURDIR)/constraints/zfp_top_func.sdc ECO_LOG=$(TOP_REPORTS)/eco_func.txt
 	cp $(TOP_RESULTS)/5_route_base.sdc $(TOP_RESULTS)/5_route.sdc
 
 # timing of a routed database with extracted parasitics, in both modes
@@ -85,7 +88,7 @@ top-route-report:
 	for mode in func shift; do \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/report_route.tcl RUN_LOG_NAME_STEM=report_$(TOP_REPORT_STAGE)_$$mode \
 			TOP_REPORT_ODB=$(TOP_RESULTS)/$(TOP_REPORT_STAGE).odb TOP_REPORT_TAG=$(TOP_REPORT_STAGE) \
-			TOP_REPORT_SDC=$(CURDIR)/constraints/zfp_top_$$mode.sdc TOP_ECO_ENDPOINTS=$(TOP_ECO_ENDPOINTS) || exit 1; \
+			TOP_REPORT_SDC=$(CURDIR)/constraints/zfp_top_$$mode.sdc || exit 1; \
 	done
 
 # metal fill, final report, final netlist and the GDS with the lanes merged

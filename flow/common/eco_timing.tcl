@@ -1,0 +1,327 @@
+# Timing ECO on a routed database, one mode a session.
+#
+# Inputs (environment):
+#   ECO_IN      routed database to start from
+#   ECO_OUT     database to write
+#   ECO_SDC     the mode's SDC, read as sign-off reads it (SCAN_EN_FREE unset)
+#   ECO_ROUTE   1: route every signal net again and fill; 0: leave the new
+#               cells unrouted for a later session of another mode
+#   ECO_LOG     endpoint table of this session, before and after the edits
+#   HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN (ps): what a repaired endpoint keeps
+#
+# Timing is taken at the flow's corners (SS and FF) on parasitics extracted
+# with the flow's RCX rules. Endpoints are found, not listed: every endpoint
+# under the margin at either corner. The edits:
+#   * slew and capacitance by repair_design
+#   * setup by moving LVT cells on the worst path to their SLVT twins, from
+#     the endpoint back; a swap that leaves a hold path through the cell
+#     under the hold margin is undone
+#   * hold by delay cells at the endpoint's pin, until it keeps the margin
+#     at both corners; a delay cell that leaves the endpoint's setup under
+#     the setup margin is taken out again
+# Unchanged cells keep their places: only new and resized cells are
+# legalized. Since the detailed router routes every net from its guide, and
+# old wires then stand in its way, every signal wire is removed and the
+# whole database is routed again from a fresh global route.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set_thread_count $::env(NUM_CORES)
+set started [clock seconds]
+
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+set mode [lindex [split [file rootname [file tail $::env(ECO_SDC)]] _] end]
+set log [open $::env(ECO_LOG) w]
+proc note {text} {
+  puts $::log $text
+  flush $::log
+  puts $text
+}
+note "timing ECO, mode $mode, from [file tail $::env(ECO_IN)]"
+
+# The SDC takes its reference pins from the clock arrivals it sees, so the
+# parasitics come first.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file rootname $::env(ECO_OUT)]_$mode.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+unset -nocomplain ::env(SCAN_EN_FREE)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+
+set hold_margin [expr {$::env(HOLD_SLACK_MARGIN) * 1e-12}]
+set setup_margin [expr {([info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0) * 1e-12}]
+set slow [lindex $::env(CORNERS) 0]
+
+proc ps {seconds} {
+  if {$seconds eq ""} {
+    return "-"
+  }
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+proc worst_slack {pins delay} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -to $pins -path_delay $delay -corner $corner] {
+      if {$worst eq "" || [$path slack] < $worst} {
+        set worst [$path slack]
+      }
+    }
+  }
+  return $worst
+}
+
+proc worst_through {pin delay} {
+  set worst ""
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -through $pin -path_delay $delay -corner $corner] {
+      if {$worst eq "" || [$path slack] < $worst} {
+        set worst [$path slack]
+      }
+    }
+  }
+  return $worst
+}
+
+# endpoints under a margin at any corner, as pin names
+proc failing_endpoints {delay margin} {
+  set names {}
+  foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set pin [$path pin]
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      lappend names [get_full_name $pin]
+    }
+  }
+  return [lsort -unique $names]
+}
+
+proc summary {tag} {
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      set count 0
+      set worst ""
+      foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+        incr count
+        if {$worst eq "" || [$path slack] < $worst} {
+          set worst [$path slack]
+        }
+      }
+      note [format "%-8s %-5s %-4s worst %8s ps, %d endpoints below zero" $tag $corner $delay [ps $worst] $count]
+    }
+  }
+}
+
+summary routed
+set setup_ends [failing_endpoints max $setup_margin]
+set hold_ends [failing_endpoints min $hold_margin]
+note "[llength $setup_ends] setup and [llength $hold_ends] hold endpoints under the margins"
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+
+# slew and capacitance
+repair_design -verbose
+
+# setup by SLVT twins
+set swapped {}
+foreach name $setup_ends {
+  set before [worst_slack [get_pins $name] max]
+  if {$before eq "" || $before >= $setup_margin} {
+    continue
+  }
+  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay max -corner $slow] 0]
+  set pins [[$path path] pins]
+  if {[get_full_name [lindex $pins 0]] eq $name} {
+    set pins [lreverse $pins]
+  }
+  set start [[lindex $pins 0] instance]
+  set drivers {}
+  foreach pin $pins {
+    set inst [$pin instance]
+    if {[$pin is_driver] && $inst ne "NULL" && $inst ne $start && $inst ni $drivers} {
+      lappend drivers $inst
+    }
+  }
+  foreach inst [lreverse $drivers] {
+    if {[worst_slack [get_pins $name] max] >= $setup_margin} {
+      break
+    }
+    set master [get_property $inst ref_name]
+    if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin] || [get_lib_cells -quiet */$twin] eq ""} {
+      continue
+    }
+    set output [get_pins -of_objects $inst -filter "direction == output"]
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    set hold [worst_through $output min]
+    if {$hold ne "" && $hold < $hold_margin} {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+      continue
+    }
+    lappend swapped [get_full_name $inst]
+  }
+  note "setup $name: [ps $before] -> [ps [worst_slack [get_pins $name] max]] ps"
+}
+note "[llength $swapped] cells swapped to SLVT"
+
+# hold by delay cells at the endpoint's pin
+# insert_buffer needs -buffer_name and -net_name, and appends a number.
+set added 0
+foreach name $hold_ends {
+  set before [worst_slack [get_pins $name] min]
+  set load [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+  set box [$load getBBox]
+  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  for {set step 0} {$step < 8} {incr step} {
+    set slack [worst_slack [get_pins $name] min]
+    if {$slack eq "" || $slack >= $hold_margin} {
+      break
+    }
+    set need [expr {($hold_margin - $slack) * 1e12}]
+    if {$need > 30} {
+      set cell HB4xp67_ASAP7_75t_L
+    } elseif {$need > 15} {
+      set cell HB2xp67_ASAP7_75t_L
+    } else {
+      set cell HB1xp67_ASAP7_75t_L
+    }
+    set db_pin [sta::sta_to_db_pin [get_pins $name]]
+    set old_net [$db_pin getNet]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location [list $x $y] \
+      -buffer_name eco_hold_ -net_name eco_hold_net_
+    set new_net [$db_pin getNet]
+    set inst [[$new_net getFirstOutput] getInst]
+    set setup [worst_slack [get_pins $name] max]
+    if {$setup ne "" && $setup < $setup_margin} {
+      # taken out again: the endpoint would miss setup
+      $db_pin disconnect
+      $db_pin connect $old_net
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $new_net
+      note "hold $name: a delay cell would leave setup at [ps $setup] ps, none added"
+      break
+    }
+    incr added
+  }
+  note "hold $name: [ps $before] -> [ps [worst_slack [get_pins $name] min]] ps"
+}
+note "$added delay cells added"
+global_connect
+
+# legalize the new and resized cells only
+set frozen {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr changed
+    continue
+  }
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lappend frozen $inst [$inst getLocation] [$inst getOrient]
+  $inst setPlacementStatus LOCKED
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+set moved 0
+foreach {inst location orient} $frozen {
+  $inst setPlacementStatus PLACED
+  if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+    incr moved
+  }
+}
+check_placement -verbose
+note "$changed cells new or resized, $moved unchanged cells moved"
+if {$moved > 0} {
+  error "eco: $moved unchanged cells moved in legalization"
+}
+
+# the edited nets are unextracted here
+summary edited
+
+if {$::env(ECO_ROUTE)} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  note "wires of $removed nets removed"
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  } else {
+    source $::env(FASTROUTE_TCL)
+  }
+  pin_access
+  set grt_args {}
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+    set grt_args $::env(GLOBAL_ROUTE_ARGS)
+  }
+  global_route -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt {*}$grt_args
+
+  set drc_report [file rootname $::env(ECO_OUT)]_drc.rpt
+  set arguments [list -output_drc $drc_report -verbose 1]
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  detailed_route {*}$arguments
+  # antenna repair as the flow's route stage does it
+  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    set round 0
+    while {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
+      detailed_route {*}$arguments
+      incr round
+    }
+  }
+  check_antennas -report_file [file rootname $::env(ECO_OUT)]_antennas.log
+  if {![design_is_routed]} {
+    error "eco: unrouted nets after detailed route"
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set stream [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $stream]]
+    close $stream
+  }
+  note "$violations routing violations after detailed route"
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # timing on the new wires
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  summary routed
+}
+
+orfs_write_db $::env(ECO_OUT)
+note [format "eco: %d cells swapped, %d delay cells, %d new or resized, %.1f minutes" \
+  [llength $swapped] $added $changed [expr {([clock seconds] - $started) / 60.0}]]
+close $log
