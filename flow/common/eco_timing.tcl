@@ -12,7 +12,8 @@
 # Timing is taken at the flow's corners (SS and FF) on parasitics extracted
 # with the flow's RCX rules. Endpoints are found, not listed: every endpoint
 # under the margin at either corner. The edits:
-#   * slew and capacitance by repair_design
+#   * slew and capacitance by repair_design, then a buffer beside the
+#     driver of each net that still has a pin over its slew limit
 #   * setup by moving LVT cells on the worst path to their SLVT twins, from
 #     the endpoint back; a swap that leaves a hold path through the cell
 #     under the hold margin is undone
@@ -122,9 +123,6 @@ proc summary {tag} {
 }
 
 summary routed
-set setup_ends [failing_endpoints max $setup_margin]
-set hold_ends [failing_endpoints min $hold_margin]
-note "[llength $setup_ends] setup and [llength $hold_ends] hold endpoints under the margins"
 
 set masters {}
 foreach inst [$block getInsts] {
@@ -135,6 +133,62 @@ remove_fillers
 
 # slew and capacitance
 repair_design -verbose
+
+# Slew that repair_design leaves: on routed parasitics it found violations
+# on the top's register inputs and made no change. Each net with a pin over
+# its limit gets a buffer beside its driver, which then drives the wire.
+proc slew_violators {} {
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set slew_buffers 0
+for {set round 0} {$round < 2} {incr round} {
+  set nets {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  set nets [lsort -unique $nets]
+  note "slew round $round: [llength $nets] nets with a pin over its limit"
+  if {![llength $nets]} {
+    break
+  }
+  foreach name $nets {
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
+      note "slew $name: a port or not a signal net, left"
+      continue
+    }
+    set driver [$db_net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} {
+      note "slew $name: driven by a block, left"
+      continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_ -net_name eco_slew_net_
+    incr slew_buffers
+  }
+}
+set left [slew_violators]
+note "$slew_buffers slew buffers added, [llength $left] pins still over their slew limit (edited nets keep their old parasitics until routed): [lrange $left 0 19]"
+
+set setup_ends [failing_endpoints max $setup_margin]
+set hold_ends [failing_endpoints min $hold_margin]
+note "[llength $setup_ends] setup and [llength $hold_ends] hold endpoints under the margins"
 
 # setup by SLVT twins
 set swapped {}
@@ -322,6 +376,6 @@ if {$::env(ECO_ROUTE)} {
 }
 
 orfs_write_db $::env(ECO_OUT)
-note [format "eco: %d cells swapped, %d delay cells, %d new or resized, %.1f minutes" \
-  [llength $swapped] $added $changed [expr {([clock seconds] - $started) / 60.0}]]
+note [format "eco: %d slew buffers, %d cells swapped, %d delay cells, %d new or resized, %.1f minutes" \
+  $slew_buffers [llength $swapped] $added $changed [expr {([clock seconds] - $started) / 60.0}]]
 close $log

@@ -20,7 +20,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-final lane-report lane-picture \
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-eco lane-final lane-report lane-picture \
 	lane-views lane-early lane-signoff lane-clean
 
 lane-synth:
@@ -64,6 +64,21 @@ lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 # detailed routing takes most of the run, so it gets more threads
 lane-route: lane-grt
 	$(LANE_ORFS) NUM_CORES=8 route
+
+# timing ECO on the routed lane, see flow/common/eco_timing.tcl and the
+# top's target of the same kind
+lane-route-eco:
+	if [ ! -f $(LANE_RESULTS)/5_route_base.odb ] || [ $(LANE_RESULTS)/5_3_fillcell.odb -nt $(LANE_RESULTS)/5_route_base.odb ]; then \
+		cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_base.odb; \
+		cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/5_route_base.sdc; \
+	fi
+	$(LANE_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
+		ECO_IN=$(LANE_RESULTS)/5_route_base.odb ECO_OUT=$(LANE_RESULTS)/5_4_eco_shift.odb ECO_ROUTE=0 \
+		ECO_SDC=$(CURDIR)/constraints/zfp_lane_shift.sdc ECO_LOG=$(LANE_REPORTS)/eco_shift.txt
+	$(LANE_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_func \
+		ECO_IN=$(LANE_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(LANE_RESULTS)/5_route.odb ECO_ROUTE=1 \
+		ECO_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc ECO_LOG=$(LANE_REPORTS)/eco_func.txt
+	cp $(LANE_RESULTS)/5_route_base.sdc $(LANE_RESULTS)/5_route.sdc
 
 lane-final:
 	$(LANE_ORFS) finish
