@@ -14,6 +14,9 @@
 # under the margin at either corner. The edits:
 #   * slew and capacitance by repair_design, then a buffer beside the
 #     driver of each net that still has a pin over its slew limit
+#   * clock slew at TT, with ECO_CLOCK_SLEW=1 and that corner loaded, by a
+#     clock buffer at the middle of the loads of each clock net over the
+#     limit (off by default, see below)
 #   * setup by moving LVT cells on the worst path to their SLVT twins, from
 #     the endpoint back; a swap that leaves a hold path through the cell
 #     under the hold margin is undone
@@ -185,6 +188,74 @@ for {set round 0} {$round < 2} {incr round} {
 }
 set left [slew_violators]
 note "$slew_buffers slew buffers added, [llength $left] pins still over their slew limit (edited nets keep their old parasitics until routed): [lrange $left 0 19]"
+
+# Clock slew at TT, where sign-off holds clock pins to the specification's
+# 60 ps (ECO_CLOCK_SLEW_PS), with ECO_CLOCK_SLEW=1 and the typical corner
+# loaded. A leaf buffer placed far from its registers drove them over a long
+# wire (38 um, 88.5 ps on the earlier routed top): each clock net with a load
+# over the limit gets a clock buffer at the middle of its loads.
+# It is off by default. Tried on the earlier routed top, it put buffers on 26
+# clock nets, and the edited clock nets, timed on their old extracted
+# parasitics until routed again, then read up to -159 ps of hold at SS on
+# 492 endpoints, against 6 before: the later setup and hold edits would then
+# chase figures that routing does not give.
+proc typical_slew {pin} {
+  sta::redirect_string_begin
+  report_slews -scenes [get_scenes typical] $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {- value} [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+proc clock_slew_nets {limit} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
+        set pin [get_pins -quiet [$iterm getName]]
+        if {$pin ne "" && [typical_slew $pin] > $limit} {
+          lappend nets $net
+          break
+        }
+      }
+    }
+  }
+  return $nets
+}
+set clock_buffers 0
+if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) && "typical" in $::env(CORNERS)} {
+  set_propagated_clock [all_clocks]
+  set limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 60}]
+  set nets [clock_slew_nets [expr {$limit - 5}]]
+  note "clock slew: [llength $nets] clock nets with a load over [expr {$limit - 5}] ps at TT"
+  foreach net $nets {
+    set xs 0
+    set ys 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+      incr count
+    }
+    set x [ord::dbu_to_microns [expr {$xs / $count}]]
+    set y [ord::dbu_to_microns [expr {$ys / $count}]]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets [$net getName]] -location [list $x $y] \
+      -buffer_name eco_clock_ -net_name eco_clock_net_
+    incr clock_buffers
+    note "clock slew [$net getName]: buffer at ($x, $y) for $count loads"
+  }
+  set left [clock_slew_nets $limit]
+  note "$clock_buffers clock buffers added, [llength $left] clock nets still over $limit ps at TT (edited nets keep their old parasitics until routed)"
+}
 
 set setup_ends [failing_endpoints max $setup_margin]
 set hold_ends [failing_endpoints min $hold_margin]
