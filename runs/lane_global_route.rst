@@ -75,3 +75,23 @@ Not done
 --------
 
 The lane's floorplan was not changed. Placing the multiply-accumulate units beside the register file rather than above it would turn much of the demand onto the horizontal layers, but it needs region constraints that were not written.
+
+Repair before detailed routing
+------------------------------
+
+Session of 2026-12-20 afternoon. Two ways were started side by side from run C's tree database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Way
+     - What was run
+     - Result
+   * - unrepaired
+     - ``detail_route`` on the global-route database above (8 threads)
+     - 82,297 violations after the first pass (40.7 minutes, 26.4 GB peak), spread over M2 to M5: eolKeepOut 32,852, shorts 17,944, metal spacing 11,674, end of line 7,570, cut spacing 2,528. Stopped in the second pass for the repaired way, which needed the memory
+   * - repaired
+     - ``flow/lane/grt_repair.tcl``: global route, then on global-route parasitics ``repair_design`` (299 buffers in 206 nets), setup repair (80 s) and hold repair (1,312 endpoints, 415 buffers, 13 minutes), legalization; then ``flow/lane/global_route.tcl`` with ``LANE_GRT_INPUT=4_2_repair`` routes the repaired database afresh
+     - after repair, on the first route's parasitics: setup +0.3 ps, hold +15.0 ps (from -119.5 and -55.7 ps). Routed again: 172 overflows (M5 130, M3 30), and on the new route's parasitics setup -50.1 ps, hold -10.5 ps. Detailed routing started from it on 12 threads
+
+The repaired way is taken on: its timing needs no wholesale ECO after detailed routing, which would route the lane a second time.
