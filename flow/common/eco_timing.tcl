@@ -395,7 +395,11 @@ if {$::env(ECO_ROUTE)} {
   } else {
     source $::env(FASTROUTE_TCL)
   }
-  pin_access
+  set access_args {}
+  append_env_var access_args dbProcessNode -db_process_node 1
+  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  pin_access {*}$access_args
   set grt_args {}
   if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
     set grt_args $::env(GLOBAL_ROUTE_ARGS)
@@ -414,7 +418,8 @@ if {$::env(ECO_ROUTE)} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route {*}$arguments
   # antenna repair as the flow's route stage does it
-  if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  if {!([info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT))
+      && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set round 0
     while {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
       detailed_route {*}$arguments
