@@ -195,3 +195,21 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 0 after detailed routing (4,640 after its first pass, 86 minutes on 6 threads)
      -
      - signoff.csv
+   * - lane, density 0.54, repaired at global route
+     - 0ef10ca
+     - detailed route, not ended at the last commit (617 violations after pass 11)
+     - -50.1 (global route, after repair)
+     - -10.5 (global route, after repair)
+     - 172 (global route)
+     - 81,433 after the first pass
+     -
+     - lane_route
+   * - top, 645.6 x 215.2 um, on the current lane's tree views
+     - 0ef10ca
+     - detailed route
+     - +8.8 (after the tree)
+     - -19.9 (after the tree)
+     - 0 (global route)
+     - 4,862 after the first pass
+     -
+     - top_route

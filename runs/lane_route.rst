@@ -1,0 +1,29 @@
+Lane detailed route
+===================
+
+Session of 2026-12-20 afternoon and evening, on the repaired global-route database (runs/lane_global_route.rst, "Repair before detailed routing"): 172 overflows, setup -50.1 ps and hold -10.5 ps at global route.
+
+Detailed routing (``detail_route``, 12 threads) started at 17:10. Violations after each pass, with its wall time::
+
+   pass   violations   minutes
+   0          81,433     29.1
+   1          37,520     32.2
+   2          36,031     29.8
+   3           8,234     27.2
+   4           4,308     17.5
+   5           2,969     13.1
+   6           2,389     11.9
+   7           2,159     10.8
+   8           1,920     14.5
+   9           1,607     19.1
+   10            945     14.7
+   11            617     14.5
+
+From the fourth pass to the ninth, each pass removed a tenth to a fifth of what was left, and the tenth and eleventh about a third; the router stops only at zero or after its 64th pass. From pass 8 on a pass used about 2 to 3 of its 12 threads, since few regions were left to route. The top's detailed route ran beside it on 3 threads from pass 3 on. Peak memory was 31.4 GB.
+
+Where the violations lie
+------------------------
+
+The router's report after pass 5 (``5_route_drc.rpt-5.rpt``, 2,969 violations) was read by location: 2,222 of them lie in one window of 20 x 40 um, x 60 to 80 um and y 80 to 120 um, on nets of ``u_regfile``, mostly on M3 and M2 (eolKeepOut 1,216, short 795, metal spacing 384, end of line 284, cut spacing 231). The window lies just west of the left SRAM column (x 80.6 to 89.0 um, up to y 103.2 um), whose pins face it, and at its top end. The placed cell area there is 55 to 66 um2 in each 10 x 10 um window, against about 30 in the windows west of it (x 50 to 60 um).
+
+So the lane's routing is held up by one crowded spot, not by the vertical layers at large. The next placement is to keep the register file's cells thinner in front of the SRAM pins, for instance with a partial placement blockage over that band, and the global route's congestion map is to be read there before detailed routing starts again.

@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after detailed routing: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east; cells shown, wires not](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). The top is routed with no detailed-route violation on lane views from the lane's clock tree database. The lane is not routed: its global route leaves overflow on the vertical layers M3 and M5, and the flow's stage cannot finish with overflow left (runs/lane_global_route.rst). So neither level has a GDS yet, and DRC, LVS, power and IR are open at both. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named, on the tree of this commit.
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Neither level has a GDS yet. The lane's timing is now repaired on global-route parasitics before detailed routing (runs/lane_global_route.rst), and its detailed route had not ended when this commit was made: its violations fell from 81,433 after the first pass to 617 after the eleventh, three quarters of them in one crowded window in front of the SRAM pins (runs/lane_route.rst). The top was placed, clocked and routed again on the current lane's tree views; its routed database and sign-off are described in runs/top_route.rst. DRC, LVS, power and IR stay open at both levels. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named, on the tree of this commit.
 
 ## Targets
 
@@ -12,7 +12,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: +122.4 ps after placement; after the tree -3.9 ps (density 0.60) and +0.9 ps (density 0.54), hold +14.4 and +14.8 ps at FF, placement parasitics. Top: after the tree +13.3 ps, hold -28.1 ps at FF; routed, sign-off figures in runs/signoff.csv | runs/lane_tree_trials.rst, runs/lane_global_route.rst, `make top-cts` log |
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: +122.4 ps after placement; after the tree -3.9 ps (density 0.60) and +0.9 ps (density 0.54), hold +14.4 and +14.8 ps at FF, placement parasitics. Lane at global route, repaired: +0.3 ps and hold +15.0 ps on the parasitics it was repaired on, -50.1 and -10.5 ps once routed globally again. Top on the current lane's tree views: after the tree +8.8 ps, hold -19.9 ps at FF on placement parasitics; routed, see runs/top_route.rst | runs/lane_tree_trials.rst, runs/lane_global_route.rst, runs/top_route.rst |
 | lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | 339.6 ps latest, 297.5 ps mean, skew 87.3 ps (FF: 234.6, 197.6, 71.5 ps), on the lane's tree at density 0.54, placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, `make clock-tree CHECK_STAGE=cts` |
 | MAC stream clock | 600 MHz | top setup +427.0 ps after placement | `make top-place` report |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
@@ -29,7 +29,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top: see runs/signoff.csv; lane not measured (no routed lane) | signoff/pending |
-| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree; top 14,223 placed, 24,759 after global route with its hold buffers | synthesis and placement reports |
+| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree; top 14,223 placed, 23,478 after global route with its hold buffers (on the current lane's tree views) | synthesis and placement reports |
 | coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
 | mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
 
@@ -58,14 +58,14 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
-- The lane is not routed. Its data runs north and south, and global routing overloads the vertical layers (M3 at 93% with 83,499 overflows at the platform's derate). With M3 and M5 derated less, density 0.54 and no non-default rule on the clock nets, 139 overflows are left, but the flow's global-route stage cannot finish with any overflow left (runs/lane_global_route.rst). The lane's own global routing stage (`make lane-grt`) then wrote a global-route database with the overflow left to the detailed router, at -119.5 ps of setup and -55.7 ps of hold on global-route parasitics with no repair; its detailed route was not started. So the lane has no GDS, views from a routed database or full sign-off, the top has no GDS, and the own checks have not run on final netlists.
+- The lane has no routed database yet. Its global route leaves 172 overflows, mostly on M5, after the timing repair that now runs on global-route parasitics (setup -119.5 -> +0.3 ps, hold -55.7 -> +15.0 ps on the parasitics it repaired on; -50.1 and -10.5 ps after routing globally again). Its detailed route runs about 10 to 30 minutes a pass; three quarters of the violations left after pass 5 lie in a window of 20 x 40 um in front of the SRAM pins, where the register file and the store crowd (runs/lane_route.rst). So the lane has no GDS, no views from a routed database and no full sign-off, the top has no GDS, and the own checks have not run on final netlists.
 - The lane's clock tree reaches its latest register 339.6 ps after the pin at SS, against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
-- The top is routed with no violation on the lane's tree views. Sign-off on that database (runs/signoff.csv) finds setup -23.5 ps on one path into lane 0, hold -62.7 ps on ten shift paths of the mapper port, and 15 pins over the slew limit; no timing ECO has been run on it yet. Its DRC, LVS, power and IR wait for the lane's GDS.
+- The top's routed database rests on the lane's tree views, so every figure that crosses a lane pin is an estimate until the lane's final views exist (runs/top_route.rst). A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top it took setup from -23.5 to +10.2 ps and the worst hold from -62.7 to +16.5 ps before routing, with no unchanged cell moved. Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
 - The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
 - Mutants: both draws pass (lane and top 29 of 30). Three lane survivors and two of the top's are taken as equivalent at the ports by reasoning, not by a proof.
 - `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
 - The lane's static-IR feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
-- CI takes about an hour, longer than the 20 minutes it aims at, mostly in the lane's placement with its checks and in the mutants and coverage.
+- CI takes longer than the 20 minutes it aims at, mostly in the lane's placement with its checks and in the mutants and coverage: a rehearsal of `.ci/run` in a fresh clone of commit 9e682f7, with an empty HOME, passed in about 45 minutes beside the layout runs.
 - `make signoff` is written and read with `make -n`, but no full run has been made.
