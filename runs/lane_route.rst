@@ -3,7 +3,7 @@ Lane detailed route
 
 Session of 2026-12-20 afternoon and evening, on the repaired global-route database (runs/lane_global_route.rst, "Repair before detailed routing"): 172 overflows, setup -50.1 ps and hold -10.5 ps at global route.
 
-Detailed routing (``detail_route``, 12 threads) started at 17:10. Violations after each pass, with its wall time::
+Detailed routing (``detail_route``, 12 threads) started at 17:10 and was stopped at 21:49, in pass 14 with 449 violations, since it could not reach zero in this session and the top's detailed route needed the memory (runs/top_route.rst). So the lane has no routed database. Violations after each pass, with its wall time::
 
    pass   violations   minutes
    0          81,433     29.1
@@ -18,6 +18,8 @@ Detailed routing (``detail_route``, 12 threads) started at 17:10. Violations aft
    9           1,607     19.1
    10            945     14.7
    11            617     14.5
+   12            560     14.5
+   13            451     15.6
 
 From the fourth pass to the ninth, each pass removed a tenth to a fifth of what was left, and the tenth and eleventh about a third; the router stops only at zero or after its 64th pass. From pass 8 on a pass used about 2 to 3 of its 12 threads, since few regions were left to route. The top's detailed route ran beside it on 3 threads from pass 3 on. Peak memory was 31.4 GB.
 

@@ -13,4 +13,4 @@ Session of 2026-12-20 afternoon and evening. The top was built from synthesis ag
    * - global route
      - no overflow, M2 at 9.0%; repair_design 42 buffers in 33 nets; hold repair found 705 endpoints and inserted 2,122 buffers; 23,478 cells
    * - detailed route
-     - on 3 threads beside the lane's detailed route, which held the memory: violations after each pass 4,862, 709, 464, 40, 24, 15, 15 (passes of 50, 55, 13, 6, 2, 1 and 0.5 minutes); peak 16.6 GB
+     - first run, on 3 threads beside the lane's detailed route, which held the memory: violations after each pass 4,862, 709, 464, 40, 24, 15, 15 (passes of 50, 55, 13, 6, 2, 1 and 0.5 minutes). In pass 7 (its first on stubborn tiles, 7 violations left at 80%) the kernel killed it out of memory (18.2 GB), after a lane placement trial had been started beside the two routes. Started again at 21:50 on 10 threads, with the lane's route stopped
