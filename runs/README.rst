@@ -197,7 +197,7 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - signoff.csv
    * - lane, density 0.54, repaired at global route
      - 0ef10ca
-     - detailed route, not ended at the last commit (617 violations after pass 11)
+     - detailed route, stopped unfinished in pass 14 (449 violations)
      - -50.1 (global route, after repair)
      - -10.5 (global route, after repair)
      - 172 (global route)
