@@ -29,3 +29,35 @@ Where the violations lie
 The router's report after pass 5 (``5_route_drc.rpt-5.rpt``, 2,969 violations) was read by location: 2,222 of them lie in one window of 20 x 40 um, x 60 to 80 um and y 80 to 120 um, on nets of ``u_regfile``, mostly on M3 and M2 (eolKeepOut 1,216, short 795, metal spacing 384, end of line 284, cut spacing 231). The window lies just west of the left SRAM column (x 80.6 to 89.0 um, up to y 103.2 um), whose pins face it, and at its top end. The placed cell area there is 55 to 66 um2 in each 10 x 10 um window, against about 30 in the windows west of it (x 50 to 60 um).
 
 So the lane's routing is held up by one crowded spot, not by the vertical layers at large. The next placement is to keep the register file's cells thinner in front of the SRAM pins, for instance with a partial placement blockage over that band, and the global route's congestion map is to be read there before detailed routing starts again.
+
+Trial: a partial placement blockage over the crowded window
+-----------------------------------------------------------
+
+``flow/lane/macros.tcl`` takes ``LANE_PIN_BAND_DENSITY`` (off unless set): a partial placement blockage, 15 um wide west of the pin channel and from 25 um below to 20 um above the top of the SRAM stack (x 60.6 to 75.6 um, y 78.2 to 123.2 um), at that fraction of density. One trial at 0.40 was run from the same synthesis through floorplan, placement, tree and the lane's own global route (no repair), in a folder of its own (``build/lane_t``), and compared with run C, which took the same steps without it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run C
+     - trial, 0.40
+   * - placed cell area in the 10 x 10 um windows at x 60 to 80, y 80 to 110 um (um2)
+     - 37.6 to 60.5
+     - 11.9 to 35.4
+   * - the same at x 50 to 60 um, west of it
+     - 32.3 to 36.9
+     - 57.8 to 60.7
+   * - after the tree: setup at SS, hold at FF (placement parasitics)
+     - +0.9, +14.8 ps
+     - +12.3, +13.9 ps (4,901 hold buffers)
+   * - global route: overflow left after 10 extra iterations
+     - 139 (M5 106, M3 23)
+     - 82 (M5 54, M3 13)
+   * - congested cells in the congestion report, all and in x 55 to 80.6, y 75 to 125 um
+     - 62, 32
+     - 34, 16
+   * - global-route parasitics, unrepaired: setup, hold
+     - -119.5, -55.7 ps
+     - -141.0, -37.5 ps
+
+The blockage halves the congestion in the window and the overflow left, and moves the crowd 10 um west, where the window at x 50 to 60 um now holds as much as the crowded one did. It is not yet the default: the next run should spread that band as well (a wider band, or the same density over x 45 to 75.6 um), then repair at global route and judge the detailed route's first passes before it is taken.
