@@ -49,10 +49,12 @@ create_blockage -region [list [expr {$west - $lane::pin_channel}] $bottom $west 
 # lane left three quarters of its violations in a window of 20 x 40 um west
 # of the pin channel, around the top end of the west SRAM column, where the
 # register file and the store crowd (runs/lane_route.rst). A partial blockage
-# there holds the placed density to the given fraction.
+# there, LANE_PIN_BAND_WIDTH um wide (15 unless set), holds the placed
+# density to the given fraction.
 if {[info exists ::env(LANE_PIN_BAND_DENSITY)] && $::env(LANE_PIN_BAND_DENSITY) ne ""} {
   set band_ux [expr {$west - $lane::pin_channel}]
-  set band_lx [expr {$band_ux - 15.0}]
+  set band_width [expr {[info exists ::env(LANE_PIN_BAND_WIDTH)] ? $::env(LANE_PIN_BAND_WIDTH) : 15.0}]
+  set band_lx [expr {$band_ux - $band_width}]
   create_blockage -region [list $band_lx [expr {$top - 25.0}] $band_ux [expr {$top + 20.0}]] \
     -max_density [expr {100.0 * $::env(LANE_PIN_BAND_DENSITY)}]
   utl::info FLW 937 "macros: partial blockage at [expr {100.0 * $::env(LANE_PIN_BAND_DENSITY)}]% over x $band_lx to $band_ux, y [expr {$top - 25.0}] to [expr {$top + 20.0}]"
