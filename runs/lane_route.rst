@@ -60,4 +60,6 @@ Trial: a partial placement blockage over the crowded window
      - -119.5, -55.7 ps
      - -141.0, -37.5 ps
 
-The blockage halves the congestion in the window and the overflow left, and moves the crowd 10 um west, where the window at x 50 to 60 um now holds as much as the crowded one did. It is not yet the default: the next run should spread that band as well (a wider band, or the same density over x 45 to 75.6 um), then repair at global route and judge the detailed route's first passes before it is taken.
+The blockage halves the congestion in the window and the overflow left, and moves the crowd 10 um west, where the window at x 50 to 60 um now holds as much as the crowded one did. A second trial held the same density over a band 30 um wide (x 45.6 to 75.6 um, ``LANE_PIN_BAND_WIDTH=30``): after the tree setup +24.7 ps and hold +14.1 ps (4,797 hold buffers), but the global route left 152 overflows (M5 109, M3 28) with 54 congested cells, 22 of them in the window, and routing demand rose from 60.1% to 63.4%; on its parasitics setup -120.4 ps and hold -77.8 ps. The wider band pushes more logic away from the SRAM pins than the routes gain.
+
+So the 15 um band at 0.40 is the better of the two. It is not yet the default: the next run should take it through the repair at global route and judge the detailed route's first passes against the figures above before it is taken.
