@@ -58,7 +58,7 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
-- The lane has no routed database yet. Its global route leaves 172 overflows, mostly on M5, after the timing repair that now runs on global-route parasitics (setup -119.5 -> +0.3 ps, hold -55.7 -> +15.0 ps on the parasitics it repaired on; -50.1 and -10.5 ps after routing globally again). Its detailed route ran 10 to 30 minutes a pass and was stopped in pass 14 with 449 violations; three quarters of the violations left after pass 5 lay in a window of 20 x 40 um in front of the SRAM pins, where the register file and the store crowd (runs/lane_route.rst). So the lane has no GDS, no views from a routed database and no full sign-off, the top has no GDS, and the own checks have not run on final netlists.
+- The lane has no routed database yet. Its global route leaves 172 overflows, mostly on M5, after the timing repair that now runs on global-route parasitics (setup -119.5 -> +0.3 ps, hold -55.7 -> +15.0 ps on the parasitics it repaired on; -50.1 and -10.5 ps after routing globally again). Its detailed route ran 10 to 30 minutes a pass and was stopped in pass 14 with 449 violations; three quarters of the violations left after pass 5 lay in a window of 20 x 40 um in front of the SRAM pins, where the register file and the store crowd (runs/lane_route.rst). A partial placement blockage at 0.40 over a 15 um band there (`LANE_PIN_BAND_DENSITY`, off by default) halved the global route's overflow and the congested cells in the window in a trial through global route; a 30 um band did worse (runs/lane_route.rst). So the lane has no GDS, no views from a routed database and no full sign-off, the top has no GDS, and the own checks have not run on final netlists.
 - The lane's clock tree reaches its latest register 339.6 ps after the pin at SS, against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
 - The top's routed database rests on the lane's tree views, so every figure that crosses a lane pin is an estimate until the lane's final views exist (runs/top_route.rst). Its timing misses (setup -6.6 ps, hold -69.1 ps, port skew, clock and data slew) stand in `signoff/pending`. A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top it took setup from -23.5 to +10.2 ps and the worst hold from -62.7 to +16.5 ps before routing, with no unchanged cell moved. Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
