@@ -55,15 +55,23 @@ lane-cts-trial:
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/cts_trial.tcl RUN_LOG_NAME_STEM=cts_trial_$(LANE_CTS_TRIAL) \
 		LANE_CTS_TRIAL_NAME=$(LANE_CTS_TRIAL) LANE_CTS_TRIAL_ARGS='$(LANE_CTS_TRIAL_ARGS)' LANE_ICG_MASTER=$(LANE_ICG_MASTER)
 
-# global routing by the project's own stage, see flow/lane/global_route.tcl
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb
-	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+# timing repair on global-route parasitics, then global routing of the
+# repaired database, both by the project's own stages, see
+# flow/lane/grt_repair.tcl and flow/lane/global_route.tcl
+$(LANE_RESULTS)/4_2_repair.odb: $(LANE_RESULTS)/4_cts.odb
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_2_repair.odb
+	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt LANE_GRT_INPUT=4_2_repair
 
 lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 
-# detailed routing takes most of the run, so it gets more threads
+# Detailed routing takes most of the run, so it gets more threads. The
+# flow's route target would route globally again whenever
+# flow/lane/pre_global_route.tcl is newer than the database, so its later
+# steps are called one by one.
 lane-route: lane-grt
-	$(LANE_ORFS) NUM_CORES=8 route
+	$(LANE_ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing ECO on the routed lane, see flow/common/eco_timing.tcl and the
 # top's target of the same kind
