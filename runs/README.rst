@@ -213,3 +213,30 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 4,862 after the first pass
      -
      - top_route
+   * - lane trial, partial blockage 0.40 over a 15 um band
+     - 0ef10ca
+     - global route (no repair)
+     - -141.0 (global route); +12.3 after the tree
+     - -37.5 (global route); +13.9 after the tree
+     - 82 (global route)
+     -
+     -
+     - lane_route
+   * - lane trial, partial blockage 0.40 over a 30 um band
+     - 0ef10ca
+     - global route (no repair)
+     - -120.4 (global route); +24.7 after the tree
+     - -77.8 (global route); +14.1 after the tree
+     - 152 (global route)
+     -
+     -
+     - lane_route
+   * - top timing ECO script on the earlier routed top, edits only
+     - 0ef10ca
+     - edits legalized, not routed again
+     - -23.5 before, +10.2 after (stale parasitics)
+     - -62.7 before, +16.5 after (stale parasitics)
+     -
+     -
+     -
+     - top_timing_eco_trial

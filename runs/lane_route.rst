@@ -23,6 +23,14 @@ Detailed routing (``detail_route``, 12 threads) started at 17:10 and was stopped
 
 From the fourth pass to the ninth, each pass removed a tenth to a fifth of what was left, and the tenth and eleventh about a third; the router stops only at zero or after its 64th pass. From pass 8 on a pass used about 2 to 3 of its 12 threads, since few regions were left to route. The top's detailed route ran beside it on 3 threads from pass 3 on. Peak memory was 31.4 GB.
 
+The router's own lines at the last full passes (``5_2_route`` log)::
+
+   [INFO DRT-0199]   Number of violations = 560.
+   [INFO DRT-0267] cpu time = 00:27:42, elapsed time = 00:14:31, memory = 23241.07 (MB), peak = 31364.22 (MB)
+   [INFO DRT-0199]   Number of violations = 451.
+   [INFO DRT-0267] cpu time = 00:26:23, elapsed time = 00:15:33, memory = 23195.64 (MB), peak = 31364.22 (MB)
+       Completing 70% with 449 violations.
+
 Where the violations lie
 ------------------------
 
@@ -59,6 +67,14 @@ Trial: a partial placement blockage over the crowded window
    * - global-route parasitics, unrepaired: setup, hold
      - -119.5, -55.7 ps
      - -141.0, -37.5 ps
+
+The trial's global route, in the router's words::
+
+   M3              789945        621039           78.62%             0 /  6 / 13
+   M5              570759        304771           53.40%             0 /  5 / 54
+   Total          2770513       1664240           60.07%             3 / 14 / 82
+   worst slack max -141.04
+   worst slack min -37.46
 
 The blockage halves the congestion in the window and the overflow left, and moves the crowd 10 um west, where the window at x 50 to 60 um now holds as much as the crowded one did. A second trial held the same density over a band 30 um wide (x 45.6 to 75.6 um, ``LANE_PIN_BAND_WIDTH=30``): after the tree setup +24.7 ps and hold +14.1 ps (4,797 hold buffers), but the global route left 152 overflows (M5 109, M3 28) with 54 congested cells, 22 of them in the window, and routing demand rose from 60.1% to 63.4%; on its parasitics setup -120.4 ps and hold -77.8 ps. The wider band pushes more logic away from the SRAM pins than the routes gain.
 

@@ -46,3 +46,5 @@ Excerpt of its output::
    figures: setup_slack_ns=-0.006601 hold_slack_ns=-0.069057 timed_endpoints=18612
 
 Against the earlier routed top (runs/top_signoff_route.rst), setup moved from -23.5 to -6.6 ps and the port skew from 116.0 ps (218 registers over) to 63.2 ps (9 over); hold is of the same size, on the same scan hop in the mapper port. The scripted timing ECO (``make top-route-eco``) was not run on this database for lack of time in the session.
+
+This run was not recorded with ``--record``, so runs/signoff.csv still holds the figures of the earlier routed top's full run (runs/top_signoff_route.rst).

@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after detailed routing: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east; cells shown, wires not](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Neither level has a GDS yet. The lane's timing is now repaired on global-route parasitics before detailed routing (runs/lane_global_route.rst). Its detailed route took the violations from 81,433 after the first pass to 449 in the fourteenth, and was stopped there, unfinished, after four hours and a half: three quarters of what was left lay in one crowded window in front of the SRAM pins (runs/lane_route.rst). The top was placed, clocked and routed again on the current lane's tree views, with no detailed-route violation; the timing checks of sign-off on that database find setup -6.6 ps on one endpoint, hold -69.1 ps on eleven, port skew 63.2 ps against 58.8 ps and clock slew 84.3 ps on two pins (runs/top_route.rst). DRC, LVS, power and IR stay open at both levels. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named, on the tree of this commit.
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Neither level has a GDS yet. The lane's timing is now repaired on global-route parasitics before detailed routing (runs/lane_global_route.rst). Its detailed route took the violations from 81,433 after the first pass to 449 in the fourteenth, and was stopped there, unfinished, after four hours and a half: three quarters of what was left lay in one crowded window in front of the SRAM pins (runs/lane_route.rst). The top was placed, clocked and routed again on the current lane's tree views, with no detailed-route violation; the timing checks of sign-off on that database find setup -6.6 ps on one endpoint, hold -69.1 ps on eleven, port skew 63.2 ps against 58.8 ps and clock slew 84.3 ps on two pins (runs/top_route.rst). DRC, LVS, power and IR stay open at both levels. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named. This session's layout runs used the flow files of commits 0163f03 to 9e682f7; since then only the lane's make targets (now as those runs were made) and a placement knob that is off by default changed.
 
 ## Targets
 
@@ -28,8 +28,8 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | channels between lanes | at most 12 um | 8.0 um | `make targets-check` |
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top: see runs/signoff.csv; lane not measured (no routed lane) | signoff/pending |
-| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree; top 14,223 placed, 23,478 after global route with its hold buffers (on the current lane's tree views) | synthesis and placement reports |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured at either level: neither has a GDS or a final stage | signoff/pending |
+| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree; top 14,223 placed in its earlier run; 23,478 after global route with its hold buffers in the newest run (runs/top_route.rst) | synthesis and placement reports |
 | coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
 | mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
 
@@ -60,7 +60,7 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 
 - The lane has no routed database yet. Its global route leaves 172 overflows, mostly on M5, after the timing repair that now runs on global-route parasitics (setup -119.5 -> +0.3 ps, hold -55.7 -> +15.0 ps on the parasitics it repaired on; -50.1 and -10.5 ps after routing globally again). Its detailed route ran 10 to 30 minutes a pass and was stopped in pass 14 with 449 violations; three quarters of the violations left after pass 5 lay in a window of 20 x 40 um in front of the SRAM pins, where the register file and the store crowd (runs/lane_route.rst). A partial placement blockage at 0.40 over a 15 um band there (`LANE_PIN_BAND_DENSITY`, off by default) halved the global route's overflow and the congested cells in the window in a trial through global route; a 30 um band did worse (runs/lane_route.rst). So the lane has no GDS, no views from a routed database and no full sign-off, the top has no GDS, and the own checks have not run on final netlists.
 - The lane's clock tree reaches its latest register 339.6 ps after the pin at SS, against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
-- The top's routed database rests on the lane's tree views, so every figure that crosses a lane pin is an estimate until the lane's final views exist (runs/top_route.rst). Its timing misses (setup -6.6 ps, hold -69.1 ps, port skew, clock and data slew) stand in `signoff/pending`. A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top it took setup from -23.5 to +10.2 ps and the worst hold from -62.7 to +16.5 ps before routing, with no unchanged cell moved. Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
+- The top's routed database rests on the lane's tree views, so every figure that crosses a lane pin is an estimate until the lane's final views exist (runs/top_route.rst). Its timing misses (setup -6.6 ps, hold -69.1 ps, port skew, clock and data slew) stand in `signoff/pending`. A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top, edits only, it read setup -23.5 -> +10.2 ps and the worst hold endpoint -62.7 -> +21.4 ps, none left under +16.5 ps, on stale parasitics, with no unchanged cell moved (runs/top_timing_eco_trial.rst). Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
 - The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
