@@ -52,6 +52,9 @@ export MAX_ROUTING_LAYER = M6
 # global routing could not clear M3 and M5 there (78 congested cells after
 # 20 extra iterations). At 0.54 the cells spread closer to the core's 50%.
 export PLACE_DENSITY = 0.54
+# partial blockage west of the west SRAM column's pin channel, see
+# flow/lane/macros.tcl
+export LANE_PIN_BAND_DENSITY ?= 0.40
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl

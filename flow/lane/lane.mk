@@ -70,8 +70,16 @@ lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 # flow's route target would route globally again whenever
 # flow/lane/pre_global_route.tcl is newer than the database, so its later
 # steps are called one by one.
+# The router is stopped after LANE_DRT_PASSES passes: on the earlier
+# placement its passes took 29, 32, 30, 27, 17, 13, 12 and 11 minutes on 12
+# threads and 14 passes left 449 violations after four and a half hours
+# (runs/lane_route.rst), more than a session can hold beside the rest of the
+# flow. What the last pass leaves goes to sign-off's drc and is listed there.
+# Antenna repair reroutes once at most, for the same reason.
+LANE_DRT_PASSES ?= 8
 lane-route: lane-grt
-	$(LANE_ORFS) NUM_CORES=12 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_PASSES) MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
+		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing ECO on the routed lane, see flow/common/eco_timing.tcl and the
 # top's target of the same kind

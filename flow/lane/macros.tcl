@@ -45,12 +45,14 @@ set top [lane::stack_top]
 create_blockage -region [list [expr {$west + $width}] $bottom $east $top] -soft
 create_blockage -region [list [expr {$west - $lane::pin_channel}] $bottom $west $top] -soft
 
-# Trial (LANE_PIN_BAND_DENSITY, off unless set): the detailed route of the
-# lane left three quarters of its violations in a window of 20 x 40 um west
-# of the pin channel, around the top end of the west SRAM column, where the
-# register file and the store crowd (runs/lane_route.rst). A partial blockage
-# there, LANE_PIN_BAND_WIDTH um wide (15 unless set), holds the placed
-# density to the given fraction.
+# Pin band (LANE_PIN_BAND_DENSITY, 0.40 in flow/lane/config.mk; empty turns
+# it off): the detailed route of the lane left three quarters of its
+# violations in a window of 20 x 40 um west of the pin channel, around the
+# top end of the west SRAM column, where the register file and the store
+# crowd (runs/lane_route.rst). A partial blockage there, LANE_PIN_BAND_WIDTH
+# um wide (15 unless set), holds the placed density to the given fraction.
+# At 0.40 and 15 um global-route overflow fell from 139 to 82; a 30 um band
+# gave 152 (runs/lane_route.rst, placement trials).
 if {[info exists ::env(LANE_PIN_BAND_DENSITY)] && $::env(LANE_PIN_BAND_DENSITY) ne ""} {
   set band_ux [expr {$west - $lane::pin_channel}]
   set band_width [expr {[info exists ::env(LANE_PIN_BAND_WIDTH)] ? $::env(LANE_PIN_BAND_WIDTH) : 15.0}]
