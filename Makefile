@@ -7,6 +7,7 @@ export TMPDIR := /tmp
 all: ci
 
 include model/model.mk
+include flow/common/route_eco.mk
 include flow/lane/lane.mk
 include flow/top/top.mk
 -include scripts/checks.mk

@@ -81,20 +81,9 @@ lane-route: lane-grt
 	$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_PASSES) MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing ECO on the routed lane, see flow/common/eco_timing.tcl and the
-# top's target of the same kind
+# timing ECO on the routed lane, see flow/common/route_eco.mk
 lane-route-eco:
-	if [ ! -f $(LANE_RESULTS)/5_route_base.odb ] || [ $(LANE_RESULTS)/5_3_fillcell.odb -nt $(LANE_RESULTS)/5_route_base.odb ]; then \
-		cp $(LANE_RESULTS)/5_route.odb $(LANE_RESULTS)/5_route_base.odb; \
-		cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/5_route_base.sdc; \
-	fi
-	$(LANE_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
-		ECO_IN=$(LANE_RESULTS)/5_route_base.odb ECO_OUT=$(LANE_RESULTS)/5_4_eco_shift.odb ECO_ROUTE=0 \
-		ECO_SDC=$(CURDIR)/constraints/zfp_lane_shift.sdc ECO_LOG=$(LANE_REPORTS)/eco_shift.txt
-	$(LANE_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_func \
-		ECO_IN=$(LANE_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(LANE_RESULTS)/5_route.odb ECO_ROUTE=1 \
-		ECO_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc ECO_LOG=$(LANE_REPORTS)/eco_func.txt
-	cp $(LANE_RESULTS)/5_route_base.sdc $(LANE_RESULTS)/5_route.sdc
+	$(call ROUTE_ECO,$(LANE_ORFS) NUM_CORES=8,$(LANE_RESULTS),$(LANE_REPORTS),lane)
 
 lane-final:
 	$(LANE_ORFS) finish

@@ -63,23 +63,9 @@ top-cts:
 top-route:
 	$(TOP_ORFS) NUM_CORES=6 route
 
-# timing ECO on the routed top, see flow/common/eco_timing.tcl
-# The routed database is kept as 5_route_base.odb and every run starts from
-# it: shift mode first (edits only), then func, which routes again. The
-# result is written as 5_route.odb, which top-final takes. A newer detailed
-# route replaces the base.
+# timing ECO on the routed top, see flow/common/route_eco.mk
 top-route-eco:
-	if [ ! -f $(TOP_RESULTS)/5_route_base.odb ] || [ $(TOP_RESULTS)/5_3_fillcell.odb -nt $(TOP_RESULTS)/5_route_base.odb ]; then \
-		cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_base.odb; \
-		cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_base.sdc; \
-	fi
-	$(TOP_ORFS) NUM_CORES=6 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_shift \
-		ECO_IN=$(TOP_RESULTS)/5_route_base.odb ECO_OUT=$(TOP_RESULTS)/5_4_eco_shift.odb ECO_ROUTE=0 \
-		ECO_SDC=$(CURDIR)/constraints/zfp_top_shift.sdc ECO_LOG=$(TOP_REPORTS)/eco_shift.txt
-	$(TOP_ORFS) NUM_CORES=6 run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_5_eco_func \
-		ECO_IN=$(TOP_RESULTS)/5_4_eco_shift.odb ECO_OUT=$(TOP_RESULTS)/5_route.odb ECO_ROUTE=1 \
-		ECO_SDC=$(CURDIR)/constraints/zfp_top_func.sdc ECO_LOG=$(TOP_REPORTS)/eco_func.txt
-	cp $(TOP_RESULTS)/5_route_base.sdc $(TOP_RESULTS)/5_route.sdc
+	$(call ROUTE_ECO,$(TOP_ORFS) NUM_CORES=6,$(TOP_RESULTS),$(TOP_REPORTS),top)
 
 # timing of a routed database with extracted parasitics, in both modes
 TOP_REPORT_STAGE ?= 5_route
