@@ -21,7 +21,7 @@ LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
 .PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-eco lane-final lane-report lane-picture \
-	lane-views lane-early lane-signoff lane-clean
+	lane-views lane-early lane-signoff lane-clean lane-route-picture
 
 lane-synth:
 	$(LANE_ORFS) synth
@@ -94,6 +94,11 @@ LANE_STAGE ?= 6_final
 lane-report:
 	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/report_place.tcl RUN_LOG_NAME_STEM=report_$(LANE_STAGE) \
 		LANE_SDC=$(CURDIR)/constraints/zfp_lane_func.sdc LANE_STAGE=$(LANE_STAGE)
+
+# the routed lane's metal from its GDS
+lane-route-picture:
+	klayout -zz -r flow/common/route_picture.py -rd gds=$(LANE_RESULTS)/6_final.gds \
+		-rd png=$(LANE_REPORTS)/lane_route.png
 
 lane-picture: lane-report
 	klayout -zz -r flow/lane/picture.py -rd def_path=$(LANE_RESULTS)/$(LANE_STAGE).def \

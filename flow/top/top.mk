@@ -82,7 +82,7 @@ top-final:
 	$(TOP_ORFS) finish
 
 top-route-picture:
-	klayout -zz -r $(TOP_FLOW)/route_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
+	klayout -zz -r flow/common/route_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
 		-rd png=$(TOP_REPORTS)/top_route.png
 
 top-clean:

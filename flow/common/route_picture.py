@@ -1,4 +1,4 @@
-# klayout -zz -r flow/top/route_picture.py -rd gds=GDS -rd png=PNG
+# klayout -zz -r flow/common/route_picture.py -rd gds=GDS -rd png=PNG
 import pya
 
 layers = [
