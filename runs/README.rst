@@ -240,3 +240,12 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - top_timing_eco_trial
+   * - top timing ECO script on the newest routed top, both modes
+     - 0ef10ca
+     - edits legalized; detailed route stopped in its first pass
+     - -6.6 before; -47.3 after on five lane scan inputs (stale parasitics)
+     - -69.1 at SS before; none below zero after (stale parasitics)
+     -
+     - 2,399 at 80% of the first pass
+     -
+     - top_timing_eco_trial
