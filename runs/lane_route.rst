@@ -79,3 +79,50 @@ The trial's global route, in the router's words::
 The blockage halves the congestion in the window and the overflow left, and moves the crowd 10 um west, where the window at x 50 to 60 um now holds as much as the crowded one did. A second trial held the same density over a band 30 um wide (x 45.6 to 75.6 um, ``LANE_PIN_BAND_WIDTH=30``): after the tree setup +24.7 ps and hold +14.1 ps (4,797 hold buffers), but the global route left 152 overflows (M5 109, M3 28) with 54 congested cells, 22 of them in the window, and routing demand rose from 60.1% to 63.4%; on its parasitics setup -120.4 ps and hold -77.8 ps. The wider band pushes more logic away from the SRAM pins than the routes gain.
 
 So the 15 um band at 0.40 is the better of the two. It is not yet the default: the next run should take it through the repair at global route and judge the detailed route's first passes against the figures above before it is taken.
+
+Run D: the pin band through repair, global and detailed routing
+---------------------------------------------------------------
+
+Session of 2026-12-21. The trial placement above (15 um band at 0.40, now the default in ``flow/lane/config.mk``) and its tree were taken on as the lane (``build/lane`` pointing at that folder), and ``make lane-route`` ran on them with the flow files of commit 0c389ce: repair on global-route parasitics (``flow/lane/grt_repair.tcl``, 6 threads), global route of the repaired database, then the detailed router on 12 threads, stopped after its pass 8 by ``LANE_DRT_PASSES``.
+
+Repair, in the tools' words (``4_2_repair`` log)::
+
+   Total          2770513       1664240           60.07%             3 / 14 / 82
+   worst slack max -141.04
+   worst slack min -37.46
+   [INFO RSZ-0038] Inserted 324 buffers in 227 nets.
+   Took 351 seconds: repair_design -verbose
+   Took 158 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -setup -verbose
+   [INFO RSZ-0046] Found 1391 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   Took 920 seconds: repair_timing -setup_margin 0 -hold_margin 15 -repair_tns 100 -hold -max_buffer_percent 9 -verbose
+   worst slack max 2.42
+   worst slack min -1.23
+
+Global route of the repaired database (``5_1_grt`` log): 87 overflows (M5 58, M3 18, M4 5, M2 3, M6 3), against 172 on the repaired lane without the band; 71,833 nets, 1,138,388 um::
+
+   Total          2770515       1660671           59.94%             4 / 13 / 87
+   worst slack max -52.56
+   worst slack min -16.55
+
+Detailed route, violations after each pass and its wall time, against the run above::
+
+   pass   run D    minutes   run above
+   0      79,934    27.1      81,433
+   1      36,887    40.2      37,520
+   2      35,574    38.3      36,031
+   3       7,362    27.3       8,234
+   4       2,969    12.7       4,308
+   5       1,915     6.8       2,969
+   6       1,264     5.4       2,389
+   7         933     4.0       2,159
+   8         731     4.6       1,920
+
+The first three passes took as long as before; from pass 4 on each pass took a third to a half of the time and left 30 to 60% fewer violations than the same pass without the band. The router ran 2 h 47 min (``DRT-0267 ... elapsed time = 02:46:34``), the whole make target 3 h 56 min, at 31.6 GB peak; antenna check: 0 net and 0 pin violations, so no reroute.
+
+The 731 left (``5_route_drc.rpt``): eolKeepOut 310, short 189, metal spacing 115, end of line 68, cut spacing 38, cut short 8, recheck 3. 491 of them lie in the window x 50 to 60 um, y 90 to 110 um, just west of the band, where the trial had found the crowd moved to (57.8 to 60.7 um2 of cells in each 10 x 10 um window); 45 and 42 lie at y 120 to 130 um near the west edge.
+
+This database was taken through fill, the final stage and GDS (``do-finish do-gds``, 7.5 minutes, 3.3 GB) with its violations, since a routed lane with a GDS was needed for the views, the top's GDS and the sign-off. ``make lane-views`` then ran the lane's floorplan and placement again through its make prerequisite ``lane-place`` (13 minutes, the same inputs), so the lane's ``2_*`` and ``3_*`` databases are newer than its tree; the tree, routed and final databases are those of this run.
+
+More passes from the routed wires (``make lane-route-more``, ``flow/lane/route_more.tcl``) were tried on a copy of run D's ``5_2_route.odb`` in a folder of its own, 6 threads, beside the final stage and the views: the router took the database's wires and guides, and its first pass ended at 728 violations (from 731) after 17.1 minutes at 26.0 GB, so it does continue where the flow's route stopped. It was stopped in its second pass, when the two sign-off runs started beside it and free memory fell to 1 GB. Its database is not used.

@@ -20,7 +20,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-eco lane-final lane-report lane-picture \
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-final lane-report lane-picture \
 	lane-views lane-early lane-signoff lane-clean lane-route-picture
 
 lane-synth:
@@ -80,6 +80,14 @@ LANE_DRT_PASSES ?= 8
 lane-route: lane-grt
 	$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_PASSES) MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# more passes of the router on the routed lane, from its wires, then fill
+# again (flow/lane/route_more.tcl)
+LANE_DRT_MORE_PASSES ?= 8
+lane-route-more:
+	$(LANE_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/lane/route_more.tcl RUN_LOG_NAME_STEM=5_2_route_more \
+		LANE_DRT_MORE_PASSES=$(LANE_DRT_MORE_PASSES) LANE_DRT_DONE_PASSES=$(LANE_DRT_PASSES)
+	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing ECO on the routed lane, see flow/common/route_eco.mk
 lane-route-eco:
