@@ -87,6 +87,7 @@ export SETUP_SLACK_MARGIN = 10
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 
 # finishing
-# The fakeram has no layout, and the lanes come from their own GDS.
+# The fakeram has no layout, and the lanes come from their own GDS, in which
+# the fake register files are empty cells as well.
 export ADDITIONAL_GDS = $(LANE_GDS)
-export GDS_ALLOW_EMPTY = fakeram.*
+export GDS_ALLOW_EMPTY = fakeram.*|fakeregfile.*
