@@ -249,3 +249,21 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 2,399 at 80% of the first pass
      -
      - top_timing_eco_trial
+   * - lane run D: pin band 0.40 over 15 um, repaired at global route
+     - 0ef10ca
+     - detailed route stopped after pass 8, final stage and GDS
+     - -52.6 (global route, after repair); routed in the sign-off record
+     - -16.6 (global route, after repair)
+     - 87 (global route)
+     - 79,934 after the first pass, 731 after pass 8
+     -
+     - lane_route
+   * - top final stage and GDS with the lanes of run D
+     - 0ef10ca
+     - final stage and GDS (routing of runs/top_route.rst)
+     - in the sign-off record
+     - in the sign-off record
+     - 0 (global route)
+     - 0 (top's own routing)
+     -
+     - top_route

@@ -2,9 +2,9 @@
 
 Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access point radio: four users, four transmit chains, 512 tones. Channel feedback arrives as packets on a 128-bit AXI4-Stream, four solver lanes form each tone's loaded Gram matrix, factor it and solve for the precoders, and the TX spatial mapper reads them by tone address on the east port, 8 cycles after the request. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `zfp_top` around four hardened lanes `zfp_lane`.
 
-![top level after detailed routing: feedback SRAMs in two rows of four at the west, four lanes, mapper port strip at the east; cells shown, wires not](runs/zfp_top_route.png)
+![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Neither level has a GDS yet. The lane's timing is now repaired on global-route parasitics before detailed routing (runs/lane_global_route.rst). Its detailed route took the violations from 81,433 after the first pass to 449 in the fourteenth, and was stopped there, unfinished, after four hours and a half: three quarters of what was left lay in one crowded window in front of the SRAM pins (runs/lane_route.rst). The top was placed, clocked and routed again on the current lane's tree views, with no detailed-route violation; the timing checks of sign-off on that database find setup -6.6 ps on one endpoint, hold -69.1 ps on eleven, port skew 63.2 ps against 58.8 ps and clock slew 84.3 ps on two pins (runs/top_route.rst). DRC, LVS, power and IR stay open at both levels. Every miss stands in `signoff/pending` with its figure. The figures below come from the runs named. This session's layout runs used the flow files of commits 0163f03 to 9e682f7; since then only the lane's make targets (now as those runs were made) and a placement knob that is off by default changed.
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended FAIL: every check that failed is on the pending list, but each run also found a pending row for power, which now passes at both levels, and those rows are taken out since. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect and are to be checked first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
 
 ## Targets
 
@@ -12,7 +12,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: +122.4 ps after placement; after the tree -3.9 ps (density 0.60) and +0.9 ps (density 0.54), hold +14.4 and +14.8 ps at FF, placement parasitics. Lane at global route, repaired: +0.3 ps and hold +15.0 ps on the parasitics it was repaired on, -50.1 and -10.5 ps once routed globally again. Top on the current lane's tree views: after the tree +8.8 ps, hold -19.9 ps at FF on placement parasitics; routed, see runs/top_route.rst | runs/lane_tree_trials.rst, runs/lane_global_route.rst, runs/top_route.rst |
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: +122.4 ps after placement; after the tree -3.9 ps (density 0.60) and +0.9 ps (density 0.54), hold +14.4 and +14.8 ps at FF, placement parasitics. Lane at global route, repaired: +0.3 ps and hold +15.0 ps on the parasitics it was repaired on, -50.1 and -10.5 ps once routed globally again. Top on the current lane's tree views: after the tree +8.8 ps, hold -19.9 ps at FF on placement parasitics. Final, sign-off: lane (run D) setup -118.4 ps at SS on 126 endpoints, hold -14.4 ps at FF on 65; top setup -264.5 ps and hold -193.3 ps at SS across the lane pins on the lane's views; flat timing reads lane to top hold +33.0 ps at SS | runs/lane_tree_trials.rst, runs/lane_global_route.rst, runs/top_route.rst, runs/signoff_final.rst |
 | lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | 339.6 ps latest, 297.5 ps mean, skew 87.3 ps (FF: 234.6, 197.6, 71.5 ps), on the lane's tree at density 0.54, placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, `make clock-tree CHECK_STAGE=cts` |
 | MAC stream clock | 600 MHz | top setup +427.0 ps after placement | `make top-place` report |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
@@ -20,7 +20,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | east read latency | 8 cycles | 8 cycles, checked on every read of the bench | bench, `make targets-check` |
 | lane trace match | every bench run, cycle for cycle | 48 of 48 digests (base), 48 of 48 (ECO revision), 12 runs | `make trace`, `make eco-trace` |
 | pivot path before the clamp | at least 250 ps of slack | +841.9 ps placed; the scripted clamp on the tree database leaves +665.1 ps | runs/eco_lane.rst |
-| scan | full scan, 100 MHz shift | 7,539 lane flops in 8 chains of 942 or 943, each clock net's flops kept together; shift simulated through every chain on placed netlists, and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
+| scan | full scan, 100 MHz shift | 7,539 lane flops in 8 chains of 942 or 943, each clock net's flops kept together; shift simulated through every chain on the final netlists (lane 8 chains; top 40 chains, 33,220 flops), and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
 | west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
 | east I/O | 470 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
 | SLVT share | at most 28% of cells | lane 23.5%, placed | `make targets-check` |
@@ -28,7 +28,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | channels between lanes | at most 12 um | 8.0 um | `make targets-check` |
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | not measured at either level: neither has a GDS or a final stage | signoff/pending |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 137.3% and VSS 24.8% at the north edge of the core (a part of the grid without a path to the feed points, not yet traced); lane in the sign-off record | runs/signoff_final.rst, signoff/pending |
 | cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree; top 14,223 placed in its earlier run; 23,478 after global route with its hold buffers in the newest run (runs/top_route.rst) | synthesis and placement reports |
 | coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
 | mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
@@ -52,15 +52,17 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. It has been read with `make -n` only; no full run has been made, and the routed ECO stage has not run at all, because no routed lane existed while it was written (runs/eco_lane.rst).
+`make signoff` runs the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. It has been read with `make -n` only; no full run has been made, and the routed ECO stage has not run at all: no routed lane existed while it was written, and the routed lane of run D came too late in its session for it (runs/eco_lane.rst).
 
 ## Open items
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
-- The lane has no routed database yet. Its global route leaves 172 overflows, mostly on M5, after the timing repair that now runs on global-route parasitics (setup -119.5 -> +0.3 ps, hold -55.7 -> +15.0 ps on the parasitics it repaired on; -50.1 and -10.5 ps after routing globally again). Its detailed route ran 10 to 30 minutes a pass and was stopped in pass 14 with 449 violations; three quarters of the violations left after pass 5 lay in a window of 20 x 40 um in front of the SRAM pins, where the register file and the store crowd (runs/lane_route.rst). A partial placement blockage at 0.40 over a 15 um band there (`LANE_PIN_BAND_DENSITY`, off by default) halved the global route's overflow and the congested cells in the window in a trial through global route; a 30 um band did worse (runs/lane_route.rst). So the lane has no GDS, no views from a routed database and no full sign-off, the top has no GDS, and the own checks have not run on final netlists.
+- The lane of run D is routed with 731 detailed-route violations left, since the flow stops the router after pass 8 (`LANE_DRT_PASSES`) to fit a session; 491 of them lie in a window of 10 x 20 um just west of the partial placement blockage, where the crowd moved (runs/lane_route.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires (its first pass kept 728 of the 731); a placement that spreads the register file further from the SRAM pins is the other way. No timing ECO has run on the routed lane: 1,342 pins over the slew limit and setup -118.4 ps come from nets the router lengthened.
+- The top's timing on the routed lane's views (setup -264.5 ps, hold -193.3 ps at SS, output hold -149.9 ps) disagrees with flat timing on the same netlists and parasitics (lane to top hold +33.0 ps at SS, top to lane setup -79.7 ps): the views are to be checked first. The top's LVS stops because the lane's GDS and its abstract differ, and its VDD drop of 137% shows a part of the grid at the north edge with no path to the feed points; neither is traced yet.
+- The timing ECO's shift session puts delay cells on the lane scan inputs that func mode then times at the core clock, costing setup there (runs/top_timing_eco_trial.rst, second trial); the script sees one mode a session. Its routed result does not exist: the reroute was stopped for memory.
 - The lane's clock tree reaches its latest register 339.6 ps after the pin at SS, against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
-- The top's routed database rests on the lane's tree views, so every figure that crosses a lane pin is an estimate until the lane's final views exist (runs/top_route.rst). Its timing misses (setup -6.6 ps, hold -69.1 ps, port skew, clock and data slew) stand in `signoff/pending`. A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top, edits only, it read setup -23.5 -> +10.2 ps and the worst hold endpoint -62.7 -> +21.4 ps, none left under +16.5 ps, on stale parasitics, with no unchanged cell moved (runs/top_timing_eco_trial.rst). Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
+- The top was routed on the lane's tree views (runs/top_route.rst). A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top, edits only, it read setup -23.5 -> +10.2 ps and the worst hold endpoint -62.7 -> +21.4 ps, none left under +16.5 ps, on stale parasitics, with no unchanged cell moved (runs/top_timing_eco_trial.rst). Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
 - The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
