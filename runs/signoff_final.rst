@@ -33,7 +33,10 @@ Failed outside the pending list::
    FAIL  power        3 of 4 items passed, 2014 s
            fail pending/*: nothing fails under the pending row zfp_lane:power: remove the row
 
-The row had been written when the lane had no routed database; power passes on it, and the row is taken out. The slew misses lie in the register file, where the detailed router's detours in the crowded window lengthen nets beyond what the repair on global-route parasitics saw; no timing ECO has run on the routed lane.
+   FAIL  ir           2 of 3 items passed, 2776 s
+           fail pending/*: nothing fails under the pending row zfp_lane:ir: remove the row
+
+Both rows had been written when the lane had no routed database; power passes on it, and the static drop is 0.51% on VDD and 0.52% on VSS against the lane's 1.0% (``ir/VDD.log``, ``ir/VSS.log``: ``Percentage drop  : 0.51 %``, ``0.52 %``). Both rows are taken out. Mutants passed (2 of 2). The slew misses lie in the register file, where the detailed router's detours in the crowded window lengthen nets beyond what the repair on global-route parasitics saw; no timing ECO has run on the routed lane.
 
 Top
 ---

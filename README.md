@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended FAIL: every check that failed is on the pending list, but each run also found a pending row for power, which now passes at both levels, and those rows are taken out since. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect and are to be checked first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended FAIL: every check that failed is on the pending list, but each run also found pending rows that no longer fail (power at both levels, and the lane's IR drop, now 0.51% on VDD and 0.52% on VSS), and those rows are taken out since. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect and are to be checked first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
 
 ## Targets
 
@@ -28,7 +28,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | channels between lanes | at most 12 um | 8.0 um | `make targets-check` |
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 137.3% and VSS 24.8% at the north edge of the core (a part of the grid without a path to the feed points, not yet traced); lane in the sign-off record | runs/signoff_final.rst, signoff/pending |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 137.3% and VSS 24.8% at the north edge of the core (a part of the grid without a path to the feed points, not yet traced); lane VDD 0.51%, VSS 0.52% (met) | runs/signoff_final.rst, signoff/pending |
 | cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree; top 14,223 placed in its earlier run; 23,478 after global route with its hold buffers in the newest run (runs/top_route.rst) | synthesis and placement reports |
 | coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
 | mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
