@@ -28,7 +28,13 @@ Passed: lock, placement, size, structure, design, crossings, grid, equiv, parasi
            fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (50.94, 105.65) in zfp_lane, ...
            fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (50.94, 105.65) in zfp_lane
 
-Failed outside the pending list::
+The routing check (4 of 27 items, 4,020 s) lists the router's own violations by rule, among them 6 cut shorts on V2 and 26 cut-spacing violations on V3, at the same places.
+
+The run's last line::
+
+   SIGNOFF FAIL zfp_lane (not signed off): 19 passed; failed: power, ir; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are in runs/signoff.csv (power 58.08 mW, wire length 981,602 um, cell area 10,228.1 um2). Failed outside the pending list::
 
    FAIL  power        3 of 4 items passed, 2014 s
            fail pending/*: nothing fails under the pending row zfp_lane:power: remove the row
@@ -40,6 +46,8 @@ Both rows had been written when the lane had no routed database; power passes on
 
 Top
 ---
+
+The top's run was still in its DRC (windows of the merged GDS) at the time of this record; its verdict line and DRC result are not yet here.
 
 Passed: lock, size, structure, design, equiv, placement, parasitics, corners, crossings, macros, exceptions, constrained, sdc, routing, coverage, bench, gatesim, rtl, grid. Open, each under its row::
 
