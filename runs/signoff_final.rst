@@ -47,7 +47,25 @@ Both rows had been written when the lane had no routed database; power passes on
 Top
 ---
 
-The top's run was still in its DRC (windows of the merged GDS) at the time of this record; its verdict line and DRC result are not yet here.
+The run took 94 minutes, most of it in DRC over 286 windows of the merged GDS. Its last line::
+
+   SIGNOFF FAIL zfp_top (not signed off): 21 passed; failed: power; open: ir, drc, lvs, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC and levels::
+
+   OPEN  drc          2 of 10 items passed, 5654 s
+           fail gds/cells: 1 cells differ between the GDS and the database: zfp_lane is not drawn as in its library
+           fail rule/M4.AUX.3: 1774 of 'M4 may not bend' at (635.50, 12.55) in zfp_top, ...
+           fail rule/M4.S.1: 16194 of 'Min. vertical spacing between M4 : 24nm' at (633.40, 19.68) in zfp_top, ...
+           fail rule/M4.S.2: 14 of 'Min. horizontal spacing between M4 : 40nm' at (459.49, 69.61) in zfp_top, ...
+           fail rule/M4.W.3: 31947 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (635.50, 15.29) in zfp_top, ...
+           fail rule/M5.S.2: 6 of 'Min. vertical spacing between M5 : 40nm' at (460.48, 96.42) in zfp_top, ...
+           fail rule/V4.S.1-2-3: 4 of 'Min. spacing between V4 : 33nm' at (460.48, 96.42) in zfp_top, ...
+           fail rule/V6.S.1-2-3: 32194 of 'Min. spacing between V6 : 45nm' at (21.13, 134.73) in zfp_top, ...
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail zfp_lane: no run of its own has judged this GDS; see 'signoff help levels'
+
+The M4 markers by the thousand lie at the east edge (x 633 to 635.6 um), where the mapper port pins are, and the V6 markers in the grid's M6-M7 via arrays; the few M4, M5 and V4 markers at x 459 to 579 um lie in the lanes, at the places of the lane's own. The top's own detailed route had no violation, so these come from shapes the router does not check (pins and the grid); they are not traced yet. The lane's own run ended FAIL through its stale rows, which is why levels finds no run that judged the lane's GDS.
 
 Passed: lock, size, structure, design, equiv, placement, parasitics, corners, crossings, macros, exceptions, constrained, sdc, routing, coverage, bench, gatesim, rtl, grid. Open, each under its row::
 
@@ -107,4 +125,7 @@ Own checks on the final netlists
    flat timing, mode shift, corner slow
    FLAT TIMING PASS
 
-(the fast corner's setup lines, all positive, are left out here; they are in ``build/checks/flat/func_fast.log``.)
+(the fast corner's setup lines, all positive, are left out here; they are in ``build/checks/flat/func_fast.log``.) ``flat-timing-fault`` (the top cell in front of lane 0 slowed) fails, as it must: ``FAIL: top to lane: setup slack -559.3 ps in mode func at slow``.
+
+- ``clock-tree``: the lane at SS, 7,539 register sinks, insertion 325.5 / 378.2 / 452.7 ps (min / mean / max), skew 127.2 ps; at FF 221.3 / 263.8 / 315.8 ps. The top at SS reads the lane view's own insertion as 111.0 to 185.2 ps, against the 325.5 to 452.7 ps that the lane's routed tree has, so the lane's timing views carry about 200 ps too little of it; this explains why the top's view-based timing across the lane pins disagrees with flat timing, and it is the first thing to mend.
+- ``targets-check``: channels 8.032 um (pass), top aspect 3.00:1 (pass), SLVT share lane 22.8% and top 5.4% (pass), east read latency 8 cycles (pass), lane trace 48 digests match (pass), lane clock insertion 452.7 ps against 200 (FAIL, pending row lane-clock-insertion), utilization lane 49.6% and top 27.0% (reported). Each target's fault twin fails, as it must.

@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended FAIL: every check that failed is on the pending list, but each run also found pending rows that no longer fail (power at both levels, and the lane's IR drop, now 0.51% on VDD and 0.52% on VSS), and those rows are taken out since. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect and are to be checked first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended SIGNOFF FAIL: every check that failed is on the pending list, but each run also found pending rows that no longer fail (power at both levels, and the lane's IR drop, now 0.51% on VDD and 0.52% on VSS), and those rows are taken out since. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: DRC (tens of thousands of M4 markers at the east edge where the mapper port pins are and V6 markers in the grid's via arrays, not yet traced), setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect: the top reads 111 to 185 ps of insertion from the lane's slow view, where the routed lane's tree has 325 to 453 ps (`make clock-tree`), so the views carry about 200 ps too little of it and are to be mended first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
 
 ## Targets
 
@@ -13,7 +13,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: +122.4 ps after placement; after the tree -3.9 ps (density 0.60) and +0.9 ps (density 0.54), hold +14.4 and +14.8 ps at FF, placement parasitics. Lane at global route, repaired: +0.3 ps and hold +15.0 ps on the parasitics it was repaired on, -50.1 and -10.5 ps once routed globally again. Top on the current lane's tree views: after the tree +8.8 ps, hold -19.9 ps at FF on placement parasitics. Final, sign-off: lane (run D) setup -118.4 ps at SS on 126 endpoints, hold -14.4 ps at FF on 65; top setup -264.5 ps and hold -193.3 ps at SS across the lane pins on the lane's views; flat timing reads lane to top hold +33.0 ps at SS | runs/lane_tree_trials.rst, runs/lane_global_route.rst, runs/top_route.rst, runs/signoff_final.rst |
-| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | 339.6 ps latest, 297.5 ps mean, skew 87.3 ps (FF: 234.6, 197.6, 71.5 ps), on the lane's tree at density 0.54, placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, `make clock-tree CHECK_STAGE=cts` |
+| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | routed lane of run D: 452.7 ps latest, 378.2 ps mean, skew 127.2 ps at SS (FF 315.8, 263.8, 94.6 ps); before, 339.6 ps on placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, `make clock-tree CHECK_STAGE=cts` |
 | MAC stream clock | 600 MHz | top setup +427.0 ps after placement | `make top-place` report |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers, asserted between every two tones in the trace builds | `make program`, `make trace` |
