@@ -129,3 +129,6 @@ Own checks on the final netlists
 
 - ``clock-tree``: the lane at SS, 7,539 register sinks, insertion 325.5 / 378.2 / 452.7 ps (min / mean / max), skew 127.2 ps; at FF 221.3 / 263.8 / 315.8 ps. The top at SS reads the lane view's own insertion as 111.0 to 185.2 ps, against the 325.5 to 452.7 ps that the lane's routed tree has, so the lane's timing views carry about 200 ps too little of it; this explains why the top's view-based timing across the lane pins disagrees with flat timing, and it is the first thing to mend.
 - ``targets-check``: channels 8.032 um (pass), top aspect 3.00:1 (pass), SLVT share lane 22.8% and top 5.4% (pass), east read latency 8 cycles (pass), lane trace 48 digests match (pass), lane clock insertion 452.7 ps against 200 (FAIL, pending row lane-clock-insertion), utilization lane 49.6% and top 27.0% (reported). Each target's fault twin fails, as it must.
+- ``coverage`` (``signoff run --only coverage``): PASS.
+
+``make -k checks`` ended with status 2: ``flat-timing`` and ``targets-check`` failed on the misses above, and every other target passed.
