@@ -44,6 +44,12 @@ Its figures are in runs/signoff.csv (power 58.08 mW, wire length 981,602 um, cel
 
 Both rows had been written when the lane had no routed database; power passes on it, and the static drop is 0.51% on VDD and 0.52% on VSS against the lane's 1.0% (``ir/VDD.log``, ``ir/VSS.log``: ``Percentage drop  : 0.51 %``, ``0.52 %``). Both rows are taken out. Mutants passed (2 of 2). The slew misses lie in the register file, where the detailed router's detours in the crowded window lengthen nets beyond what the repair on global-route parasitics saw; no timing ECO has run on the routed lane.
 
+The lane was signed off again after the two stale rows were taken out, on 12 cores (``signoff run signoff/zfp_lane.toml --record -j 12 --out build/signoff/zfp_lane_r2``, about 56 minutes), on the same databases::
+
+   SIGNOFF OPEN zfp_lane (not signed off): 21 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Every failure of the lane is now on the pending list. The top was not signed off again in the session, so its levels check has not seen this run.
+
 Top
 ---
 

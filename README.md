@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended SIGNOFF FAIL: every check that failed is on the pending list, but each run also found pending rows that no longer fail (power at both levels, and the lane's IR drop, now 0.51% on VDD and 0.52% on VSS), and those rows are taken out since. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: DRC (tens of thousands of M4 markers at the east edge where the mapper port pins are and V6 markers in the grid's via arrays, not yet traced), setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect: the top reads 111 to 185 ps of insertion from the lane's slow view, where the routed lane's tree has 325 to 453 ps (`make clock-tree`), so the views carry about 200 ps too little of it and are to be mended first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended SIGNOFF FAIL: every check that failed is on the pending list, but each run also found pending rows that no longer fail (power at both levels, and the lane's IR drop, now 0.51% on VDD and 0.52% on VSS). Those rows are taken out, and the lane, signed off again, ends SIGNOFF OPEN; the top has not been run again. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: DRC (tens of thousands of M4 markers at the east edge where the mapper port pins are and V6 markers in the grid's via arrays, not yet traced), setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect: the top reads 111 to 185 ps of insertion from the lane's slow view, where the routed lane's tree has 325 to 453 ps (`make clock-tree`), so the views carry about 200 ps too little of it and are to be mended first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
 
 ## Targets
 
