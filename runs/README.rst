@@ -252,8 +252,8 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
    * - lane run D: pin band 0.40 over 15 um, repaired at global route
      - 0ef10ca
      - detailed route stopped after pass 8, final stage and GDS
-     - -52.6 (global route, after repair); routed in the sign-off record
-     - -16.6 (global route, after repair)
+     - -52.6 (global route, after repair); -118.4 final (sign-off, 126 endpoints)
+     - -16.6 (global route, after repair); -14.4 final (sign-off, 65 endpoints)
      - 87 (global route)
      - 79,934 after the first pass, 731 after pass 8
      -
@@ -261,9 +261,9 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
    * - top final stage and GDS with the lanes of run D
      - 0ef10ca
      - final stage and GDS (routing of runs/top_route.rst)
-     - in the sign-off record
-     - in the sign-off record
+     - -264.5 final on the lanes' views (sign-off, 66 endpoints)
+     - -92.6 final on the lanes' views (sign-off, 416 endpoints)
      - 0 (global route)
      - 0 (top's own routing)
      -
-     - top_route
+     - signoff_final

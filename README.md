@@ -13,7 +13,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: +122.4 ps after placement; after the tree -3.9 ps (density 0.60) and +0.9 ps (density 0.54), hold +14.4 and +14.8 ps at FF, placement parasitics. Lane at global route, repaired: +0.3 ps and hold +15.0 ps on the parasitics it was repaired on, -50.1 and -10.5 ps once routed globally again. Top on the current lane's tree views: after the tree +8.8 ps, hold -19.9 ps at FF on placement parasitics. Final, sign-off: lane (run D) setup -118.4 ps at SS on 126 endpoints, hold -14.4 ps at FF on 65; top setup -264.5 ps and hold -193.3 ps at SS across the lane pins on the lane's views; flat timing reads lane to top hold +33.0 ps at SS | runs/lane_tree_trials.rst, runs/lane_global_route.rst, runs/top_route.rst, runs/signoff_final.rst |
-| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | routed lane of run D: 452.7 ps latest, 378.2 ps mean, skew 127.2 ps at SS (FF 315.8, 263.8, 94.6 ps); before, 339.6 ps on placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, `make clock-tree CHECK_STAGE=cts` |
+| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | routed lane of run D: 452.7 ps latest, 378.2 ps mean, skew 127.2 ps at SS (FF 315.8, 263.8, 94.6 ps); before, 339.6 ps on placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, runs/signoff_final.rst, `make clock-tree` |
 | MAC stream clock | 600 MHz | top setup +427.0 ps after placement | `make top-place` report |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers, asserted between every two tones in the trace builds | `make program`, `make trace` |
@@ -23,9 +23,9 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | scan | full scan, 100 MHz shift | 7,539 lane flops in 8 chains of 942 or 943, each clock net's flops kept together; shift simulated through every chain on the final netlists (lane 8 chains; top 40 chains, 33,220 flops), and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
 | west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
 | east I/O | 470 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
-| SLVT share | at most 28% of cells | lane 23.5%, placed | `make targets-check` |
+| SLVT share | at most 28% of cells | lane 22.8%, top 5.4%, final databases | `make targets-check` (runs/signoff_final.rst) |
 | starting utilization | lane 50%, top 52% | lane 49.5%, top 27.0% (missed, see Open items) | `make lane-place`, `make top-place` checks |
-| channels between lanes | at most 12 um | 8.0 um | `make targets-check` |
+| channels between lanes | at most 12 um | 8.0 um (8.032 um on the final top) | `make targets-check` (runs/signoff_final.rst) |
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 137.3% and VSS 24.8% at the north edge of the core (a part of the grid without a path to the feed points, not yet traced); lane VDD 0.51%, VSS 0.52% (met) | runs/signoff_final.rst, signoff/pending |
@@ -61,7 +61,7 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - The lane of run D is routed with 731 detailed-route violations left, since the flow stops the router after pass 8 (`LANE_DRT_PASSES`) to fit a session; 491 of them lie in a window of 10 x 20 um just west of the partial placement blockage, where the crowd moved (runs/lane_route.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires (its first pass kept 728 of the 731); a placement that spreads the register file further from the SRAM pins is the other way. No timing ECO has run on the routed lane: 1,342 pins over the slew limit and setup -118.4 ps come from nets the router lengthened.
 - The top's timing on the routed lane's views (setup -264.5 ps, hold -193.3 ps at SS, output hold -149.9 ps) disagrees with flat timing on the same netlists and parasitics (lane to top hold +33.0 ps at SS, top to lane setup -79.7 ps): the views are to be checked first. The top's LVS stops because the lane's GDS and its abstract differ, and its VDD drop of 137% shows a part of the grid at the north edge with no path to the feed points; neither is traced yet.
 - The timing ECO's shift session puts delay cells on the lane scan inputs that func mode then times at the core clock, costing setup there (runs/top_timing_eco_trial.rst, second trial); the script sees one mode a session. Its routed result does not exist: the reroute was stopped for memory.
-- The lane's clock tree reaches its latest register 339.6 ps after the pin at SS, against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
+- The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
 - The top was routed on the lane's tree views (runs/top_route.rst). A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top, edits only, it read setup -23.5 -> +10.2 ps and the worst hold endpoint -62.7 -> +21.4 ps, none left under +16.5 ps, on stale parasitics, with no unchanged cell moved (runs/top_timing_eco_trial.rst). Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
