@@ -81,6 +81,7 @@ Passed: lock, size, structure, design, equiv, placement, parasitics, corners, cr
            fail setup/func/SS: -0.26451 ns (at least 0), scan_in[37] to u_lane3/scan_in[5]; 66 of 8846 endpoints miss, by 6.987 ns in all
            fail hold/func/SS: -0.19328 ns (at least 0), u_lane3/pre_out_data[250] to u_map_port.map_rd_data[250]$_SDFF_PN0_/D; 437 of 8818 endpoints miss, by 63.9 ns in all
            fail output_hold/func/SS: -0.14991 ns (at least 0), u_lane3/scan_out[7] to scan_out[39]; 32 of 460 endpoints miss, by 3.419 ns in all
+           fail hold/func/FF: -0.09264 ns (at least 0), u_lane3/pre_out_data[250] to u_map_port.map_rd_data[250]$_SDFF_PN0_/D; 416 of 8818 endpoints miss, by 29.29 ns in all
    OPEN  lvs          1 of 3 items passed, 707 s
            fail gds/cells: 1 cells differ between the GDS and the database: zfp_lane is not drawn as in its library
            error run: the connections were not traced, since the cells differ
