@@ -18,7 +18,15 @@ if {$stage ne "3_place"} {
 read_sdc $::env(LANE_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string match 6_* $stage] || [string match 5_[23]* $stage]} {
+  # extract_parasitics leaves the timer without parasitics until they are
+  # read back: without read_spef the views carried the clock tree with no
+  # wire delay (111 to 185 ps at SS where the routed tree has 242 to 421).
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(LANE_VIEWS)/zfp_lane_$view_corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
 } else {
   estimate_parasitics -placement
 }
