@@ -20,7 +20,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-final lane-report lane-picture \
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-route-eco-edit lane-route-eco-route lane-final lane-gds-names lane-report lane-picture \
 	lane-views lane-early lane-signoff lane-clean lane-route-picture
 
 lane-synth:
@@ -82,19 +82,34 @@ lane-route: lane-grt
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # more passes of the router on the routed lane, from its wires, then fill
-# again (flow/lane/route_more.tcl)
-LANE_DRT_MORE_PASSES ?= 8
+# again (flow/lane/route_more.tcl); the router stops early once no violation
+# is left
+LANE_DRT_MORE_PASSES ?= 64
 lane-route-more:
 	$(LANE_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/lane/route_more.tcl RUN_LOG_NAME_STEM=5_2_route_more \
 		LANE_DRT_MORE_PASSES=$(LANE_DRT_MORE_PASSES) LANE_DRT_DONE_PASSES=$(LANE_DRT_PASSES)
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing ECO on the routed lane, see flow/common/route_eco.mk
-lane-route-eco:
-	$(call ROUTE_ECO,$(LANE_ORFS) NUM_CORES=8,$(LANE_RESULTS),$(LANE_REPORTS),lane)
+lane-route-eco: lane-route-eco-edit lane-route-eco-route
 
+lane-route-eco-edit:
+	$(call ROUTE_ECO_EDIT,$(LANE_ORFS) NUM_CORES=4,$(LANE_RESULTS),$(LANE_REPORTS),lane)
+
+# nets routed again from scratch in the incremental route (DRT-1231)
+lane-route-eco-route: ECO_REROUTE_FILE = $(CURDIR)/flow/lane/reroute_pins.txt
+lane-route-eco-route:
+	$(call ROUTE_ECO_ROUTE,$(LANE_ORFS) NUM_CORES=12,$(LANE_RESULTS),$(LANE_REPORTS),lane)
+
+# the final stage and GDS; the GDS's via cells then get names of their own,
+# so that the top's vias of the same names are not drawn into them when the
+# top's GDS is merged (flow/lane/gds_names.py)
 lane-final:
 	$(LANE_ORFS) finish
+	$(MAKE) --no-print-directory lane-gds-names
+
+lane-gds-names:
+	klayout -zz -r flow/lane/gds_names.py -rd gds=$(LANE_RESULTS)/6_final.gds
 
 # LANE_STAGE picks the database (3_place, 4_cts, 5_1_grt, 6_final)
 LANE_STAGE ?= 6_final
