@@ -5,8 +5,17 @@
 #   ECO_OUT     database to write
 #   ECO_SDC     the mode's SDC, read as sign-off reads it (SCAN_EN_FREE unset)
 #   ECO_ROUTE   1: route every signal net again and fill; 0: leave the new
-#               cells unrouted for a later session of another mode
+#               cells unrouted for a later session of another mode;
+#               incremental: keep the wires of untouched nets, route the
+#               nets of new and resized cells (global route incremental,
+#               then the detailed router on what is left), and fill
 #   ECO_LOG     endpoint table of this session, before and after the edits
+#   ECO_EDITED  file of the cells added or resized, appended by each session
+#               of a round and read by the one that routes incrementally
+#   ECO_EDIT    0: no edits (a session that only routes, see ECO_EDITED)
+#   ECO_REROUTE_FILE  file of pins (inst/pin, one a line, as the router
+#               names them) whose nets an incremental route routes again
+#               from scratch as well
 #   HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN (ps): what a repaired endpoint keeps
 #
 # Timing is taken at the flow's corners (SS and FF) on parasitics extracted
@@ -24,9 +33,13 @@
 #     at both corners; a delay cell that leaves the endpoint's setup under
 #     the setup margin is taken out again
 # Unchanged cells keep their places: only new and resized cells are
-# legalized. Since the detailed router routes every net from its guide, and
-# old wires then stand in its way, every signal wire is removed and the
-# whole database is routed again from a fresh global route.
+# legalized. With ECO_ROUTE=1 every signal wire is removed and the whole
+# database is routed again from a fresh global route (the first way, when the
+# router was thought to route every net from its guide). With
+# ECO_ROUTE=incremental only the nets of new and resized cells lose their
+# wires: the detailed router keeps the wires it is given (a plain
+# detailed_route on the routed lane of run D kept 728 of its 731 violations
+# in its first pass, runs/lane_route.rst).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -132,7 +145,70 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# cells added or resized by the earlier sessions of this round
+set earlier [dict create]
+if {[info exists ::env(ECO_EDITED)] && [file exists $::env(ECO_EDITED)]} {
+  set stream [open $::env(ECO_EDITED)]
+  foreach name [split [string trim [read $stream]] \n] {
+    if {$name ne ""} {
+      dict set earlier $name 1
+    }
+  }
+  close $stream
+}
+
+set incremental [expr {$::env(ECO_ROUTE) eq "incremental"}]
+if {$incremental} {
+  # grt::have_routes reads false once any net lacks a guide, as the nets of
+  # an earlier session's new cells do, so the guides are counted instead
+  set guided 0
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[llength [$net getGuides]]} {
+      incr guided
+    } else {
+      incr unguided
+    }
+  }
+  note "$guided nets with a global route stored, $unguided without"
+  if {!$guided} {
+    error "eco: ECO_ROUTE=incremental needs the global route stored with the database"
+  }
+  global_route -start_incremental
+  # The global router routes again the nets that change while it watches.
+  # The nets of an earlier session's cells changed before: each of their
+  # pins is taken off its net and put back, so that they count as changed.
+  set marked 0
+  dict for {name -} $earlier {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $iterm disconnect
+        $iterm connect $net
+        incr marked
+      }
+    }
+  }
+  note "[dict size $earlier] cells of earlier sessions, $marked of their pins marked for global route"
+}
+
 remove_fillers
+
+# ECO_EDIT=0: no edits, for a session that only routes the cells that the
+# earlier sessions of the round added (ECO_ROUTE=incremental)
+set edit [expr {![info exists ::env(ECO_EDIT)] || $::env(ECO_EDIT)}]
+set slew_buffers 0
+set clock_buffers 0
+set swapped {}
+set added 0
+if {$edit} {
 
 # slew and capacitance
 repair_design -verbose
@@ -150,7 +226,6 @@ proc slew_violators {} {
   }
   return $pins
 }
-set slew_buffers 0
 for {set round 0} {$round < 2} {incr round} {
   set nets {}
   foreach name [slew_violators] {
@@ -169,7 +244,12 @@ for {set round 0} {$round < 2} {incr round} {
     break
   }
   foreach name $nets {
+    # the timer gives bus names plain, the database escapes the brackets of
+    # a name that is not a bus bit
     set db_net [$block findNet $name]
+    if {$db_net eq "NULL"} {
+      set db_net [$block findNet [string map {[ \\[ ] \\]} $name]]
+    }
     if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} {
       note "slew $name: a port or not a signal net, left"
       continue
@@ -227,7 +307,6 @@ proc clock_slew_nets {limit} {
   }
   return $nets
 }
-set clock_buffers 0
 if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) && "typical" in $::env(CORNERS)} {
   set_propagated_clock [all_clocks]
   set limit [expr {[info exists ::env(ECO_CLOCK_SLEW_PS)] ? $::env(ECO_CLOCK_SLEW_PS) : 60}]
@@ -262,7 +341,6 @@ set hold_ends [failing_endpoints min $hold_margin]
 note "[llength $setup_ends] setup and [llength $hold_ends] hold endpoints under the margins"
 
 # setup by SLVT twins
-set swapped {}
 foreach name $setup_ends {
   set before [worst_slack [get_pins $name] max]
   if {$before eq "" || $before >= $setup_margin} {
@@ -304,7 +382,6 @@ note "[llength $swapped] cells swapped to SLVT"
 
 # hold by delay cells at the endpoint's pin
 # insert_buffer needs -buffer_name and -net_name, and appends a number.
-set added 0
 foreach name $hold_ends {
   set before [worst_slack [get_pins $name] min]
   set load [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
@@ -345,6 +422,7 @@ foreach name $hold_ends {
   note "hold $name: [ps $before] -> [ps [worst_slack [get_pins $name] min]] ps"
 }
 note "$added delay cells added"
+}
 global_connect
 
 # legalize the new and resized cells only
@@ -378,15 +456,80 @@ if {$moved > 0} {
   error "eco: $moved unchanged cells moved in legalization"
 }
 
+# The cells this session added or resized go into ECO_EDITED, after those of
+# the earlier sessions of this round, for the session that routes
+# incrementally: their nets are the ones to route again.
+if {[info exists ::env(ECO_EDITED)]} {
+  set stream [open $::env(ECO_EDITED) a]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      puts $stream $name
+    }
+  }
+  close $stream
+}
+
 # the edited nets are unextracted here
 summary edited
 
-if {$::env(ECO_ROUTE)} {
+if {$incremental || $::env(ECO_ROUTE)} {
   set removed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
+  if {$incremental} {
+    # the nets of new and resized cells lose their wires; every other net
+    # keeps its wires and its global route
+    set touched {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+          && ![dict exists $earlier $name]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+    # nets whose pins the router found without access in an earlier run
+    # (DRT-1231) are routed again from scratch too
+    if {[info exists ::env(ECO_REROUTE_FILE)] && $::env(ECO_REROUTE_FILE) ne ""} {
+      set stream [open $::env(ECO_REROUTE_FILE)]
+      set pins [split [string trim [read $stream]] \n]
+      close $stream
+      foreach pin $pins {
+        set pin [string trim $pin]
+        if {$pin eq "" || [string index $pin 0] eq "#"} {
+          continue
+        }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+          error "eco: no pin $pin on a net, to route again"
+        }
+        set net [$iterm getNet]
+        dict set touched [$net getName] $net
+        note "routed again as its pin had no access: [$net getName] ($pin)"
+      }
+    }
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
+    }
+  } else {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr removed
+      }
     }
   }
   note "wires of $removed nets removed"
@@ -395,16 +538,20 @@ if {$::env(ECO_ROUTE)} {
   } else {
     source $::env(FASTROUTE_TCL)
   }
-  set access_args {}
-  append_env_var access_args dbProcessNode -db_process_node 1
-  append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  pin_access {*}$access_args
-  set grt_args {}
-  if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
-    set grt_args $::env(GLOBAL_ROUTE_ARGS)
+  if {$incremental} {
+    global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt
+  } else {
+    set access_args {}
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+    set grt_args {}
+    if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} {
+      set grt_args $::env(GLOBAL_ROUTE_ARGS)
+    }
+    global_route -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt {*}$grt_args
   }
-  global_route -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt {*}$grt_args
 
   set drc_report [file rootname $::env(ECO_OUT)]_drc.rpt
   set arguments [list -output_drc $drc_report -verbose 1]

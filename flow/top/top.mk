@@ -21,7 +21,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	LANE_OUTLINE=$(LANE_OUTLINE)
 
 .PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-route \
-	top-route-eco top-route-report top-final top-route-picture top-clean top-r7-column top-r7-row
+	top-pdn-eco top-route-eco top-route-eco-edit top-route-eco-route top-route-report top-final top-route-picture top-clean top-r7-column top-r7-row
 
 # synthesis reads the lane's port list only
 $(TOP_BUILD)/zfp_lane_ports.sv: rtl/zfp_lane.sv
@@ -64,8 +64,21 @@ top-route:
 	$(TOP_ORFS) NUM_CORES=6 route
 
 # timing ECO on the routed top, see flow/common/route_eco.mk
-top-route-eco:
-	$(call ROUTE_ECO,$(TOP_ORFS) NUM_CORES=6,$(TOP_RESULTS),$(TOP_REPORTS),top)
+# the grid of flow/top/pdn.tcl laid again on the routed top, for a top routed
+# on an earlier grid; the ECO then starts from it
+top-pdn-eco:
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_before_pdn.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/pdn_eco.tcl RUN_LOG_NAME_STEM=5_3_pdn_eco \
+		PDN_ECO_IN=$(TOP_RESULTS)/5_route_before_pdn.odb PDN_ECO_OUT=$(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/5_route_base.odb
+
+top-route-eco: top-route-eco-edit top-route-eco-route
+
+top-route-eco-edit:
+	$(call ROUTE_ECO_EDIT,$(TOP_ORFS) NUM_CORES=4,$(TOP_RESULTS),$(TOP_REPORTS),top)
+
+top-route-eco-route:
+	$(call ROUTE_ECO_ROUTE,$(TOP_ORFS) NUM_CORES=8,$(TOP_RESULTS),$(TOP_REPORTS),top)
 
 # timing of a routed database with extracted parasitics, in both modes
 TOP_REPORT_STAGE ?= 5_route
