@@ -126,3 +126,11 @@ The 731 left (``5_route_drc.rpt``): eolKeepOut 310, short 189, metal spacing 115
 This database was taken through fill, the final stage and GDS (``do-finish do-gds``, 7.5 minutes, 3.3 GB) with its violations, since a routed lane with a GDS was needed for the views, the top's GDS and the sign-off. ``make lane-views`` then ran the lane's floorplan and placement again through its make prerequisite ``lane-place`` (13 minutes, the same inputs), so the lane's ``2_*`` and ``3_*`` databases are newer than its tree; the tree, routed and final databases are those of this run.
 
 More passes from the routed wires (``make lane-route-more``, ``flow/lane/route_more.tcl``) were tried on a copy of run D's ``5_2_route.odb`` in a folder of its own, 6 threads, beside the final stage and the views: the router took the database's wires and guides, and its first pass ended at 728 violations (from 731) after 17.1 minutes at 26.0 GB, so it does continue where the flow's route stopped. It was stopped in its second pass, when the two sign-off runs started beside it and free memory fell to 1 GB. Its database is not used.
+
+More passes on run D's routed lane
+----------------------------------
+
+Two ways of continuing the router from run D's ``5_2_route.odb`` (731 violations), each in a copy of the lane's folder (``build/lane_u``), 12 threads, alone on the machine but for the top's placement:
+
+1. The router stepped (``detailed_route -single_step_dr``, then ``drt::step_dr`` with passes that rip up only around violations). Its set-up lays every net on tracks again from the guides (``DRT-0181 Start track assignment``) and then has no violation markers, so a first pass of that kind did nothing ("0 violations, 0 s") and the database written after it held only the track assignment. With a first pass over every net in front (rip-up mode 1), that pass had reached 20% after 13 minutes, twice as slow as the flow's own first pass from the global route, and was stopped: the wires of the routed database are lost in this mode, so it starts again where the flow's route started. The script was put back to the plain router.
+2. The plain router on the routed database (``make lane-route-more``, up to 64 passes, stopping at none left): see below.

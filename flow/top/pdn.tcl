@@ -13,7 +13,11 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# The stack's cuts stand 0.08 um apart (V6 cuts are 34 x 32 nm and need 45 nm
+# between them; pdngen's own pitch left 32 nm, 32,194 V6.S markers in the
+# first sign-off), and at most four columns keep its M5 landing under the
+# 480 nm that M5.W.2 allows (0.488 um, 4,634 markers).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 4
 
 # feedback sram grid
 # The macro's M4 rails run along its width, so M5 straps pick them up and M6
@@ -25,10 +29,15 @@ add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.466
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 # lane grid
 # The lanes' M6 straps are their supply pins, fed only where the top's M7
-# straps cross them.
-define_pdn_grid -name lane -voltage_domains CORE -macro -cells zfp_lane -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.078 0.078}
+# straps cross them. The halo keeps the core grid's stacks 1 um clear of the
+# lanes' sides, but none on the north and south: there the rows run the full
+# width just above and below the lanes, and with a 1 um halo their first rails
+# got no stack within 1 um of the lanes' tops, leaving rails fed only through
+# hundreds of um of M1 and M2 (137% drop on VDD at the north edge in the first
+# sign-off).
+define_pdn_grid -name lane -voltage_domains CORE -macro -cells zfp_lane -halo {1.0 0.0 1.0 0.0}
+add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch {0.08 0.08}
