@@ -7,8 +7,9 @@
 #   ECO_ROUTE   1: route every signal net again and fill; 0: leave the new
 #               cells unrouted for a later session of another mode;
 #               incremental: keep the wires of untouched nets, route the
-#               nets of new and resized cells (global route incremental,
-#               then the detailed router on what is left), and fill
+#               nets of new and resized cells (their guides come from the
+#               edit sessions, whose global router watches the edits), and
+#               fill
 #   ECO_LOG     endpoint table of this session, before and after the edits
 #   ECO_EDITED  file of the cells added or resized, appended by each session
 #               of a round and read by the one that routes incrementally
@@ -158,52 +159,35 @@ if {[info exists ::env(ECO_EDITED)] && [file exists $::env(ECO_EDITED)]} {
 }
 
 set incremental [expr {$::env(ECO_ROUTE) eq "incremental"}]
-if {$incremental} {
-  # grt::have_routes reads false once any net lacks a guide, as the nets of
-  # an earlier session's new cells do, so the guides are counted instead
-  set guided 0
-  set unguided 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[llength [$net getGuides]]} {
-      incr guided
-    } else {
-      incr unguided
-    }
+# ECO_EDIT=0: no edits, for a session that only routes the cells that the
+# earlier sessions of the round added (ECO_ROUTE=incremental)
+set edit [expr {![info exists ::env(ECO_EDIT)] || $::env(ECO_EDIT)}]
+# A session that edits a routed database lets the global router watch
+# (global_route -start_incremental before the edits, -end_incremental after
+# legalization): it routes the nets that change, and their guides are stored
+# with the database, so that the session that routes finds a guide on every
+# net. grt::have_routes reads false once a net lacks one.
+set routes [grt::have_routes]
+note "global route stored with the database: [expr {$routes ? "yes" : "no"}]"
+set watch [expr {$edit && $routes}]
+if {$incremental && !$routes} {
+  error "eco: ECO_ROUTE=incremental needs a global route on every net of [file tail $::env(ECO_IN)]"
+}
+# the flow's global route settings (layers, adjustments) for the router
+proc global_route_settings {} {
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  } else {
+    source $::env(FASTROUTE_TCL)
   }
-  note "$guided nets with a global route stored, $unguided without"
-  if {!$guided} {
-    error "eco: ECO_ROUTE=incremental needs the global route stored with the database"
-  }
+}
+if {$watch} {
+  global_route_settings
   global_route -start_incremental
-  # The global router routes again the nets that change while it watches.
-  # The nets of an earlier session's cells changed before: each of their
-  # pins is taken off its net and put back, so that they count as changed.
-  set marked 0
-  dict for {name -} $earlier {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        $iterm disconnect
-        $iterm connect $net
-        incr marked
-      }
-    }
-  }
-  note "[dict size $earlier] cells of earlier sessions, $marked of their pins marked for global route"
 }
 
 remove_fillers
 
-# ECO_EDIT=0: no edits, for a session that only routes the cells that the
-# earlier sessions of the round added (ECO_ROUTE=incremental)
-set edit [expr {![info exists ::env(ECO_EDIT)] || $::env(ECO_EDIT)}]
 set slew_buffers 0
 set clock_buffers 0
 set swapped {}
@@ -456,6 +440,11 @@ if {$moved > 0} {
   error "eco: $moved unchanged cells moved in legalization"
 }
 
+if {$watch} {
+  global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt
+  note "global route of the edited nets stored: [expr {[grt::have_routes] ? "every net has a guide" : "some net has no guide"}]"
+}
+
 # The cells this session added or resized go into ECO_EDITED, after those of
 # the earlier sessions of this round, for the session that routes
 # incrementally: their nets are the ones to route again.
@@ -533,13 +522,9 @@ if {$incremental || $::env(ECO_ROUTE)} {
     }
   }
   note "wires of $removed nets removed"
-  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
-    source $::env(PRE_GLOBAL_ROUTE_TCL)
-  } else {
-    source $::env(FASTROUTE_TCL)
-  }
+  global_route_settings
   if {$incremental} {
-    global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUT)]_congestion.rpt
+    # the guides of the edited nets came with the database
   } else {
     set access_args {}
     append_env_var access_args dbProcessNode -db_process_node 1

@@ -74,6 +74,11 @@ top-pdn-eco:
 
 top-route-eco: top-route-eco-edit top-route-eco-route
 
+# func mode alone: its hold edits cover the shift paths too (the same scan
+# paths miss hold by the same figure in both modes at sign-off), and are
+# undone where they would break func setup, which a shift session cannot see
+# (its delay cells on the lanes' scan inputs cost up to 150 ps of func setup)
+top-route-eco-edit: ECO_MODES = func
 top-route-eco-edit:
 	$(call ROUTE_ECO_EDIT,$(TOP_ORFS) NUM_CORES=4,$(TOP_RESULTS),$(TOP_REPORTS),top)
 
