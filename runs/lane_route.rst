@@ -134,3 +134,7 @@ Two ways of continuing the router from run D's ``5_2_route.odb`` (731 violations
 
 1. The router stepped (``detailed_route -single_step_dr``, then ``drt::step_dr`` with passes that rip up only around violations). Its set-up lays every net on tracks again from the guides (``DRT-0181 Start track assignment``) and then has no violation markers, so a first pass of that kind did nothing ("0 violations, 0 s") and the database written after it held only the track assignment. With a first pass over every net in front (rip-up mode 1), that pass had reached 20% after 13 minutes, twice as slow as the flow's own first pass from the global route, and was stopped: the wires of the routed database are lost in this mode, so it starts again where the flow's route started. The script was put back to the plain router.
 2. The plain router on the routed database (``make lane-route-more``, up to 64 passes, stopping at none left): see below.
+
+   Its first pass ended at 728 violations after about 13 minutes, as in the earlier try. Its second pass stopped the router with ``DRT-1231`` (a pin without an access point) on ``u_regfile/g_slot[0].g_entry[9].stored[28]$_DFF_P_/SE``, a net the pass had not been asked to touch. The signoff manual's closing notes (asap7) report the same stop on an ECO route and its cure, to destroy that net's wires and route again; the timing ECO's route session takes such pins from ``flow/lane/reroute_pins.txt`` for that reason. No further pass of the plain router was run.
+
+The machine that held these databases was replaced before the lane's timing ECO had been routed, and every database under ``build/`` was lost with it. The lane is being built again from the committed flow (runs/rebuild.rst).

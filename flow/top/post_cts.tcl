@@ -59,6 +59,22 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+# port registers that the tree clocks early get a clock buffer, see
+# flow/top/port_skew.tcl
+source [file join [file dirname [info script]] port_skew.tcl]
+sta::find_timing 1
+set skew_buffers 0
+foreach clock {core_clk mac_clk} {
+  incr skew_buffers [port_skew::balance $clock [get_property [get_clocks $clock] period]]
+}
+if {$skew_buffers} {
+  estimate_parasitics -placement
+  sta::find_timing 1
+  foreach clock {core_clk mac_clk} {
+    port_skew::balance $clock [get_property [get_clocks $clock] period] report
+  }
+}
+
 # Hold repair may use more buffers than the default fifth of the design.
 # The gated branches of the tree reach their registers up to 150 ps apart,
 # and every path between two of them takes a few buffers.
