@@ -68,6 +68,27 @@ set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 471 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
+# lane scan inputs
+# A lane's scan_in pins reach only the SI pins of the first flops of its
+# chains, whose SE pins are driven from the lane's scan_en pin; this mode
+# holds scan_en at 0, so a scan flop takes D and nothing that enters a lane
+# scan_in pin reaches a flop or an output of the lane. The lane's timing view
+# cannot carry that condition (it is written with scan_en free, so that the
+# shift mode has the arcs), so the path from the top's scan_in ports is cut
+# here. Proof: scripts/scan_in_proof.py on the lane's netlist (make
+# scan-in-proof). The shift SDC times these paths, setup and hold. In the
+# flow (SCAN_EN_FREE) only setup is cut: hold repair, whose figure is the same
+# in both modes, then fixes them without the core clock's setup budget, which
+# does not apply to them, standing in its way (the global-route repair had
+# stopped at -65.5 ps on u_lane3/scan_in[3] with setup -83.9 ps on the same
+# path, and filled the channel beside lane 3 with hold buffers).
+set lane_scan_in [get_pins u_lane*/scan_in*]
+if {[info exists ::env(SCAN_EN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_in*] -to $lane_scan_in
+} else {
+  set_false_path -from [get_ports scan_in*] -to $lane_scan_in
+}
+
 # resets
 # Each reset port is asynchronous and reaches only the first stages of the
 # reset synchronizers, one in each domain. It is budgeted against its own

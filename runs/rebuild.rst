@@ -20,3 +20,45 @@ The rebuild
 -----------
 
 The lane was started from synthesis with the committed flow (commit 937bb8b), ``make lane-place``, ``make lane-cts``, ``make lane-route``, in ``build/lane``; the top from synthesis on views written from the lane's placed database (``make lane-views LANE_STAGE=3_place``), in ``build/top``, since the top's floorplan needs only the lane's abstract and outline, which placement already fixes.
+
+Lane, synthesis to global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure that run D recorded came out the same, at the same thread counts (6 for the stages, 12 for the detailed router), so the flow repeats exactly:
+
+- tree (``4_1_cts`` log): before repair setup +70.46 ps, hold -97.70 ps; 2,665 hold endpoints, 4,901 hold buffers; after, setup +12.27 ps, hold +13.93 ps (run D's trial: +12.3 and +13.9 ps, 4,901 buffers). The stage took 7 min 39 s.
+- repair on global-route parasitics (``4_2_repair``): before, setup -141.04 ps and hold -37.46 ps; 324 buffers in 227 nets; after, +2.42 ps and -1.23 ps, as in run D.
+- global route of the repaired lane (``5_1_grt``): 87 overflows, 59.94% of the resources; setup -52.56 ps, hold -16.55 ps, as in run D.
+- detailed route, first pass: 79,934 violations, as in run D (36.5 minutes here against 27.1, with the top's trials beside it).
+
+Top, floorplan to global route, on the lane's tree views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's floorplan and placement ran on views of the lane's placed database, and its tree on views written again from the lane's tree database (slow view: clock tree path 233.7 / 382.1 ps; fast 176.6 / 317.2 ps; the routed lane of run D had 223.3 / 401.0 and 175.7 / 298.8). Placement, its checks and the tree passed with the grid of commit 2b22597 (``make top-place``: all checks passed). The tree (``4_1_cts``, 3 min): before repair setup +3.06 ps, hold -225.46 ps; 7,429 hold buffers; after, setup +9.88 ps, hold +3.80 ps, with no legalization failure.
+
+The stock global-route stage then repaired on global-route parasitics (30 slew violations, 1,616 hold buffers, 518 s) and its incremental route of the changed nets (``global_route -end_incremental``) was still in maze routing after 30 minutes (a stack sample showed ``FastRouteCore::mazeRouteMSMD`` under ``GlobalRouter::endIncremental``). It was stopped. The first global route of that stage had left no overflow at all (5.76% of the resources).
+
+The top was given the lane's way instead (``flow/top/grt_repair.tcl``, ``flow/top/global_route.tcl``): global route, repair, legalization, then a fresh global route of the repaired database. Its repair read, in the tool's words::
+
+   worst slack max -32.69
+   worst slack min -77.72
+   [INFO RSZ-0038] Inserted 35 buffers in 30 nets.
+   [INFO RSZ-0046] Found 1067 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 979 hold buffers.
+   worst slack max 11.71
+   worst slack min -65.51
+
+For the whole of the hold repair its worst endpoint stood at -65.512 ps on ``u_lane3/scan_in[3]`` while buffers were added elsewhere. The fresh global route of the repaired database did not converge: 9,582 congested cells after 10 extra iterations and 15,137 after 15, nearly all at x 480 to 560 um and y 0 to 60 um, over the south-west corner of lane 3 and the channel beside it, on hold buffer nets and ``pre_data`` nets. 352 of the repair's new hold buffers stood there (``u_lane3``'s scan inputs are on its south edge at x 532 to 546 um). It was stopped.
+
+Cause. The endpoint's path, from the tree database (placement parasitics, one corner a report): ``scan_in[35]`` through 16 hold buffers to ``u_lane3/scan_in[3]``; hold at FF +85.9 ps, setup at SS -83.9 ps. The lane's view asks 185.8 ps of hold at FF and 113.6 ps of setup at SS at that pin, and the functional SDC gives the port 471 ps of the 1,176 ps period (40%), so the window for the path's delay is narrow, and the tree makes it narrower: the clock reaches the lane pins (the middle of each lane's north edge, at x 226.8, 344.8, 462.8 and 580.8 um) through long wires in the north and south bands, about 330 ps of wire at FF, so those arrivals change less between corners (SS 628 to 650 ps, FF 419 to 472 ps) than the top's registers' (mean 1,009.7 and 589.7 ps), and less than the lane's own insertion. Hold repair at FF then costs setup at SS, and the repair, held by the setup margin, kept adding buffers that did not reach the endpoint. A tree trial with ``CTS_BUF_DISTANCE = 40`` left the lane pin arrivals unchanged to the picosecond (the lanes are on the tree builder's macro tree).
+
+In the functional mode that window does not exist: a lane's scan_in pins reach only the SI pins of scan flops enabled by scan_en, which that mode holds at 0. The timing view, written with scan_en free so that the shift mode has the arcs, cannot say so. The functional SDC now cuts the paths from the top's scan_in ports to the lanes' scan_in pins (setup only in the flow, where hold repair must still fix them for the shift mode, whose hold figure is the same), with a written reason and a proof on the lane's netlist (``scripts/scan_in_proof.py``, ``make scan-in-proof``; it passes on the lane's tree netlist, 8 scan inputs to 8 SI pins, and ``make scan-in-proof-fault`` fails as it must when one SI pin is read as a D pin).
+
+The top was then built again from synthesis with that SDC (the SDC is an input of synthesis, so the flow starts over), in a folder of its own (``build/top_x``), on the same lane views, with the port-skew step (``flow/top/port_skew.tcl``) inserting:
+
+- tree: two clock buffers for early port registers (``u_map_port.pre_rd_addr``, 157 ps before the mean on placement parasitics, 137 ps after); 7,414 hold buffers; setup +24.53 ps, hold +5.86 ps; 7 minutes.
+- repair on global-route parasitics: before, setup -21.91 ps, hold -69.69 ps; the hold repair's worst endpoint now moved (``u_lane0/tone_in_data``, then ``u_dispatch.channel``) and reached -0.31 ps; 347 hold buffers in 663 s; after, setup +24.92 ps, hold +15.01 ps, total negative slack 0.
+- fresh global route of the repaired database: no overflow (5.96% of the resources, 261,258 um), after 4 extra iterations that cleared one net's demand over lane 1; on its parasitics setup -42.42 ps (total -71.92 ps) and hold -0.98 ps.
+
+So the top now reaches a global-route database from its floorplan with the new grid, which it had not done since the grid changed. Detailed routing, the final stage and the sign-off of this top were not run in this session: the lane's detailed route held the memory that they need.

@@ -49,11 +49,11 @@ TARGET_INPUTS = --lane-floorplan $(LANE_FLOORPLAN) --top-floorplan $(TOP_FLOORPL
 	--lane-db $(LANE_DB) --top-db $(TOP_DB) --lane-views $(LANE_VIEWS) --threads $(CHECK_THREADS) \
 	$(if $(CLOCK_SPEF_lane),--lane-spef $(CLOCK_SPEF_lane)) $(if $(CLOCK_SPEF_top),--top-spef $(CLOCK_SPEF_top))
 
-.PHONY: scan-check scan-check-lane scan-check-top scan-check-fault reset-check reset-check-fault \
+.PHONY: scan-check scan-check-lane scan-check-top scan-check-fault scan-in-proof scan-in-proof-fault reset-check reset-check-fault \
 	flat-timing flat-timing-fault clock-tree clock-tree-lane clock-tree-top targets-check targets-check-fault \
 	coverage checks power-sources power-sources-fault
 
-checks: scan-check scan-check-fault reset-check reset-check-fault flat-timing flat-timing-fault clock-tree \
+checks: scan-check scan-check-fault scan-in-proof scan-in-proof-fault reset-check reset-check-fault flat-timing flat-timing-fault clock-tree \
 	targets-check targets-check-fault coverage
 
 # netlists and estimated parasitics of an unrouted database
@@ -90,6 +90,17 @@ scan-check-fault: $(LANE_NETLIST)
 	set -o pipefail; ! python3 scripts/scan_shift.py --level lane --netlist $(LANE_NETLIST) --chains $(LANE_CHAINS) \
 		--threads $(CHECK_THREADS) --work $(CHECKS_BUILD)/scan/lane_fault --fault | tee $(CHECKS_BUILD)/scan_fault.log
 	grep -q "^scan: FAIL: broken chains" $(CHECKS_BUILD)/scan_fault.log
+
+# proof of the top's functional false path into the lanes' scan inputs:
+# they reach only scan-flop SI pins enabled by scan_en
+scan-in-proof: $(LANE_NETLIST)
+	python3 scripts/scan_in_proof.py --netlist $(LANE_NETLIST)
+
+# the proof must fail when one of those SI pins is read as a D pin
+scan-in-proof-fault: $(LANE_NETLIST)
+	mkdir -p $(CHECKS_BUILD)
+	set -o pipefail; ! python3 scripts/scan_in_proof.py --netlist $(LANE_NETLIST) --fault | tee $(CHECKS_BUILD)/scan_in_proof_fault.log
+	grep -q "^scan-in-proof: FAIL: scan_in\[0\] reaches .*/D " $(CHECKS_BUILD)/scan_in_proof_fault.log
 
 # four-state reset simulation
 reset-check:

@@ -84,7 +84,12 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
 
 # routing
+# Timing is repaired on global-route parasitics in a stage of the project's
+# own (flow/top/grt_repair.tcl), with the stock limit of a fifth of the
+# design in hold buffers, and the repaired database is routed globally afresh.
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export TOP_GRT_HOLD_BUFFER_PERCENT = 20
 
 # finishing
 # The fakeram has no layout, and the lanes come from their own GDS, in which

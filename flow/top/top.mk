@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	LANE_VIEWS=$(LANE_VIEWS) \
 	LANE_OUTLINE=$(LANE_OUTLINE)
 
-.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-route \
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-grt top-route \
 	top-pdn-eco top-route-eco top-route-eco-edit top-route-eco-route top-route-report top-final top-route-picture top-clean top-r7-column top-r7-row
 
 # synthesis reads the lane's port list only
@@ -59,9 +59,19 @@ top-picture:
 top-cts:
 	$(TOP_ORFS) cts
 
-# global route, detailed route and filler cells
-top-route:
-	$(TOP_ORFS) NUM_CORES=6 route
+# timing repair on global-route parasitics, then global routing of the
+# repaired database afresh, by the project's own stages (see
+# flow/top/grt_repair.tcl), then detailed route and filler cells
+$(TOP_RESULTS)/4_2_repair.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/grt_repair.tcl RUN_LOG_NAME_STEM=4_2_repair
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_2_repair.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/$(TOP_FLOW)/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+top-route: top-grt
+	$(TOP_ORFS) NUM_CORES=6 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing ECO on the routed top, see flow/common/route_eco.mk
 # the grid of flow/top/pdn.tcl laid again on the routed top, for a top routed

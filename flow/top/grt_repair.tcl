@@ -1,0 +1,38 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+
+# Timing repair on global-route parasitics, ahead of the detailed route, as
+# in the lane's flow (flow/lane/grt_repair.tcl). The stock stage repairs
+# after global routing and then routes the changed nets incrementally: on the
+# top built from its floorplan with the grid of commit 2b22597, that
+# incremental route (global_route -end_incremental, after 1,616 hold
+# buffers) was still in maze routing after 30 minutes, and after 45 minutes
+# in an earlier try, where the first global route had left no overflow at
+# all. This stage routes globally, repairs, legalizes and writes the
+# database; flow/top/global_route.tcl then routes the repaired database
+# afresh.
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT)
+global_connect
+# as after the tree's hold repair (flow/top/post_cts.tcl)
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 944 "top: legalization after repair failed ($message); again with a reach of 2000 sites and 400 rows"
+  detailed_placement -max_displacement {2000 400}
+}
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/4_2_repair.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_2_repair.sdc
