@@ -84,8 +84,10 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 # path, and filled the channel beside lane 3 with hold buffers).
 set lane_scan_in [get_pins u_lane*/scan_in*]
 if {[info exists ::env(SCAN_EN_FREE)]} {
+  # flow: setup at the core clock cut, hold kept for repair
   set_false_path -setup -from [get_ports scan_in*] -to $lane_scan_in
 } else {
+  # sign-off's functional mode: scan_en at 0, no path (see above)
   set_false_path -from [get_ports scan_in*] -to $lane_scan_in
 }
 
