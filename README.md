@@ -4,7 +4,15 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels now have a routed database, a final stage and a GDS, and `signoff run` has run in full on both, in both modes at SS, TT and FF, with `--record` (runs/signoff_final.rst). The lane (run D, runs/lane_route.rst) was placed with a partial blockage in front of the SRAM pins, repaired on global-route parasitics and routed on 12 threads; its router was stopped after pass 8, as the flow now does, with 731 violations, 491 of them in one window just west of the blockage, and it went to GDS with them (sign-off: 11 DRC markers on M4, M5 and V5 there, 67 shorts in LVS). The top was routed in the last session with no violation of its own and took its final stage and GDS on the lanes of run D. Both full runs ended SIGNOFF FAIL: every check that failed is on the pending list, but each run also found pending rows that no longer fail (power at both levels, and the lane's IR drop, now 0.51% on VDD and 0.52% on VSS). Those rows are taken out, and the lane, signed off again, ends SIGNOFF OPEN; the top has not been run again. Open at the lane: setup -118.4 ps (126 endpoints) and hold -14.4 ps at FF (65), 1,342 pins over the slew limit at SS (worst 0.932 ns in the register file), clock slew 122 ps at TT, DRC and LVS from the unfinished route. Open at the top: DRC (tens of thousands of M4 markers at the east edge where the mapper port pins are and V6 markers in the grid's via arrays, not yet traced), setup -264.5 ps and hold -193.3 ps at SS across the lane pins, port skew 63.2 ps, clock and data slew, a static drop of 137% on VDD at the north edge of the core (a part of the grid with no path to the feed points, not yet traced), and LVS, which stops because the lane's GDS and its abstract differ. Flat timing across the hierarchy on the final netlists reads the top-to-lane and lane-to-top hold far better than the views do (lane to top +33.0 ps at SS against the views' -193.3 ps), so the lane's timing views are suspect: the top reads 111 to 185 ps of insertion from the lane's slow view, where the routed lane's tree has 325 to 453 ps (`make clock-tree`), so the views carry about 200 ps too little of it and are to be mended first. The own checks ran on the final netlists (runs/signoff_final.rst). Every miss stands in `signoff/pending` with its figure. The layout runs of this session used the flow files of commits 0c389ce to cf8e8ea (their commands are unchanged since, apart from the top's GDS merge, which now allows the lanes' fake register files as empty cells).
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). The last full sign-off of both levels, in both modes at SS, TT and FF, is recorded in runs/signoff_final.rst: both levels ended SIGNOFF FAIL (the lane OPEN after two stale rows were removed), with every miss in `signoff/pending`. The databases it judged were lost when the build machine was replaced (runs/rebuild.rst); since then:
+
+- The lane's timing views now carry the routed lane's wire delays (runs/lane_views_parasitics.rst): the views of that sign-off had none, which is why the top read setup -264.5 ps and hold -193.3 ps across the lane pins where flat timing read far less. On the fixed views the top read setup -7.1 ps and hold -69.1 ps at SS (`signoff run --only slack,clocks`, on the lost databases).
+- The lane's GDS names its via cells `zfp_lane_VIA_*` (`flow/lane/gds_names.py`): the top's merge had drawn the top's same-named vias into the lanes (31,947 M4.W.3 and 16,194 M4.S.1 markers, and "zfp_lane is not drawn as in its library" in DRC and LVS).
+- The top's grid has 0.08 um via pitches and at most four columns in its M2-M7 stacks (the V6.S and M5.W.2 markers) and no lane halo north and south (the 137% VDD drop at the north edge came from rails with no stack there). Not yet judged by sign-off.
+- The top's tree puts a clock buffer before port registers that it clocks early (`flow/top/port_skew.tcl`; the port skew miss), and the top's functional SDC cuts the paths from the scan_in ports to the lanes' scan_in pins, with a proof on the lane's netlist (`make scan-in-proof`); with that, the top's hold repair at global route no longer stalls, and its global route, now repaired and routed afresh by the project's own stages, ends with no overflow (runs/rebuild.rst).
+- The lane has been rebuilt from the committed flow on the replacement machine and repeats run D figure for figure through global route and the router's first passes (runs/rebuild.rst). The top has been rebuilt to a global-route database on views of the lane's tree. Neither has been routed, finished or signed off again in this form.
+
+The lane's route still stops after pass 8 of the router with 731 violations (run D); the timing ECO for routed databases (`flow/common/eco_timing.tcl`, `make lane-route-eco`, `make top-route-eco`) has run its edit sessions, but its route session has not yet run to its end on any database.
 
 ## Targets
 
@@ -44,7 +52,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make lane-place`, `make top-place` | each level's flow through placement |
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
-| `make scan-check`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure, among them the lane's insertion limit. Each of them but `make clock-tree`, which only reports, has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
+| `make scan-check`, `make scan-in-proof`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, the proof behind the top's functional cut of the lanes' scan inputs (they reach only scan-flop SI pins enabled by scan_en), four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure, among them the lane's insertion limit. Each of them but `make clock-tree`, which only reports, has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
 | `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`, one step at a time. The wall time and peak memory of each step go into runs/signoff_make.rst, with the commit it ran on. |
 | `make power-sources` | the static-IR feed points of both levels (`signoff/zfp_lane.sources.toml`, `signoff/zfp_top.sources.toml`), written from the floorplan databases |
 
@@ -58,11 +66,12 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
-- The lane of run D is routed with 731 detailed-route violations left, since the flow stops the router after pass 8 (`LANE_DRT_PASSES`) to fit a session; 491 of them lie in a window of 10 x 20 um just west of the partial placement blockage, where the crowd moved (runs/lane_route.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires (its first pass kept 728 of the 731); a placement that spreads the register file further from the SRAM pins is the other way. No timing ECO has run on the routed lane: 1,342 pins over the slew limit and setup -118.4 ps come from nets the router lengthened.
-- The top's timing on the routed lane's views (setup -264.5 ps, hold -193.3 ps at SS, output hold -149.9 ps) disagrees with flat timing on the same netlists and parasitics (lane to top hold +33.0 ps at SS, top to lane setup -79.7 ps): the views are to be checked first. The top's LVS stops because the lane's GDS and its abstract differ, and its VDD drop of 137% shows a part of the grid at the north edge with no path to the feed points; neither is traced yet.
-- The timing ECO's shift session puts delay cells on the lane scan inputs that func mode then times at the core clock, costing setup there (runs/top_timing_eco_trial.rst, second trial); the script sees one mode a session. Its routed result does not exist: the reroute was stopped for memory.
+- The lane of run D is routed with 731 detailed-route violations left, since the flow stops the router after pass 8 (`LANE_DRT_PASSES`) to fit a session; 491 of them lie in a window of 10 x 20 um just west of the partial placement blockage, where the crowd moved (runs/lane_route.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires: its first pass kept 728 of the 731, and its second stopped with DRT-1231 on a pin it had not been asked to touch. A placement that spreads the register file further from the SRAM pins is the other way; none has been tried since run D. No timing ECO has been routed on the lane: 1,342 pins over the slew limit and setup -118.4 ps come from nets the router lengthened.
+- The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst), and the lanes are clocked early at SS and late at FF against the top's mean. The scan-input paths, which gave the worst of it, are now cut in the functional mode with a proof; the lanes' other inputs (`tone_in_data`, `pre_in_data`) are repaired by hold buffers. A tree of the project's own for the four lane pins is the remedy for the cause; it has not been tried.
+- The timing ECO (`flow/common/eco_timing.tcl`) runs one mode a session; the top's runs in func mode alone, because its shift session's delay cells on the lanes' scan inputs cost func setup. Its route session, which reroutes only the nets of new and resized cells, has not run to its end on any database (runs/rebuild.rst). Laying a new grid on the routed top (`make top-pdn-eco`) gave the router 354,056 violations in its first half pass, most likely shorts between the new grid and the old wires, and is not used; the top is built from its floorplan instead.
+- The top has not been detail-routed, finished or signed off with the new grid, the port-skew step or the scan-input cut; its figures in runs/signoff_final.rst are from the earlier grid and the views without wire delay.
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
-- The top was routed on the lane's tree views (runs/top_route.rst). A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top, edits only, it read setup -23.5 -> +10.2 ps and the worst hold endpoint -62.7 -> +21.4 ps, none left under +16.5 ps, on stale parasitics, with no unchanged cell moved (runs/top_timing_eco_trial.rst). Its routing step (every signal net routed again) has not been run, so no ECO result is in any database. The top's port skew and clock slew misses have no fix yet; the ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed.
+- A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top, edits only, it read setup -23.5 -> +10.2 ps and the worst hold endpoint -62.7 -> +21.4 ps on stale parasitics (runs/top_timing_eco_trial.rst). The ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed. The top's clock slew misses (2 pins) have no fix yet.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
 - The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
