@@ -96,10 +96,13 @@ lane-route-eco: lane-route-eco-edit lane-route-eco-route
 lane-route-eco-edit:
 	$(call ROUTE_ECO_EDIT,$(LANE_ORFS) NUM_CORES=4,$(LANE_RESULTS),$(LANE_REPORTS),lane)
 
-# nets routed again from scratch in the incremental route (DRT-1231)
+# nets routed again from scratch in the incremental route (DRT-1231); the
+# router stops after as many passes as the lane's own route, since the
+# violations that route left in the crowded window are still there and
+# would keep it going to its 64th pass
 lane-route-eco-route: ECO_REROUTE_FILE = $(CURDIR)/flow/lane/reroute_pins.txt
 lane-route-eco-route:
-	$(call ROUTE_ECO_ROUTE,$(LANE_ORFS) NUM_CORES=12,$(LANE_RESULTS),$(LANE_REPORTS),lane)
+	$(call ROUTE_ECO_ROUTE,$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_PASSES),$(LANE_RESULTS),$(LANE_REPORTS),lane)
 
 # the final stage and GDS; the GDS's via cells then get names of their own,
 # so that the top's vias of the same names are not drawn into them when the
