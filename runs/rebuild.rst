@@ -62,3 +62,13 @@ The top was then built again from synthesis with that SDC (the SDC is an input o
 - fresh global route of the repaired database: no overflow (5.96% of the resources, 261,258 um), after 4 extra iterations that cleared one net's demand over lane 1; on its parasitics setup -42.42 ps (total -71.92 ps) and hold -0.98 ps.
 
 So the top now reaches a global-route database from its floorplan with the new grid, which it had not done since the grid changed. Detailed routing, the final stage and the sign-off of this top were not run in this session: the lane's detailed route held the memory that they need.
+
+Where the top's setup stands at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the fresh global route's parasitics (``5_1_grt.odb``; ``report_checks``, slow corner), the worst setup endpoints are ``u_lane0/tone_in_valid`` (-42.42 ps, from ``u_dispatch.tone_valid`` through a string of the hold buffers that the repair put for FF) and ``u_control.reg_req_wdata[20]`` (-29.50 ps); every other endpoint meets setup, the path-delay group (resets) by 428.7 ps or more and mac_clk by 430.2 ps or more. The first is the same window at a lane pin as above, on a functional input. A tree of the project's own for the four lane pins would narrow it only in part: the lane's own insertion changes little between corners (slow view 233.7 / 382.1 ps, fast 176.6 / 317.2 ps), less than any chain of buffers does, so no branch to the lane pins can follow the top's registers and the lanes' registers at both corners at once. With a branch of buffers alone the mismatch would be about 37 ps each way instead of about 60; it has not been built.
+
+Lane placement density, for the next placement attempt
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cell area in each 10 x 10 um window of the rebuilt lane's ``3_place.odb`` (the same placement as run D): the register file's ring is packed at 50 to 66% along the core's west edge, its north and south ends and the column x 50 to 60 um, while its interior (x 10 to 45 um, y 30 to 170 um) holds 17 to 30%. The window that held 491 of run D's 731 violations (x 50 to 60 um, y 90 to 110 um) is at 51 to 53%, no denser than much of the ring, which routes; the band east of it (x 60 to 70 um) is at 18 to 24%. So density alone does not mark the window: it is where the ring meets the SRAM pin channel at the top of the west SRAM column. Of the cells in it, 579 belong to ``u_regfile`` and 87 to ``u_input``.
