@@ -36,7 +36,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | channels between lanes | at most 12 um | 8.0 um (8.032 um on the final top) | `make targets-check` (runs/signoff_final.rst) |
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 137.3% and VSS 24.8% at the north edge of the core (a part of the grid without a path to the feed points, not yet traced); lane VDD 0.51%, VSS 0.52% (met) | runs/signoff_final.rst, signoff/pending |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 137.3% and VSS 24.8% at the north edge of the core on the earlier grid: the lane grid's halo left the rails within 1 um of the lane tops without stacks; the grid has no halo there since, not yet judged by sign-off; lane VDD 0.51%, VSS 0.52% (met) | runs/signoff_final.rst, signoff/pending |
 | cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree, 71,274 in the final database of run D; top 14,223 placed in its earlier run, 23,478 in its final database with its hold buffers | synthesis and placement reports, `make targets-check` (runs/signoff_final.rst) |
 | coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
 | mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
