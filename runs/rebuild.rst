@@ -72,3 +72,8 @@ Lane placement density, for the next placement attempt
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cell area in each 10 x 10 um window of the rebuilt lane's ``3_place.odb`` (the same placement as run D): the register file's ring is packed at 50 to 66% along the core's west edge, its north and south ends and the column x 50 to 60 um, while its interior (x 10 to 45 um, y 30 to 170 um) holds 17 to 30%. The window that held 491 of run D's 731 violations (x 50 to 60 um, y 90 to 110 um) is at 51 to 53%, no denser than much of the ring, which routes; the band east of it (x 60 to 70 um) is at 18 to 24%. So density alone does not mark the window: it is where the ring meets the SRAM pin channel at the top of the west SRAM column. Of the cells in it, 579 belong to ``u_regfile`` and 87 to ``u_input``.
+
+CI rehearsal
+~~~~~~~~~~~~
+
+``.ci/run`` in a fresh clone of commit 6eae574 (with the functional SDC's scan-input cut), HOME an empty folder, run under ``nice -n 19`` beside the lane's detailed route: exit status 0 after 63 min 13 s, peak 2.1 GB. Its sign-off runs: design and bench on both levels, coverage, mutants (1,702 s), the lane's placement with its early checks (placement, exceptions, constrained, sdc) and the top's early checks (exceptions, constrained, sdc) all passed; lock is not applicable in a clone with nothing beside it.
