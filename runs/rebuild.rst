@@ -29,7 +29,7 @@ Every figure that run D recorded came out the same, at the same thread counts (6
 - tree (``4_1_cts`` log): before repair setup +70.46 ps, hold -97.70 ps; 2,665 hold endpoints, 4,901 hold buffers; after, setup +12.27 ps, hold +13.93 ps (run D's trial: +12.3 and +13.9 ps, 4,901 buffers). The stage took 7 min 39 s.
 - repair on global-route parasitics (``4_2_repair``): before, setup -141.04 ps and hold -37.46 ps; 324 buffers in 227 nets; after, +2.42 ps and -1.23 ps, as in run D.
 - global route of the repaired lane (``5_1_grt``): 87 overflows, 59.94% of the resources; setup -52.56 ps, hold -16.55 ps, as in run D.
-- detailed route, first pass: 79,934 violations, as in run D (36.5 minutes here against 27.1, with the top's trials beside it).
+- detailed route, violations after each pass, as in run D: 79,934, 36,887, 35,574, 7,362, 2,969, 1,915, 1,264, 933 and 731 after pass 8 (passes of 36.5, 43.8, 37.1, 27.5, 14.1, 8.7, 7.2, 6.2 and 7.3 minutes, against run D's 27.1 to 4.6, with the top's trials and the CI rehearsal beside it); the router ran 3 h 8 min (``DRT-0267 ... elapsed time = 03:08:31``), the stage 3 h 17 min at 31.5 GB peak; antenna check 0 net and 0 pin violations. Fill and ``5_route.odb`` followed at 15:11.
 
 Top, floorplan to global route, on the lane's tree views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
