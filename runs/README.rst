@@ -267,3 +267,30 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 0 (top's own routing)
      -
      - signoff_final
+   * - lane run D built again on the replacement machine
+     - 0ef10ca (flow of 937bb8b)
+     - detailed route stopped after pass 8, final stage and GDS (via cells renamed)
+     - -52.6 (global route, after repair), as run D
+     - -16.6 (global route, after repair), as run D
+     - 87 (global route)
+     - 79,934 after the first pass, 731 after pass 8, as run D
+     -
+     - rebuild
+   * - top on the lane's tree views, grid of 2b22597, stock global-route stage
+     - 0ef10ca (flow of f0759de)
+     - global route: repair done, incremental route stopped after 30 minutes in maze routing
+     - +9.9 after the tree; +11.7 after repair at global route
+     - +3.8 after the tree; -65.5 after repair at global route (u_lane3/scan_in[3], stalled)
+     - 0 (first global route)
+     -
+     -
+     - rebuild
+   * - the same top, scan-input cut in the functional SDC, own global-route stages
+     - 0ef10ca (flow of 8742144)
+     - global route of the repaired database
+     - +24.5 after the tree; +24.9 after repair; -42.4 on the fresh global route
+     - +5.9 after the tree; +15.0 after repair; -1.0 on the fresh global route
+     - 0 (fresh global route, after 4 extra iterations)
+     -
+     -
+     - rebuild
