@@ -77,3 +77,15 @@ CI rehearsal
 ~~~~~~~~~~~~
 
 ``.ci/run`` in a fresh clone of commit 6eae574 (with the functional SDC's scan-input cut), HOME an empty folder, run under ``nice -n 19`` beside the lane's detailed route: exit status 0 after 63 min 13 s, peak 2.1 GB. Its sign-off runs: design and bench on both levels, coverage, mutants (1,702 s), the lane's placement with its early checks (placement, exceptions, constrained, sdc) and the top's early checks (exceptions, constrained, sdc) all passed; lock is not applicable in a clone with nothing beside it.
+
+Lane, final stage, GDS, views and the timing ECO's edits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lane-final`` on the routed lane (``finish``, then ``flow/lane/gds_names.py``: 13 via cells renamed ``zfp_lane_*``), then ``make lane-views LANE_STAGE=6_final``, one corner a session, with the wires extracted and read back: the slow view carries a clock tree path of 223.29 / 400.98 ps, as run D's mended views did (runs/lane_views_parasitics.rst). ``make lane-outline``: 110 x 205 um. Final stage, GDS and views took 24 minutes.
+
+``make lane-route-eco-edit`` on the routed lane (4 threads), each session on the one before, with the global router watching the edits:
+
+- shift: before, hold at FF -5.9 ps on 5 endpoints; 376 nets with a pin over its slew limit; 391 slew buffers and 10 delay cells; after, no endpoint below zero on the edited database (7.8 minutes);
+- func: 133 delay cells and 4 cells swapped to SLVT; after, setup -10.2 ps at SS on one endpoint and hold met at both corners; every net has a global route (8.1 minutes).
+
+These are the figures of the same sessions on the lost copy of run D, to the cell.
