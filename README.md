@@ -10,7 +10,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 - The lane's GDS names its via cells `zfp_lane_VIA_*` (`flow/lane/gds_names.py`): the top's merge had drawn the top's same-named vias into the lanes (31,947 M4.W.3 and 16,194 M4.S.1 markers, and "zfp_lane is not drawn as in its library" in DRC and LVS).
 - The top's grid has 0.08 um via pitches and at most four columns in its M2-M7 stacks (the V6.S and M5.W.2 markers) and no lane halo north and south (the 137% VDD drop at the north edge came from rails with no stack there). Not yet judged by sign-off.
 - The top's tree puts a clock buffer before port registers that it clocks early (`flow/top/port_skew.tcl`; the port skew miss), and the top's functional SDC cuts the paths from the scan_in ports to the lanes' scan_in pins, with a proof on the lane's netlist (`make scan-in-proof`); with that, the top's hold repair at global route no longer stalls, and its global route, now repaired and routed afresh by the project's own stages, ends with no overflow (runs/rebuild.rst).
-- The lane has been rebuilt from the committed flow on the replacement machine and repeats run D figure for figure through global route and the router's first passes (runs/rebuild.rst). The top has been rebuilt to a global-route database on views of the lane's tree. Neither has been routed, finished or signed off again in this form.
+- The lane has been rebuilt from the committed flow on the replacement machine and repeats run D figure for figure through its detailed route (731 violations after pass 8), final stage, GDS (via cells now renamed) and views, and the timing ECO's edit sessions repeat those on the lost copy to the cell (runs/rebuild.rst). The top has been rebuilt to a global-route database on views of the lane's tree. Neither level has been signed off in full again.
 
 The lane's route still stops after pass 8 of the router with 731 violations (run D); the timing ECO for routed databases (`flow/common/eco_timing.tcl`, `make lane-route-eco`, `make top-route-eco`) has run its edit sessions, but its route session has not yet run to its end on any database.
 
