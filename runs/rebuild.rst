@@ -89,3 +89,14 @@ Lane, final stage, GDS, views and the timing ECO's edits
 - func: 133 delay cells and 4 cells swapped to SLVT; after, setup -10.2 ps at SS on one endpoint and hold met at both corners; every net has a global route (8.1 minutes).
 
 These are the figures of the same sessions on the lost copy of run D, to the cell.
+
+The ECO's route session (``make lane-route-eco-route``, 12 threads, from 15:42): it removed the wires of the one net named in ``flow/lane/reroute_pins.txt`` (the edit sessions had left the nets of their new and resized cells without wires) and started the detailed router on the edited database, every net with a global route. The first pass reported 0 violations at 10% and 20%, then 2,352,830 at 30%, 24 minutes in, the same blow-up as the try without guides in the session before. It was stopped at 16:06 to land this session; ``5_route.odb`` is still the lane's own route. So routing an ECO on the routed lane by keeping the untouched wires does not work in this form, and the cause is not known; the signoff manual's closing notes route such an ECO by destroying the touched nets' wires and keeping the guides (every wire destroyed took 20 minutes there), which is the next thing to try.
+
+Sign-off on the rebuilt lane, in part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/zfp_lane.toml --only slack,clocks,electrical -j 4 --out build/signoff/lane_rebuild`` on the rebuilt lane's final database, without ``--record``:
+
+- slack: OPEN, 31 of 36 items; setup -118.36 ps at SS in func (``g_cmac[0].u_cmac/write_entry[2]`` to ``u_regfile/g_slot[1].g_entry[6].u_gate/u_icg/ENA``, 126 of 15,660 endpoints), hold -14.36 ps at FF (65 endpoints) and -0.38 ps at TT (1), both modes: the figures of run D's pending row;
+- electrical: OPEN, 7 of 13 items, as the pending row;
+- clocks: see the closing lines below if the check ended before the session did.

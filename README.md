@@ -12,7 +12,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 - The top's tree puts a clock buffer before port registers that it clocks early (`flow/top/port_skew.tcl`; the port skew miss), and the top's functional SDC cuts the paths from the scan_in ports to the lanes' scan_in pins, with a proof on the lane's netlist (`make scan-in-proof`); with that, the top's hold repair at global route no longer stalls, and its global route, now repaired and routed afresh by the project's own stages, ends with no overflow (runs/rebuild.rst).
 - The lane has been rebuilt from the committed flow on the replacement machine and repeats run D figure for figure through its detailed route (731 violations after pass 8), final stage, GDS (via cells now renamed) and views, and the timing ECO's edit sessions repeat those on the lost copy to the cell (runs/rebuild.rst). The top has been rebuilt to a global-route database on views of the lane's tree. Neither level has been signed off in full again.
 
-The lane's route still stops after pass 8 of the router with 731 violations (run D); the timing ECO for routed databases (`flow/common/eco_timing.tcl`, `make lane-route-eco`, `make top-route-eco`) has run its edit sessions, but its route session has not yet run to its end on any database.
+The lane's route still stops after pass 8 of the router with 731 violations (run D); the timing ECO for routed databases (`flow/common/eco_timing.tcl`, `make lane-route-eco`, `make top-route-eco`) has run its edit sessions, but its route session blew up to millions of violations on the rebuilt lane and has not yet run to its end on any database. A partial sign-off of the rebuilt lane (slack, electrical) reads what run D's pending rows say: setup -118.4 ps, hold -14.4 ps at FF.
 
 ## Targets
 
@@ -68,7 +68,7 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 
 - The lane of run D is routed with 731 detailed-route violations left, since the flow stops the router after pass 8 (`LANE_DRT_PASSES`) to fit a session; 491 of them lie in a window of 10 x 20 um just west of the partial placement blockage, where the crowd moved (runs/lane_route.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires: its first pass kept 728 of the 731, and its second stopped with DRT-1231 on a pin it had not been asked to touch. A placement that spreads the register file further from the SRAM pins is the other way; none has been tried since run D. No timing ECO has been routed on the lane: 1,342 pins over the slew limit and setup -118.4 ps come from nets the router lengthened.
 - The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst), and the lanes are clocked early at SS and late at FF against the top's mean. The scan-input paths, which gave the worst of it, are now cut in the functional mode with a proof; the lanes' other inputs (`tone_in_data`, `pre_in_data`) are repaired by hold buffers. A tree of the project's own for the four lane pins is the remedy for the cause; it has not been tried.
-- The timing ECO (`flow/common/eco_timing.tcl`) runs one mode a session; the top's runs in func mode alone, because its shift session's delay cells on the lanes' scan inputs cost func setup. Its route session, which reroutes only the nets of new and resized cells, has not run to its end on any database (runs/rebuild.rst). Laying a new grid on the routed top (`make top-pdn-eco`) gave the router 354,056 violations in its first half pass, most likely shorts between the new grid and the old wires, and is not used; the top is built from its floorplan instead.
+- The timing ECO (`flow/common/eco_timing.tcl`) runs one mode a session; the top's runs in func mode alone, because its shift session's delay cells on the lanes' scan inputs cost func setup. Its route session, which keeps the untouched wires and routes the nets of new and resized cells, grew to 2,352,830 violations at 30% of its first pass on the rebuilt lane and was stopped; it has not run to its end on any database, and the cause is not known (runs/rebuild.rst). Destroying the touched nets' wires and keeping every guide, as the signoff manual's closing notes do, is the next way to try. Laying a new grid on the routed top (`make top-pdn-eco`) gave the router 354,056 violations in its first half pass, most likely shorts between the new grid and the old wires, and is not used; the top is built from its floorplan instead.
 - The top has not been detail-routed, finished or signed off with the new grid, the port-skew step or the scan-input cut; its figures in runs/signoff_final.rst are from the earlier grid and the views without wire delay.
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
 - A scripted timing ECO for a routed database (`flow/common/eco_timing.tcl`, `make top-route-eco`, `make lane-route-eco`) finds the endpoints itself in each mode; on the earlier routed top, edits only, it read setup -23.5 -> +10.2 ps and the worst hold endpoint -62.7 -> +21.4 ps on stale parasitics (runs/top_timing_eco_trial.rst). The ECO's clock-slew step is off, because edited clock nets time on stale parasitics until routed. The top's clock slew misses (2 pins) have no fix yet.
