@@ -99,4 +99,4 @@ Sign-off on the rebuilt lane, in part
 
 - slack: OPEN, 31 of 36 items; setup -118.36 ps at SS in func (``g_cmac[0].u_cmac/write_entry[2]`` to ``u_regfile/g_slot[1].g_entry[6].u_gate/u_icg/ENA``, 126 of 15,660 endpoints), hold -14.36 ps at FF (65 endpoints) and -0.38 ps at TT (1), both modes: the figures of run D's pending row;
 - electrical: OPEN, 7 of 13 items, as the pending row;
-- clocks: see the closing lines below if the check ended before the session did.
+- clocks: had not ended after 31 minutes and was stopped at 16:12 to land this session; no figure.
