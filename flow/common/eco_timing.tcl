@@ -18,6 +18,15 @@
 #               names them) whose nets an incremental route routes again
 #               from scratch as well
 #   HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN (ps): what a repaired endpoint keeps
+#   ECO_SPEF    parasitics to time with, read for every corner (sign-off's
+#               parasitics/SS.spef): without it the wires are extracted
+#               with the flow's RCX rules
+#   ECO_SWAP_ONLY  1: the only edits are LVT cells swapped to their SLVT
+#               twins for setup, which keep the footprint and the pins, so
+#               no cell moves and no wire changes; fillers stay, and the
+#               database is written with its wires (ECO_ROUTE must be 0)
+#   ECO_SETUP_ROUNDS  rounds of the setup swaps over the failing endpoints
+#               (default 1): each round takes an endpoint's worst path anew
 #
 # Timing is taken at the flow's corners (SS and FF) on parasitics extracted
 # with the flow's RCX rules. Endpoints are found, not listed: every endpoint
@@ -60,10 +69,24 @@ note "timing ECO, mode $mode, from [file tail $::env(ECO_IN)]"
 
 # The SDC takes its reference pins from the clock arrivals it sees, so the
 # parasitics come first.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(ECO_OUT)]_$mode.spef
-write_spef $spef
+set swap_only [expr {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)}]
+if {$swap_only && $::env(ECO_ROUTE) ne "0"} {
+  error "eco: ECO_SWAP_ONLY=1 changes no wire and needs ECO_ROUTE=0"
+}
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  # sign-off's own extraction (its via resistances): the flow's RCX rules
+  # read setup 106 ps better on the routed lane than sign-off did
+  if {![file exists $::env(ECO_SPEF)]} {
+    error "eco: no parasitics file $::env(ECO_SPEF)"
+  }
+  set spef $::env(ECO_SPEF)
+  note "parasitics from [file normalize $spef]"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(ECO_OUT)]_$mode.spef
+  write_spef $spef
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -169,7 +192,7 @@ set edit [expr {![info exists ::env(ECO_EDIT)] || $::env(ECO_EDIT)}]
 # net. grt::have_routes reads false once a net lacks one.
 set routes [grt::have_routes]
 note "global route stored with the database: [expr {$routes ? "yes" : "no"}]"
-set watch [expr {$edit && $routes}]
+set watch [expr {$edit && $routes && !$swap_only}]
 if {$incremental && !$routes} {
   error "eco: ECO_ROUTE=incremental needs a global route on every net of [file tail $::env(ECO_IN)]"
 }
@@ -186,13 +209,16 @@ if {$watch} {
   global_route -start_incremental
 }
 
-remove_fillers
+if {!$swap_only} {
+  remove_fillers
+}
 
 set slew_buffers 0
 set clock_buffers 0
 set swapped {}
 set added 0
 if {$edit} {
+if {!$swap_only} {
 
 # slew and capacitance
 repair_design -verbose
@@ -319,12 +345,23 @@ if {[info exists ::env(ECO_CLOCK_SLEW)] && $::env(ECO_CLOCK_SLEW) && "typical" i
   set left [clock_slew_nets $limit]
   note "$clock_buffers clock buffers added, [llength $left] clock nets still over $limit ps at TT (edited nets keep their old parasitics until routed)"
 }
+}
 
 set setup_ends [failing_endpoints max $setup_margin]
 set hold_ends [failing_endpoints min $hold_margin]
 note "[llength $setup_ends] setup and [llength $hold_ends] hold endpoints under the margins"
 
-# setup by SLVT twins
+# setup by SLVT twins; a later round takes each endpoint's worst path anew,
+# since after the swaps another path to it may be the worst
+set rounds [expr {[info exists ::env(ECO_SETUP_ROUNDS)] ? $::env(ECO_SETUP_ROUNDS) : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+if {$round > 1} {
+  set setup_ends [failing_endpoints max $setup_margin]
+  note "setup round $round: [llength $setup_ends] endpoints under the margin"
+  if {[llength $setup_ends] == 0} {
+    break
+  }
+}
 foreach name $setup_ends {
   set before [worst_slack [get_pins $name] max]
   if {$before eq "" || $before >= $setup_margin} {
@@ -362,10 +399,15 @@ foreach name $setup_ends {
   }
   note "setup $name: [ps $before] -> [ps [worst_slack [get_pins $name] max]] ps"
 }
+}
 note "[llength $swapped] cells swapped to SLVT"
 
 # hold by delay cells at the endpoint's pin
 # insert_buffer needs -buffer_name and -net_name, and appends a number.
+if {$swap_only} {
+  note "hold: no delay cells in a swap-only round ([llength $hold_ends] endpoints under the margin)"
+  set hold_ends {}
+}
 foreach name $hold_ends {
   set before [worst_slack [get_pins $name] min]
   set load [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
@@ -424,9 +466,30 @@ foreach inst [$block getInsts] {
   lappend frozen $inst [$inst getLocation] [$inst getOrient]
   $inst setPlacementStatus LOCKED
 }
+if {$swap_only} {
+  # twins share the footprint: nothing to legalize, and the fillers stay
+  foreach {inst location orient} $frozen {
+    $inst setPlacementStatus PLACED
+  }
+  set frozen {}
+  foreach name $swapped {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [sta::sta_to_db_inst [get_cells $name]]
+    }
+    set twin [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_SL$} $twin _ASAP7_75t_L master
+    set old [[ord::get_db] findMaster $master]
+    if {$old eq "NULL" || [$old getWidth] != [[$inst getMaster] getWidth]
+        || [$old getHeight] != [[$inst getMaster] getHeight]} {
+      error "eco: $name: $twin and $master differ in size"
+    }
+  }
+} else {
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+}
 set moved 0
 foreach {inst location orient} $frozen {
   $inst setPlacementStatus PLACED

@@ -41,6 +41,32 @@ define ROUTE_ECO_ROUTE
 	cp $(2)/5_route_base.sdc $(2)/5_route.sdc
 endef
 
+# Setup ECO by SLVT twins alone (ECO_SWAP_ONLY=1), timed on sign-off's
+# parasitics ($(5)): a twin keeps its footprint and pins, so no cell moves and
+# no wire changes, and the result is written straight to 5_route.odb. A
+# session for each mode of ECO_MODES in turn, from 5_route_base.odb.
+ECO_SETUP_ROUNDS ?= 3
+
+define ROUTE_ECO_SWAP
+	if [ ! -f $(2)/5_route_base.odb ] || [ $(2)/5_3_fillcell.odb -nt $(2)/5_route_base.odb ]; then \
+		cp $(2)/5_route.odb $(2)/5_route_base.odb; \
+		cp $(2)/5_route.sdc $(2)/5_route_base.sdc; \
+	fi
+	test -f $(5) || { echo "eco: no sign-off parasitics $(5)"; exit 1; }
+	rm -f $(3)/eco_swap_edited.txt
+	in=$(2)/5_route_base.odb; \
+	for mode in $(ECO_MODES); do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_swap_$$mode \
+			ECO_IN=$$in ECO_OUT=$(2)/5_4_swap_$$mode.odb ECO_ROUTE=0 ECO_SWAP_ONLY=1 ECO_SPEF=$(5) \
+			ECO_SETUP_ROUNDS=$(ECO_SETUP_ROUNDS) \
+			ECO_SDC=$(CURDIR)/constraints/zfp_$(4)_$$mode.sdc ECO_LOG=$(3)/eco_swap_$$mode.txt \
+			ECO_EDITED=$(3)/eco_swap_edited.txt || exit 1; \
+		in=$(2)/5_4_swap_$$mode.odb; \
+	done; \
+	cp $$in $(2)/5_route.odb
+	cp $(2)/5_route_base.sdc $(2)/5_route.sdc
+endef
+
 define ROUTE_ECO
 	$(call ROUTE_ECO_EDIT,$(1),$(2),$(3),$(4))
 	$(call ROUTE_ECO_ROUTE,$(1),$(2),$(3),$(4))

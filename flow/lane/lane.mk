@@ -20,7 +20,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-route-eco-edit lane-route-eco-route lane-final lane-gds-names lane-report lane-picture \
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-route-eco-edit lane-route-eco-route lane-route-eco-swap lane-final lane-gds-names lane-report lane-picture \
 	lane-views lane-early lane-signoff lane-clean lane-route-picture
 
 lane-synth:
@@ -103,6 +103,13 @@ lane-route-eco-edit:
 lane-route-eco-route: ECO_REROUTE_FILE = $(CURDIR)/flow/lane/reroute_pins.txt
 lane-route-eco-route:
 	$(call ROUTE_ECO_ROUTE,$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_PASSES),$(LANE_RESULTS),$(LANE_REPORTS),lane)
+
+# setup ECO on the routed lane by SLVT twins alone, timed on the parasitics
+# of the lane's last sign-off run (see ROUTE_ECO_SWAP); it needs no route
+LANE_ECO_SPEF ?= $(CURDIR)/build/signoff/zfp_lane/parasitics/SS.spef
+lane-route-eco-swap: ECO_MODES = func shift
+lane-route-eco-swap:
+	$(call ROUTE_ECO_SWAP,$(LANE_ORFS) NUM_CORES=4,$(LANE_RESULTS),$(LANE_REPORTS),lane,$(LANE_ECO_SPEF))
 
 # the final stage and GDS; the GDS's via cells then get names of their own,
 # so that the top's vias of the same names are not drawn into them when the
