@@ -82,6 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(TOP_ROOT)/constraints/zfp_top_func.sdc
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
+# signal wires longer than this (um) are buffered in the second repair on the
+# fresh global route (flow/top/global_route.tcl): a BUFx2 hold buffer drove
+# 370 ps of wire across the top toward lane 0
+export TOP_MAX_WIRE_LENGTH ?= 200
 
 # routing
 # Timing is repaired on global-route parasitics in a stage of the project's

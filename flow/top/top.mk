@@ -105,9 +105,14 @@ top-route-report:
 			TOP_REPORT_SDC=$(CURDIR)/constraints/zfp_top_$$mode.sdc || exit 1; \
 	done
 
-# metal fill, final report, final netlist and the GDS with the lanes merged
+# metal fill, final report, final netlist and the GDS with the lanes merged.
+# The do- steps, as for the route: the flow's own 'finish' target checks the
+# whole chain of files, and the lane's views are among synthesis's inputs, so
+# views written again after the top's synthesis (by a lane ECO) would send
+# the top back to synthesis.
 top-final:
-	$(TOP_ORFS) finish
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 
 top-route-picture:
 	klayout -zz -r flow/common/route_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
