@@ -7,8 +7,8 @@ zfp_lane,excepted_endpoints,0
 zfp_lane,exceptions,2
 zfp_lane,hold_slack_ns,-0.014363
 zfp_lane,period_ns,1.176
-zfp_lane,power_mw,58.0768
-zfp_lane,setup_slack_ns,-0.118359
+zfp_lane,power_mw,58.0798
+zfp_lane,setup_slack_ns,-0.064043
 zfp_lane,synth_cells,65276
 zfp_lane,timed_endpoints,32418
 zfp_lane,wire_length_um,981602
