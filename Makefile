@@ -61,29 +61,61 @@ clean:
 # taken as done, and its wall time and peak memory go into the record. The
 # steps run with -k so that every check runs even after one has failed.
 # The ECO revision is built on the routed lane, then signed off with the top.
+# The lane's setup ECO by SLVT twins times on sign-off's parasitics of the
+# routed lane, so the lane's final stage runs before it (lane-route-final)
+# and again after it.
 ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top eco-lane-signoff eco-top-signoff
-SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-final \
+SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route-final \
+	lane-eco-parasitics lane-route-eco-swap lane-final \
 	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
 	signoff-run-lane signoff-run-top checks
 SIGNOFF_LOGS = build/signoff_make
 SIGNOFF_RECORD = runs/signoff_make.rst
 
+# The steps add up to more than a working session on this machine (the lane's
+# detailed route alone takes over three hours), so SIGNOFF_RESUME=1 goes on
+# with a run that was stopped: on the same commit only, it keeps the step
+# folders and skips every step whose GNU time record shows that it ran to its
+# end with status 0. The record gives each step's start, so a run in several
+# sittings shows as such.
+SIGNOFF_RESUME ?= 0
+
 signoff:
-	rm -rf $(SIGNOFF_LOGS)
-	mkdir -p $(SIGNOFF_LOGS)
-	git rev-parse HEAD > $(SIGNOFF_LOGS)/commit
-	git status --porcelain --untracked-files=no > $(SIGNOFF_LOGS)/changes
-	date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/started
+	if [ "$(SIGNOFF_RESUME)" = 1 ]; then \
+		test "$$(cat $(SIGNOFF_LOGS)/commit)" = "$$(git rev-parse HEAD)" || \
+			{ echo "signoff: SIGNOFF_RESUME=1 needs the commit of the stopped run, $$(cat $(SIGNOFF_LOGS)/commit 2>/dev/null || echo none)"; exit 1; }; \
+	else \
+		rm -rf $(SIGNOFF_LOGS); \
+		mkdir -p $(SIGNOFF_LOGS); \
+		git rev-parse HEAD > $(SIGNOFF_LOGS)/commit; \
+		git status --porcelain --untracked-files=no > $(SIGNOFF_LOGS)/changes; \
+		date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/started; \
+	fi
+	date -u +%Y-%m-%dT%H:%MZ >> $(SIGNOFF_LOGS)/sittings
 # make -n runs the next line alone, so it makes its own folder
 	mkdir -p $(SIGNOFF_LOGS); $(MAKE) --no-print-directory -j1 $(addprefix timed-,$(SIGNOFF_STEPS)); \
 		echo $$? > $(SIGNOFF_LOGS)/status
 	python3 scripts/signoff_record.py $(SIGNOFF_LOGS) $(SIGNOFF_RECORD) $(SIGNOFF_STEPS)
 	exit $$(cat $(SIGNOFF_LOGS)/status)
 
+# make -n runs recipes that name $(MAKE): a dry run writes no time record,
+# which a resumed run would take for a finished step
+DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
+
+ifneq ($(DRY_RUN),)
 timed-%:
-	@echo "signoff: $* from $$(date +%H:%M)"
-	/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory -k $* \
-		$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1
+	$(MAKE) --no-print-directory -k $* $(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS)))
+else
+timed-%:
+	@if [ "$(SIGNOFF_RESUME)" = 1 ] && grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time 2>/dev/null; then \
+		echo "signoff: $* ran to its end before, skipped"; \
+	else \
+		echo "signoff: $* from $$(date +%H:%M)"; \
+		date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/$*.started; \
+		/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory -k $* \
+			$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+	fi
+endif
 
 # The top's floorplan takes the lane's size from this file and refuses an
 # abstract of another size, so it is written from the lane's final database

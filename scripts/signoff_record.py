@@ -29,7 +29,8 @@ def step_figures(logs, step):
     wall = re.search(r"Elapsed \(wall clock\) time \(h:mm:ss or m:ss\): (\S+)", text)
     memory = re.search(r"Maximum resident set size \(kbytes\): (\d+)", text)
     status = re.search(r"Exit status: (\d+)", text)
-    return {"wall": seconds(wall.group(1)) if wall else None,
+    return {"started": read(os.path.join(logs, f"{step}.started")),
+            "wall": seconds(wall.group(1)) if wall else None,
             "memory": int(memory.group(1)) / 1024 if memory else None,
             "status": int(status.group(1)) if status else None}
 
@@ -49,13 +50,14 @@ def main():
     for step in steps:
         figures = step_figures(logs, step)
         if figures is None:
-            rows.append((step, "not run", "", ""))
+            rows.append((step, "not run", "", "", ""))
             continue
         if figures["status"] != 0 and stopped is None:
             stopped = step
         total += figures["wall"] or 0.0
         peak = max(peak, figures["memory"] or 0.0)
         rows.append((step, "passed" if figures["status"] == 0 else f"failed ({figures['status']})",
+                     figures["started"],
                      duration(figures["wall"]) if figures["wall"] is not None else "",
                      f"{figures['memory']:,.0f}" if figures["memory"] is not None else ""))
 
@@ -66,13 +68,19 @@ def main():
     else:
         outcome = "Every step passed."
 
+    sittings = [line for line in read(os.path.join(logs, "sittings")).splitlines() if line.strip()]
+    if len(sittings) > 1:
+        sitting = (f" It ran in {len(sittings)} sittings ({', '.join(sittings)}; the later ones with "
+                   "SIGNOFF_RESUME=1), so the total is the sum of the steps' wall times, not one stretch.")
+    else:
+        sitting = ""
     lines = ["make signoff", "============", "",
-             f"``make signoff`` ran on commit {commit} in {tree}, from {started}. {outcome} "
+             f"``make signoff`` ran on commit {commit} in {tree}, from {started}. {outcome}{sitting} "
              "Wall time and peak memory are those of GNU time for each step. Peak memory is the "
              "resident size of the step's largest process.", "",
              ".. list-table::", "   :header-rows: 1", "",
-             "   * - Step", "     - Result", "     - Wall time", "     - Peak memory (MB)"]
-    for row in rows + [("all steps", "", duration(total), f"{peak:,.0f}")]:
+             "   * - Step", "     - Result", "     - Started (UTC)", "     - Wall time", "     - Peak memory (MB)"]
+    for row in rows + [("all steps", "", "", duration(total), f"{peak:,.0f}")]:
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {cell}".rstrip() for cell in row[1:]]
     with open(record, "w") as handle:

@@ -20,7 +20,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-route-eco-edit lane-route-eco-route lane-route-eco-swap lane-final lane-gds-names lane-report lane-picture \
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-route-eco-edit lane-route-eco-route lane-route-eco-swap lane-eco-parasitics lane-route-final lane-final lane-gds-names lane-report lane-picture \
 	lane-views lane-early lane-signoff lane-clean lane-route-picture
 
 lane-synth:
@@ -106,7 +106,14 @@ lane-route-eco-route:
 
 # setup ECO on the routed lane by SLVT twins alone, timed on the parasitics
 # of the lane's last sign-off run (see ROUTE_ECO_SWAP); it needs no route
-LANE_ECO_SPEF ?= $(CURDIR)/build/signoff/zfp_lane/parasitics/SS.spef
+# (lane-eco-parasitics writes them with the lane's routed final database)
+LANE_ECO_SPEF ?= $(CURDIR)/build/signoff/lane_eco_parasitics/parasitics/SS.spef
+lane-eco-parasitics:
+	signoff run signoff/zfp_lane.toml --only parasitics -j 4 --out build/signoff/lane_eco_parasitics
+
+# the lane's final stage on its own route, ahead of the setup ECO
+lane-route-final:
+	$(MAKE) --no-print-directory lane-final
 lane-route-eco-swap: ECO_MODES = func shift
 lane-route-eco-swap:
 	$(call ROUTE_ECO_SWAP,$(LANE_ORFS) NUM_CORES=4,$(LANE_RESULTS),$(LANE_REPORTS),lane,$(LANE_ECO_SPEF))
