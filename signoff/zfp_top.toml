@@ -49,6 +49,14 @@ from = ["mac_rst_n", "core_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each sampled by a zfp_reset_sync in both domains"
 
+# lane scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "the functional SDC cuts scan_in to the lanes' scan_in pins (constraints/zfp_top_func.sdc, lane scan inputs): with scan_en held at 0 they reach only SI pins of scan flops whose mux takes D, so nothing crosses into core_clk; proof on the lane's netlist by make scan-in-proof, which fails on a netlist where a scan input reaches a D pin (make scan-in-proof-fault)"
+
 # lane register responses
 [[crossing]]
 scheme = "static"
