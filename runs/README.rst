@@ -294,3 +294,21 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - rebuild
+   * - rebuilt lane with the setup ECO by SLVT twins
+     - 0ef10ca (flow of 69b2112)
+     - routed database of the rebuild, 54 cells swapped, final stage, GDS and views again
+     - -118.4 on 126 endpoints before, -64.0 on 2 after (sign-off)
+     - -14.4 (sign-off, 65 endpoints)
+     - 87 (global route), as run D
+     - 731 after pass 8, as run D; 11 DRC markers, 67 LVS shorts
+     -
+     - final_pass
+   * - top on the lanes' final views, second repair on the fresh global route
+     - 0ef10ca (flow of 2235064)
+     - detailed route, final stage and GDS
+     - +14.1 after the tree; -137.4 on the first fresh global route, +16.5 after the second repair; met at sign-off
+     - +9.2 after the tree; -6.8 on the last fresh global route; -48.8 at SS, -47.7 at FF at sign-off
+     - 0 (fresh global route)
+     - 0 after detailed routing (4,425 after the first pass, 1 h 40 min on 6 threads)
+     -
+     - final_pass
