@@ -1,7 +1,7 @@
 Final pass on the rebuilt databases
 ===================================
 
-Session of 2026-12-21, from 17:04 UTC, on the databases rebuilt in the session before (runs/rebuild.rst): the lane of run D repeated exactly (731 detailed-route violations after pass 8), the top from synthesis. Thread counts as committed: 4 for the ECO sessions and the top's stages, 6 for the lane's final stage and the top's detailed route, 8 for sign-off runs.
+Session of 2026-12-21, from 17:04 UTC, on the databases rebuilt in the session before (runs/rebuild.rst): the lane of run D repeated exactly (731 detailed-route violations after pass 8), the top from synthesis. Thread counts as committed: 4 for the ECO sessions and the top's stages, 6 for the lane's final stage and the top's detailed route, 8 for the lane's sign-off run and 12 for the top's.
 
 Lane: setup ECO by SLVT twins
 -----------------------------
