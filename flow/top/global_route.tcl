@@ -34,10 +34,8 @@ if {(![info exists ::env(TOP_GRT_SECOND_REPAIR)] || $::env(TOP_GRT_SECOND_REPAIR
   # fresh route after the first two repairs alone
   repair_timing_helper -hold -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT)
   global_connect
-  if {[catch {detailed_placement} message]} {
-    utl::warn FLW 946 "top: legalization after the second repair failed ($message); again with a reach of 2000 sites and 400 rows"
-    detailed_placement -max_displacement {2000 400}
-  }
+  source [file join [file dirname [info script]] legalize.tcl]
+  top_legalize 946 "the second repair"
   check_placement -verbose
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   estimate_parasitics -global_routing

@@ -23,11 +23,9 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent $::env(TOP_GRT_HOLD_BUFFER_PERCENT)
 global_connect
-# as after the tree's hold repair (flow/top/post_cts.tcl)
-if {[catch {detailed_placement} message]} {
-  utl::warn FLW 944 "top: legalization after repair failed ($message); again with a reach of 2000 sites and 400 rows"
-  detailed_placement -max_displacement {2000 400}
-}
+# as after the tree's hold repair (flow/top/legalize.tcl)
+source [file join [file dirname [info script]] legalize.tcl]
+top_legalize 944 repair
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -81,14 +81,9 @@ if {$skew_buffers} {
 repair_timing_helper -setup
 repair_timing_helper -hold -max_buffer_percent 60
 global_connect
-# With the lane views of run D written again (their wires extracted), hold
-# repair put 8,856 buffers (6,507 before), and 4 of them found no free site
-# within the legalizer's default reach of 500 sites and 100 rows (DPL-0036):
-# those then go further.
-if {[catch {detailed_placement} message]} {
-  utl::warn FLW 932 "top: legalization after hold repair failed ($message); again with a reach of 2000 sites and 400 rows"
-  detailed_placement -max_displacement {2000 400}
-}
+# a wider reach where the default finds no site (flow/top/legalize.tcl)
+source [file join [file dirname [info script]] legalize.tcl]
+top_legalize 932 "hold repair"
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max
