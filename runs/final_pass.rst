@@ -15,7 +15,9 @@ The route session of the ECO that adds cells (``make lane-route-eco-route``) ble
 
 What stays: ``tone_in_tag[1]`` to ``u_input/g_user[1].u_user_gate/u_icg/ENA`` (sign-off: -64.0 ps), where the port's path passes four hold buffers and an ``AND3x2`` (now SLVT) drives 39 fF into the clock gate's enable through 118 ps of wire, arriving with 367 ps of slew, so that the gate's setup time grows to 87 ps; only a buffer on that wire mends it, and that needs a route. The hold misses need delay cells, and the slew misses (1,342 pins at SS, on the nets lengthened in the crowded window) buffers: both need a route ECO that works on this lane.
 
-The lane's final stage, GDS (13 via cells renamed) and views, one corner a session, followed (``make lane-final``, ``make lane-views``, ``make lane-outline``: 110 x 205 um), 17:22 to 17:50.
+The lane's final stage, GDS (13 via cells renamed) and views, one corner a session, followed (``make lane-final``, ``make lane-views``, ``make lane-outline``: 110 x 205 um), 17:22 to 17:50. The swaps change no metal, so the lane's layout picture (runs/zfp_lane_route.png, M2 to M7 of run D's GDS) still shows this layout; it was not drawn again.
+
+For ``make signoff``, which starts from a clean folder, the ECO's parasitics come from ``make lane-eco-parasitics`` (``signoff run --only parasitics`` on the lane's final database, not a sign-off): tried once on the ECO'd lane, 19:33 to 19:48, PASS, SS.spef written after 2.5 minutes, the rest of the 15 minutes in the check's own timing. The ECO above used the SPEF of the recorded lane run's predecessor, started at 17:05 on the same layout and stopped once its parasitics were written.
 
 Sign-off of the lane, recorded (``signoff run signoff/zfp_lane.toml --record -j 8``, 17:50 to 19:06; runs/signoff.csv): SIGNOFF OPEN, 21 checks passed, every miss in ``signoff/pending``:
 
@@ -35,6 +37,7 @@ Top: tree, global route and detailed route on the lane's final views
 - repair on global-route parasitics (``4_2_repair``): before, setup -46.40 ps and hold -86.40 ps (the mapper port's ``map_rd_data`` registers, fed from the lanes' ``pre_out_data``); 909 hold endpoints, 184 hold buffers; after, +11.56 and +12.31 ps on the parasitics it repaired on.
 - fresh global route (``5_1_grt``, first form): no overflow; setup -137.37 ps (7 endpoints, TNS -309.6), hold +6.45 ps. The worst path: ``u_map_port.pre_rd_addr[2]`` at the east edge through nine hold buffers to ``u_lane0/pre_rd_addr[2]``, the last of them a ``BUFx2`` before 363.9 ps of wire and 107.8 ps more to the pin; the repair stage had timed those new nets on estimates.
 - second repair on the fresh global route, then routed afresh (``flow/top/global_route.tcl``): slew and setup alone moved the miss to the next bit of the bus (-115.33 ps at ``u_lane0/pre_rd_addr[6]``, the same kind of ``BUFx2`` before 370 ps of wire); with every signal wire over 200 um buffered (``TOP_MAX_WIRE_LENGTH``, 59 buffers in 49 nets) setup read +16.30 ps and hold -14.69 ps; with a hold repair after it as well (111 endpoints), setup +16.46 ps, hold -6.78 ps at FF, no overflow (6.04% of the resources). Each try took 8 to 10 minutes.
+- the legalization step of these repairs (a wider reach when the default finds no site) ran as inline code; it was made one procedure (``flow/top/legalize.tcl``) afterwards, with the same commands.
 - detailed route (``make top-route``, 6 threads, 18:23 to 20:08): violations after each pass 4,425, 745, 606, 28, 10, 10 and 0 after the first stubborn-tiles pass (pass 6); passes of 33.5, 39.3, 10.0, 5.8, 0.6, 0.1 and 10.3 minutes, after 3.9 minutes of pin access (the router's log gives 1 h 39 min 33 s in all, the stage 1 h 44 min 41 s at 17.9 GB peak).
 
 Sign-off of the top

@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7 (top route of 2026-12-21, runs/final_pass.rst)](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and these records land in the commit after 4eb6305):
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c):
 
 - `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. The lane repeats run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO, and the lane's route ECO blew up in its first pass twice (runs/rebuild.rst).
 - `zfp_top`: SIGNOFF OPEN, every miss in `signoff/pending`; 23 checks pass, among them routing (no router violation left), lvs (the lanes traced to their pins) and crossings. Open: hold -48.8 ps at SS on the mapper's address inputs and -47.7 ps at FF on scan paths inside the mapper port (setup met, +5.3 ps); port skew 107.3 ps at SS at `u_map_port.map_rd_valid` against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2%; 22 DRC markers, all inside lanes 2 and 3 in the lane's crowded window; and levels, since the lane's own run ended OPEN.
@@ -33,7 +33,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 3.16% and VSS 2.60% at the 308 feed points, with the mended grid (137.3% and 24.8% on the earlier grid); lane VDD 0.51%, VSS 0.52% (met) | runs/final_pass.rst, signoff/pending |
-| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree, 71,274 in the final database of run D and of its rebuild; top 14,223 placed in its earlier run, 24,667 in its rebuilt final database with its hold buffers | synthesis and placement reports, `make targets-check` (runs/signoff_final.rst) |
+| cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree, 71,274 in the final database of run D and of its rebuild; top 14,223 placed in its earlier run, 24,667 in its rebuilt final database with its hold buffers | synthesis and placement reports, `make targets-check` (runs/final_pass.rst) |
 | coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
 | mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
 
