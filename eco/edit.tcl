@@ -682,40 +682,13 @@ namespace eval edit {
     utl::info FLW 957 "eco: wires of $count touched nets removed, [dict size $touched] nets touched"
   }
 
-  # The router can stop on a pin without access (DRT-1231) of a net that
-  # the patch did not touch. That net's wires go too, and it runs again.
   proc detailed_route {drc_report} {
     variable block
     set arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1]
     if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
       set arguments [concat $arguments $::env(DETAILED_ROUTE_ARGS)]
     }
-    for {set attempt 0} {$attempt < 3} {incr attempt} {
-      if {![catch {::detailed_route {*}$arguments} message]} {
-        return
-      }
-      if {![string match *1231* $message]} {
-        error $message
-      }
-      set cleared 0
-      foreach word [regexp -all -inline {[^\s()]+/[^\s()/]+} $message] {
-        set split [string last / $word]
-        set inst [$block findInst [string range $word 0 $split-1]]
-        if {$inst eq "NULL"} {
-          continue
-        }
-        set iterm [$inst findITerm [string range $word $split+1 end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-          odb::dbWire_destroy [[$iterm getNet] getWire]
-          incr cleared
-        }
-      }
-      if {!$cleared} {
-        error $message
-      }
-      utl::warn FLW 962 "eco: detailed route stopped on a pin without access, $cleared nets cleared and routed again"
-    }
-    error "eco: detailed route still stops after clearing nets"
+    detailed_route_clearing $block $arguments
   }
 
   # timing

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set here [file dirname [info script]]
 source [file join $here .. flow common scan.tcl]
+source [file join $here .. flow common routed_eco.tcl]
 source [file join $here cones.tcl]
 source [file join $here edit.tcl]
 set_thread_count $::env(NUM_CORES)
@@ -22,9 +23,14 @@ if {$stage ne "3_place"} {
 set global_routed [expr {$stage in {5_1_grt 6_final}}]
 set routed [expr {$stage eq "6_final"}]
 
+# the routed database's own wires are extracted apart, see extract_apart
 proc parasitics {} {
   if {$::routed} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/eco_frozen.spef
+    if {![file exists $spef]} {
+      extract_apart $::start $spef
+    }
+    read_spef $spef
   } elseif {$::global_routed} {
     estimate_parasitics -global_routing
   } else {
@@ -106,20 +112,24 @@ if {$global_routed} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 }
 if {$routed} {
+  utl::info FLW 964 "eco: guides taken off [clear_routed_guides $block] nets that keep their wires"
   edit::detailed_route $::env(REPORTS_DIR)/eco_route_drc.rpt
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   global_connect
 }
 
+# written before the routed wires are extracted and ordered
+if {$routed} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  write_db $::env(RESULTS_DIR)/$stage.odb
+  parasitics
+}
+
 # timing of the patched lane
-parasitics
 set after [edit::timing_figures $inputs]
 edit::report_timing patched
 edit::report_figures $before $after
-
-if {$routed} {
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-} else {
-  write_db $::env(RESULTS_DIR)/$stage.odb
-}

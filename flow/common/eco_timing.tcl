@@ -18,8 +18,9 @@
 #               names them) whose nets an incremental route routes again
 #               from scratch as well
 #   HOLD_SLACK_MARGIN, SETUP_SLACK_MARGIN (ps): what a repaired endpoint keeps
-#   ECO_SPEF    parasitics to time with, read for every corner (sign-off's
-#               parasitics/SS.spef): without it the wires are extracted
+#   ECO_SPEF    parasitics to time with: a file read for every corner, or
+#               sign-off's parasitics folder (SS.spef, FF.spef, TT.spef for
+#               the corners slow, fast, typical); without it the wires are extracted
 #               with the flow's RCX rules
 #   ECO_SWAP_ONLY  1: the only edits are LVT cells swapped to their SLVT
 #               twins for setup, which keep the footprint and the pins, so
@@ -47,12 +48,14 @@
 # database is routed again from a fresh global route (the first way, when the
 # router was thought to route every net from its guide). With
 # ECO_ROUTE=incremental only the nets of new and resized cells lose their
-# wires: the detailed router keeps the wires it is given (a plain
-# detailed_route on the routed lane of run D kept 728 of its 731 violations
-# in its first pass, runs/lane_route.rst).
+# wires, and every other net loses its guide: the detailed router keeps the
+# wires it is given (a plain detailed_route on the routed lane of run D kept
+# 728 of its 731 violations in its first pass, runs/lane_route.rst). No
+# session here extracts the database that it writes, see routed_eco.tcl.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source [file join [file dirname [info script]] routed_eco.tcl]
 set_thread_count $::env(NUM_CORES)
 set started [clock seconds]
 
@@ -82,13 +85,19 @@ if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
   set spef $::env(ECO_SPEF)
   note "parasitics from [file normalize $spef]"
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef [file rootname $::env(ECO_OUT)]_$mode.spef
-  write_spef $spef
+  extract_apart $::env(ECO_IN) $spef
+  note "parasitics extracted from [file tail $::env(ECO_IN)] in a session of their own"
 }
+# a folder of sign-off's parasitics gives each corner its own extraction
+# (max RC at SS, min RC at FF); one file serves every corner
+set corner_spef {slow SS.spef fast FF.spef typical TT.spef}
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  if {[file isdirectory $spef]} {
+    read_spef -corner $corner [file join $spef [dict get $corner_spef $corner]]
+  } else {
+    read_spef -corner $corner $spef
+  }
 }
 unset -nocomplain ::env(SCAN_EN_FREE)
 set ::clock_tree_built 1
@@ -588,6 +597,7 @@ if {$incremental || $::env(ECO_ROUTE)} {
   global_route_settings
   if {$incremental} {
     # the guides of the edited nets came with the database
+    note "guides taken off [clear_routed_guides $block] nets that keep their wires"
   } else {
     set access_args {}
     append_env_var access_args dbProcessNode -db_process_node 1
@@ -611,7 +621,7 @@ if {$incremental || $::env(ECO_ROUTE)} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route {*}$arguments
+  detailed_route_clearing $block $arguments
   # antenna repair as the flow's route stage does it
   if {!([info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT))
       && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
@@ -636,17 +646,22 @@ if {$incremental || $::env(ECO_ROUTE)} {
   check_placement
   global_connect
 
-  # timing on the new wires
+  # the database is written before extraction orders its wires
+  orfs_write_db $::env(ECO_OUT)
+
+  # timing on the new wires, by the flow's rules, beside the output and
+  # never over the parasitics that the edits were timed with
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set routed_spef [file rootname $::env(ECO_OUT)]_routed.spef
+  write_spef $routed_spef
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $routed_spef
   }
   summary routed
+} else {
+  orfs_write_db $::env(ECO_OUT)
 }
-
-orfs_write_db $::env(ECO_OUT)
 note [format "eco: %d slew buffers, %d cells swapped, %d delay cells, %d new or resized, %.1f minutes" \
   $slew_buffers [llength $swapped] $added $changed [expr {([clock seconds] - $started) / 60.0}]]
 close $log

@@ -94,7 +94,7 @@ lane-route-more:
 lane-route-eco: lane-route-eco-edit lane-route-eco-route
 
 lane-route-eco-edit:
-	$(call ROUTE_ECO_EDIT,$(LANE_ORFS) NUM_CORES=4,$(LANE_RESULTS),$(LANE_REPORTS),lane)
+	$(call ROUTE_ECO_EDIT,$(LANE_ORFS) NUM_CORES=4,$(LANE_RESULTS),$(LANE_REPORTS),lane,$(LANE_ECO_SPEF))
 
 # nets routed again from scratch in the incremental route (DRT-1231); the
 # router stops after as many passes as the lane's own route, since the
@@ -107,7 +107,7 @@ lane-route-eco-route:
 # setup ECO on the routed lane by SLVT twins alone, timed on the parasitics
 # of the lane's last sign-off run (see ROUTE_ECO_SWAP); it needs no route
 # (lane-eco-parasitics writes them with the lane's routed final database)
-LANE_ECO_SPEF ?= $(CURDIR)/build/signoff/lane_eco_parasitics/parasitics/SS.spef
+LANE_ECO_SPEF ?= $(CURDIR)/build/signoff/lane_eco_parasitics/parasitics
 lane-eco-parasitics:
 	signoff run signoff/zfp_lane.toml --only parasitics -j 4 --out build/signoff/lane_eco_parasitics
 

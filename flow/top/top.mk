@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	LANE_VIEWS=$(LANE_VIEWS) \
 	LANE_OUTLINE=$(LANE_OUTLINE)
 
-.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-grt top-route \
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-grt top-route top-eco-parasitics \
 	top-pdn-eco top-route-eco top-route-eco-edit top-route-eco-route top-route-report top-final top-route-picture top-clean top-r7-column top-r7-row
 
 # synthesis reads the lane's port list only
@@ -84,13 +84,18 @@ top-pdn-eco:
 
 top-route-eco: top-route-eco-edit top-route-eco-route
 
+# sign-off's parasitics of the routed top (top-eco-parasitics)
+TOP_ECO_SPEF ?= $(CURDIR)/build/signoff/top_eco_parasitics/parasitics
+top-eco-parasitics:
+	signoff run signoff/zfp_top.toml --only parasitics -j 4 --out build/signoff/top_eco_parasitics
+
 # func mode alone: its hold edits cover the shift paths too (the same scan
 # paths miss hold by the same figure in both modes at sign-off), and are
 # undone where they would break func setup, which a shift session cannot see
 # (its delay cells on the lanes' scan inputs cost up to 150 ps of func setup)
 top-route-eco-edit: ECO_MODES = func
 top-route-eco-edit:
-	$(call ROUTE_ECO_EDIT,$(TOP_ORFS) NUM_CORES=4,$(TOP_RESULTS),$(TOP_REPORTS),top)
+	$(call ROUTE_ECO_EDIT,$(TOP_ORFS) NUM_CORES=4,$(TOP_RESULTS),$(TOP_REPORTS),top,$(TOP_ECO_SPEF))
 
 top-route-eco-route:
 	$(call ROUTE_ECO_ROUTE,$(TOP_ORFS) NUM_CORES=8,$(TOP_RESULTS),$(TOP_REPORTS),top)
