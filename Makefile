@@ -66,8 +66,9 @@ clean:
 # and again after it.
 ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top eco-lane-signoff eco-top-signoff
 SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route-final \
-	lane-eco-parasitics lane-route-eco-swap lane-final \
-	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
+	lane-eco-parasitics lane-route-eco lane-final \
+	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-route-final \
+	top-eco-parasitics top-route-eco top-final $(ECO_SIGNOFF_TARGETS) \
 	signoff-run-lane signoff-run-top checks
 SIGNOFF_LOGS = build/signoff_make
 SIGNOFF_RECORD = runs/signoff_make.rst
@@ -92,8 +93,10 @@ signoff:
 		date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/started; \
 	fi
 	date -u +%Y-%m-%dT%H:%MZ >> $(SIGNOFF_LOGS)/sittings
-# make -n runs the next line alone, so it makes its own folder
-	mkdir -p $(SIGNOFF_LOGS); $(MAKE) --no-print-directory -j1 $(addprefix timed-,$(SIGNOFF_STEPS)); \
+# make -n runs the next line alone, so it makes its own folder; -k goes on
+# after a step that fails, so that a failing sign-off of one level still
+# leaves the other level's and the own checks' results
+	mkdir -p $(SIGNOFF_LOGS); $(MAKE) --no-print-directory -j1 -k $(addprefix timed-,$(SIGNOFF_STEPS)); \
 		echo $$? > $(SIGNOFF_LOGS)/status
 	python3 scripts/signoff_record.py $(SIGNOFF_LOGS) $(SIGNOFF_RECORD) $(SIGNOFF_STEPS)
 	exit $$(cat $(SIGNOFF_LOGS)/status)

@@ -688,7 +688,7 @@ namespace eval edit {
     if {[info exists ::env(DETAILED_ROUTE_ARGS)] && $::env(DETAILED_ROUTE_ARGS) ne ""} {
       set arguments [concat $arguments $::env(DETAILED_ROUTE_ARGS)]
     }
-    detailed_route_clearing $block $arguments
+    detailed_route_clearing $block $arguments [file rootname $drc_report]_drt.log
   }
 
   # timing

@@ -621,13 +621,14 @@ if {$incremental || $::env(ECO_ROUTE)} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  detailed_route_clearing $block $arguments
+  set capture [file rootname $::env(ECO_OUT)]_drt.log
+  detailed_route_clearing $block $arguments $capture
   # antenna repair as the flow's route stage does it
   if {!([info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT))
       && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
     set round 0
     while {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {
-      detailed_route {*}$arguments
+      detailed_route_clearing $block $arguments $capture
       incr round
     }
   }

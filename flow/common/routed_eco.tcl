@@ -54,18 +54,26 @@ proc restore_guides {net} {
 # The router can stop on a pin without access (DRT-1231) of a net that the
 # edits did not touch. That net's wires go too, its guide comes back, and
 # the router runs again.
-proc detailed_route_clearing {block arguments} {
+# The error that reaches Tcl carries only its id, so the router's output is
+# kept in a file (capture) for the pin's name.
+proc detailed_route_clearing {block arguments capture} {
   for {set attempt 0} {$attempt < 3} {incr attempt} {
-    if {![catch {detailed_route {*}$arguments} message]} {
+    if {![catch {tee -file $capture [list detailed_route {*}$arguments]} message]} {
       return
     }
     if {![string match *1231* $message]} {
       error $message
     }
+    set stream [open $capture]
+    set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $stream]]
+    close $stream
     set cleared 0
-    foreach word [regexp -all -inline {[^\s()]+/[^\s()/]+} $message] {
+    foreach word [regexp -all -inline {[^\s()]+/[^\s()/]+} [join $lines]] {
       set split [string last / $word]
       set inst [$block findInst [string range $word 0 $split-1]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $word 0 $split-1]]]
+      }
       if {$inst eq "NULL"} {
         continue
       }

@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	LANE_VIEWS=$(LANE_VIEWS) \
 	LANE_OUTLINE=$(LANE_OUTLINE)
 
-.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-grt top-route top-eco-parasitics \
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-grt top-route top-route-final top-eco-parasitics \
 	top-pdn-eco top-route-eco top-route-eco-edit top-route-eco-route top-route-report top-final top-route-picture top-clean top-r7-column top-r7-row
 
 # synthesis reads the lane's port list only
@@ -97,6 +97,7 @@ top-route-eco-edit: ECO_MODES = func
 top-route-eco-edit:
 	$(call ROUTE_ECO_EDIT,$(TOP_ORFS) NUM_CORES=4,$(TOP_RESULTS),$(TOP_REPORTS),top,$(TOP_ECO_SPEF))
 
+top-route-eco-route: ECO_REROUTE_FILE = $(CURDIR)/flow/top/reroute_pins.txt
 top-route-eco-route:
 	$(call ROUTE_ECO_ROUTE,$(TOP_ORFS) NUM_CORES=8,$(TOP_RESULTS),$(TOP_REPORTS),top)
 
@@ -118,6 +119,10 @@ top-route-report:
 top-final:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
+
+# the final stage on the top's own route, ahead of the timing ECO
+top-route-final:
+	$(MAKE) --no-print-directory top-final
 
 top-route-picture:
 	klayout -zz -r flow/common/route_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \

@@ -18,7 +18,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | sign-off of 2026-12-21: lane setup -64.0 ps at SS on 2 endpoints after the SLVT-twin ECO (-118.4 ps on 126 before), hold -14.4 ps at FF on 65; top setup met, hold -48.8 ps at SS (26 endpoints) and -47.7 ps at FF (8). Flat timing across the hierarchy (flow parasitics, `make flat-timing`): func hold -129.4 ps at slow inside the top and -44.8 ps lane to top, setup -61.4 ps top to lane on scan paths that the flat run cannot cut (hierarchical pins) and -23.0 ps inside lane 0; shift hold -123.2 ps at slow inside the top | runs/final_pass.rst, runs/signoff.csv |
 | lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | rebuilt lane (run D repeated): 452.7 ps latest, 378.2 ps mean, skew 127.2 ps at SS (FF 315.8, 263.7, 94.6 ps); before, 339.6 ps on placement parasitics; missed after two attempts | runs/lane_tree_trials.rst, runs/final_pass.rst, `make clock-tree` |
-| MAC stream clock | 600 MHz | top setup +427.0 ps after placement | `make top-place` report |
+| MAC stream clock | 600 MHz | worst setup at a `mac_clk` register +445.6 ps at SS (from `mac_rst_n`; +519.8 ps from `m_axis_tready`), routed top, sign-off of 2026-12-21 | runs/final_pass.rst (`timing/func/SS/sta.tsv`) |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers, asserted between every two tones in the trace builds | `make program`, `make trace` |
 | east read latency | 8 cycles | 8 cycles, checked on every read of the bench | bench, `make targets-check` |
@@ -34,8 +34,8 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
 | static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 3.16% and VSS 2.60% at the 308 feed points, with the mended grid (137.3% and 24.8% on the earlier grid); lane VDD 0.51%, VSS 0.52% (met) | runs/final_pass.rst, signoff/pending |
 | cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree, 71,274 in the final database of run D and of its rebuild; top 14,223 placed in its earlier run, 24,667 in its rebuilt final database with its hold buffers | synthesis and placement reports, `make targets-check` (runs/final_pass.rst) |
-| coverage | 90% of lines and branches | 99.07% of lines (851 of 859), 98.83% of branches (338 of 342) | `make coverage` |
-| mutants | the sign-off's bars | lane 29 of 30, top 29 of 30 | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | top 99.07% of lines, 98.83% of branches; lane 100% and 100%; sign-off of 2026-12-21 | runs/final_pass.rst, `make coverage` |
+| mutants | the sign-off's bars | lane 96.7% killed (control 90.0%), top 96.7% (control 95.0%), sign-off of 2026-12-21 | runs/final_pass.rst |
 
 ## Running
 
