@@ -26,6 +26,7 @@
 #               twins for setup, which keep the footprint and the pins, so
 #               no cell moves and no wire changes; fillers stay, and the
 #               database is written with its wires (ECO_ROUTE must be 0)
+#   ECO_PRE_EDIT_TCL  the level's own edits, sourced ahead of the repairs
 #   ECO_SETUP_ROUNDS  rounds of the setup swaps over the failing endpoints
 #               (default 1): each round takes an endpoint's worst path anew
 #
@@ -226,8 +227,16 @@ set slew_buffers 0
 set clock_buffers 0
 set swapped {}
 set added 0
+set ::eco_rewired {}
 if {$edit} {
 if {!$swap_only} {
+
+# the level's own edits ahead of the repairs; they list the cells whose pins
+# they connect anew in ::eco_rewired
+if {[info exists ::env(ECO_PRE_EDIT_TCL)] && $::env(ECO_PRE_EDIT_TCL) ne ""} {
+  source $::env(ECO_PRE_EDIT_TCL)
+  note "[llength $::eco_rewired] cells connected anew by [file tail $::env(ECO_PRE_EDIT_TCL)]: $::eco_rewired"
+}
 
 # slew and capacitance
 repair_design -verbose
@@ -527,6 +536,9 @@ if {[info exists ::env(ECO_EDITED)]} {
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
       puts $stream $name
     }
+  }
+  foreach name $::eco_rewired {
+    puts $stream $name
   }
   close $stream
 }

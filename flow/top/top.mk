@@ -95,7 +95,7 @@ top-eco-parasitics:
 # (its delay cells on the lanes' scan inputs cost up to 150 ps of func setup)
 top-route-eco-edit: ECO_MODES = func
 top-route-eco-edit:
-	$(call ROUTE_ECO_EDIT,$(TOP_ORFS) NUM_CORES=4,$(TOP_RESULTS),$(TOP_REPORTS),top,$(TOP_ECO_SPEF))
+	$(call ROUTE_ECO_EDIT,$(TOP_ORFS) NUM_CORES=4 ECO_PRE_EDIT_TCL=$(CURDIR)/$(TOP_FLOW)/eco_port_skew.tcl,$(TOP_RESULTS),$(TOP_REPORTS),top,$(TOP_ECO_SPEF))
 
 top-route-eco-route: ECO_REROUTE_FILE = $(CURDIR)/flow/top/reroute_pins.txt
 top-route-eco-route:
