@@ -66,9 +66,8 @@ clean:
 # and again after it.
 ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top eco-lane-signoff eco-top-signoff
 SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route-final \
-	lane-eco-parasitics lane-route-eco lane-final \
-	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-route-final \
-	top-eco-parasitics top-route-eco top-final $(ECO_SIGNOFF_TARGETS) \
+	lane-eco-parasitics lane-route-eco-swap lane-final \
+	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
 	signoff-run-lane signoff-run-top checks
 SIGNOFF_LOGS = build/signoff_make
 SIGNOFF_RECORD = runs/signoff_make.rst

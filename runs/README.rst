@@ -312,3 +312,12 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 0 after detailed routing (4,425 after the first pass, 1 h 40 min on 6 threads)
      -
      - final_pass
+   * - rebuilt lane, timing ECO timed on sign-off's parasitics, incremental route
+     - 0ef10ca (flow of aa9c9a5)
+     - ECO route of 1,004 nets; not taken
+     - -14.4 on 1 endpoint before the edits; -224.1 on 9 after the route (flow's extraction)
+     - -31.9 before the edits (71 endpoints); -1.1 after the route
+     - 87 (global route), as run D
+     - 44,627 after the first pass, 5,523 after pass 8
+     -
+     - route_eco

@@ -15,7 +15,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_design_helper
+# Sign-off's via resistance makes long wires slower than the estimate
+# here: nets of 120 um and more from one buffer in u_regfile reached 0.93 ns
+# of slew at SS against 0.32 (runs/route_eco.rst), so with
+# LANE_MAX_WIRE_LENGTH (um) every longer wire is buffered as well.
+if {[info exists ::env(LANE_MAX_WIRE_LENGTH)] && $::env(LANE_MAX_WIRE_LENGTH) ne ""} {
+  log_cmd repair_design -max_wire_length $::env(LANE_MAX_WIRE_LENGTH) -verbose
+} else {
+  repair_design_helper
+}
 repair_timing_helper -setup
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(LANE_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 936 "grt_repair: hold repair stopped: $message"

@@ -6,7 +6,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 **Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c):
 
-- `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. The lane repeats run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO, and the lane's route ECO blew up in its first pass twice (runs/rebuild.rst).
+- `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. The lane repeats run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
 - `zfp_top`: SIGNOFF OPEN, every miss in `signoff/pending`; 23 checks pass, among them routing (no router violation left), lvs (the lanes traced to their pins) and crossings. Open: hold -48.8 ps at SS on the mapper's address inputs and -47.7 ps at FF on scan paths inside the mapper port (setup met, +5.3 ps); port skew 107.3 ps at SS at `u_map_port.map_rd_valid` against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2%; 22 DRC markers, all inside lanes 2 and 3 in the lane's crowded window; and levels, since the lane's own run ended OPEN.
 - The project's own checks (`make checks`) ran on both final databases: scan shift through all 8 lane and 40 top chains, the scan-input proof, four-state reset, coverage, channels, outline, SLVT share, east latency and lane trace pass; the lane's clock insertion (452.7 ps against 200) fails, and flat timing fails on the misses given under Targets; each check's fault twin fails as it must (runs/final_pass.rst).
 
@@ -57,15 +57,15 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 11 to 12 hours on this machine (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min), more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. It has been read with `make -n` only; no full run has been made, and the routed ECO stage has not run at all (runs/eco_lane.rst).
+`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 11 to 12 hours on this machine (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min), more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. Its steps run with `make -k`, so that a failing step leaves the later ones to run. It has been read with `make -n` only; no full run has been made, and the routed ECO stage has not run at all (runs/eco_lane.rst).
 
 ## Open items
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
 - The lane's route stops after pass 8 of the router with 731 violations (run D, repeated exactly by the rebuild); 491 of them lie in a window of 10 x 20 um where the register file's ring meets the west SRAM column's pin channel (runs/lane_route.rst, runs/rebuild.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires: its first pass kept 728 of the 731, and its second stopped with DRT-1231 on a pin it had not been asked to touch. A placement that spreads the register file further from the SRAM pins is the other way; none has been tried since run D, as each try costs a route of over three hours.
-- The lane's timing: setup -64.0 ps at SS on two clock-gate enables fed from `tone_in_tag` over a long wire, hold -14.4 ps at FF on 65 endpoints (`u_input` to `u_regfile`), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT. All need cells added and so a routed ECO. The ECO's route session, which keeps the untouched wires and routes the nets of new cells from their guides, grew to 2,352,830 violations at 30% of its first pass on the rebuilt lane, the second time it blew up so; the cause is not known (runs/rebuild.rst). The edit sessions had already left the edited nets without wires, so destroying their wires, as the signoff manual's closing notes do, changes nothing there; rerouting every net from the guides would cost the lane's full route time.
-- The top (runs/final_pass.rst): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step does not treat) against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). No timing ECO has run on the routed top.
+- The lane's timing: setup -64.0 ps at SS on two clock-gate enables fed from `tone_in_tag` over a long wire, hold -14.4 ps at FF on 65 endpoints (`u_input` to `u_regfile`), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT. All need cells added and so a routed ECO. The two earlier ECO routes blew up because the edit sessions extracted the routed lane and then wrote it: extraction orders every net's wire, and the router reads ordered wires as violations everywhere (runs/route_eco.rst). With that mended, the lane's ECO (391 slew buffers, 144 delay cells, 5 SLVT swaps, timed on sign-off's parasitics) routed without a blow-up but did not converge (5,523 violations after pass 8, against the lane's own 731) and read setup -224.1 ps at SS on the flow's extraction, since a buffer beside the driver of a long register-file net leaves the long wire. It was not taken. The slew nets' loads lie mostly 60 to 160 um from their drivers; `LANE_MAX_WIRE_LENGTH` in the lane's repair on global-route parasitics buffers such wires before routing, and is being judged at global route.
+- The top (runs/final_pass.rst): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step after the tree does not treat; the ECO's `flow/top/eco_port_skew.tcl` does) against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). On the recorded run the worst VDD nodes are clock buffers in the rows of the 8 um channel between lanes 0 and 1 at the south edge (22.1 mV at `clkbuf_leaf_4_core_clk`) and next to lane 0's west side (20.1 mV at `clkbuf_0_core_clk`), where the top's M7 straps stop short of the lanes, and the worst VSS nodes are the lanes' own feed (18.2 mV at each lane), which reaches them only through the top's 0.544 um M7 straps; a wider M7 strap and a strap in each channel need a new floorplan of the top. A timing ECO on the routed top (hold, slew and the late port registers, runs/route_eco.rst) was edited, but its route did not end in this session.
 - The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst). A tree of the project's own for the four lane pins is the remedy for the cause; it has not been tried.
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
 - `make signoff` has never run in full: its steps add up to more than a working session on this machine. It can now be resumed on the same commit (`SIGNOFF_RESUME=1`), but no run of it has been started.
