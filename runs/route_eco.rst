@@ -55,9 +55,19 @@ The restarted router read 970 violations after its first pass, more than either 
 What the two routes show
 ------------------------
 
-On both levels the router, given only the edited nets, reduced the violations slowly after its first pass (the lane by 6 to 18% a pass from pass 3 on, where its own route had taken 30 to 60%), and on the top it twice stopped in its third pass on a pin of a net that the edits had not touched. Both fit one cause that has not been tested: the nets that keep their wires lost their guides, so the router cannot move them out of the way of the new wires. The next trial is the top's route with every guide kept, now that the wires reach the router unordered; its first pass shows within 25 minutes whether the router then takes every net afresh.
+On both levels the router, given only the edited nets, reduced the violations slowly after its first pass (the lane by 6 to 18% a pass from pass 3 on, where its own route had taken 30 to 60%), and on the top it twice stopped in its third pass on a pin of a net that the edits had not touched. One suspected cause was that the nets that keep their wires had lost their guides. A third try on the top kept every guide (``ECO_KEEP_GUIDES=1``, 10 threads, written to a database of its own): track assignment then took every net (90,498 vertical wires), yet the first pass read 507 violations and the second 293, about what the tries without guides read, and the third pass stopped on the same untouched pin, ``u_stream_rx.g_entry[6].word[77]/D``. So the guides explain neither the slow passes nor the stops. The pins that lose their access lie in ``u_stream_rx``'s entry registers, whose nets the edits did not touch; which new cell stands beside them has not been read. That try was stopped at 04:23 to land; both pins are now in ``flow/top/reroute_pins.txt``.
 
 Lane repair with a wire-length limit
 ------------------------------------
 
 ``LANE_MAX_WIRE_LENGTH`` was tried on copies of the lane's tree database (``build/lane_w100``, 100 um, 2 threads; ``build/lane_w``, 60 um, 6 threads, stopped with 3,794 buffers at 38,000 of about 70,000 nets when it was clear that it would not reach global route in this session). At 100 um, ``repair_design`` found 227 slew violations (as the lane's own repair did) and 1,732 long wires, and inserted 1,997 buffers in 1,737 nets (the lane's own repair: 324 in 227) in 28 minutes.
+
+Then, on the repaired database (setup and hold repair as in the lane's own stage): setup +2.34 ps and hold +15.0 ps on global-route parasitics (the lane's own: +2.42 and -1.23), with 652 hold buffers against 2. The fresh global route of the repaired database (``flow/lane/global_route.tcl``), in the router's words::
+
+   M3              789945        615799           77.95%             0 /  7 / 16
+   M5              570759        312222           54.70%             0 /  6 / 60
+   Total          2770513       1647880           59.48%             3 / 14 / 86
+   worst slack max -23.18
+   worst slack min -26.24
+
+against 87 overflows, 59.94% of the resources, setup -52.56 ps and hold -16.55 ps on the lane's own global route. So the buffers of the long wires cost no routing resource that shows at global route, and gained 29 ps of setup there, while hold read 10 ps worse. ``flow/lane/config.mk`` now sets ``LANE_MAX_WIRE_LENGTH`` to 100 um, so the lane's next build takes it from its repair on; whether the slew misses go is for that build's sign-off. The lane's recorded databases were built without it.

@@ -27,6 +27,8 @@
 #               no cell moves and no wire changes; fillers stay, and the
 #               database is written with its wires (ECO_ROUTE must be 0)
 #   ECO_PRE_EDIT_TCL  the level's own edits, sourced ahead of the repairs
+#   ECO_KEEP_GUIDES  1: an incremental route leaves the guides of the nets
+#               that keep their wires
 #   ECO_SETUP_ROUNDS  rounds of the setup swaps over the failing endpoints
 #               (default 1): each round takes an endpoint's worst path anew
 #
@@ -608,8 +610,13 @@ if {$incremental || $::env(ECO_ROUTE)} {
   note "wires of $removed nets removed"
   global_route_settings
   if {$incremental} {
-    # the guides of the edited nets came with the database
-    note "guides taken off [clear_routed_guides $block] nets that keep their wires"
+    # the guides of the edited nets came with the database; with
+    # ECO_KEEP_GUIDES=1 the nets that keep their wires keep their guides too
+    if {[info exists ::env(ECO_KEEP_GUIDES)] && $::env(ECO_KEEP_GUIDES)} {
+      note "guides kept on every net"
+    } else {
+      note "guides taken off [clear_routed_guides $block] nets that keep their wires"
+    }
   } else {
     set access_args {}
     append_env_var access_args dbProcessNode -db_process_node 1

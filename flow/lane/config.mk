@@ -72,6 +72,10 @@ export CTS_CLUSTER_DIAMETER = 40
 export LANE_CLOCK_GATE = ICGx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 15
 export LANE_HOLD_BUFFER_PERCENT = 9
+# Wires longer than this (um) are buffered in the repair on global-route
+# parasitics, see flow/lane/grt_repair.tcl. At 100 um the repaired lane kept
+# its global-route overflow (86, against 87) and gained 29 ps of setup.
+export LANE_MAX_WIRE_LENGTH ?= 100
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LANE_FLOW)/pre_global_route.tcl

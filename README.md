@@ -64,7 +64,7 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
 - The lane's route stops after pass 8 of the router with 731 violations (run D, repeated exactly by the rebuild); 491 of them lie in a window of 10 x 20 um where the register file's ring meets the west SRAM column's pin channel (runs/lane_route.rst, runs/rebuild.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires: its first pass kept 728 of the 731, and its second stopped with DRT-1231 on a pin it had not been asked to touch. A placement that spreads the register file further from the SRAM pins is the other way; none has been tried since run D, as each try costs a route of over three hours.
-- The lane's timing: setup -64.0 ps at SS on two clock-gate enables fed from `tone_in_tag` over a long wire, hold -14.4 ps at FF on 65 endpoints (`u_input` to `u_regfile`), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT. All need cells added and so a routed ECO. The two earlier ECO routes blew up because the edit sessions extracted the routed lane and then wrote it: extraction orders every net's wire, and the router reads ordered wires as violations everywhere (runs/route_eco.rst). With that mended, the lane's ECO (391 slew buffers, 144 delay cells, 5 SLVT swaps, timed on sign-off's parasitics) routed without a blow-up but did not converge (5,523 violations after pass 8, against the lane's own 731) and read setup -224.1 ps at SS on the flow's extraction, since a buffer beside the driver of a long register-file net leaves the long wire. It was not taken. The slew nets' loads lie mostly 60 to 160 um from their drivers; `LANE_MAX_WIRE_LENGTH` in the lane's repair on global-route parasitics buffers such wires before routing, and is being judged at global route.
+- The lane's timing: setup -64.0 ps at SS on two clock-gate enables fed from `tone_in_tag` over a long wire, hold -14.4 ps at FF on 65 endpoints (`u_input` to `u_regfile`), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT. All need cells added and so a routed ECO. The two earlier ECO routes blew up because the edit sessions extracted the routed lane and then wrote it: extraction orders every net's wire, and the router reads ordered wires as violations everywhere (runs/route_eco.rst). With that mended, the lane's ECO (391 slew buffers, 144 delay cells, 5 SLVT swaps, timed on sign-off's parasitics) routed without a blow-up but did not converge (5,523 violations after pass 8, against the lane's own 731) and read setup -224.1 ps at SS on the flow's extraction, since a buffer beside the driver of a long register-file net leaves the long wire. It was not taken. The slew nets' loads lie mostly 60 to 160 um from their drivers; `LANE_MAX_WIRE_LENGTH` in the lane's repair on global-route parasitics buffers such wires before routing: at 100 um, on a copy of the lane's tree database, it added 1,997 buffers, left the global-route overflow as it was (86 against 87) and read setup 29 ps better and hold 10 ps worse at global route (runs/route_eco.rst). The lane's configuration now sets it; no lane has been routed with it yet.
 - The top (runs/final_pass.rst): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step after the tree does not treat; the ECO's `flow/top/eco_port_skew.tcl` does) against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). On the recorded run the worst VDD nodes are clock buffers in the rows of the 8 um channel between lanes 0 and 1 at the south edge (22.1 mV at `clkbuf_leaf_4_core_clk`) and next to lane 0's west side (20.1 mV at `clkbuf_0_core_clk`), where the top's M7 straps stop short of the lanes, and the worst VSS nodes are the lanes' own feed (18.2 mV at each lane), which reaches them only through the top's 0.544 um M7 straps; a wider M7 strap and a strap in each channel need a new floorplan of the top. A timing ECO on the routed top (hold, slew and the late port registers, runs/route_eco.rst) was edited, but its route did not end in this session.
 - The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst). A tree of the project's own for the four lane pins is the remedy for the cause; it has not been tried.
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
