@@ -6,7 +6,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 **Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c):
 
-- `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. The lane repeats run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
+- `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. The recorded lane repeats run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
 - `zfp_top`: SIGNOFF OPEN, every miss in `signoff/pending`; 23 checks pass, among them routing (no router violation left), lvs (the lanes traced to their pins) and crossings. Open: hold -48.8 ps at SS on the mapper's address inputs and -47.7 ps at FF on scan paths inside the mapper port (setup met, +5.3 ps); port skew 107.3 ps at SS at `u_map_port.map_rd_valid` against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2%; 22 DRC markers, all inside lanes 2 and 3 in the lane's crowded window; and levels, since the lane's own run ended OPEN.
 - The project's own checks (`make checks`) ran on both final databases: scan shift through all 8 lane and 40 top chains, the scan-input proof, four-state reset, coverage, channels, outline, SLVT share, east latency and lane trace pass; the lane's clock insertion (452.7 ps against 200) fails, and flat timing fails on the misses given under Targets; each check's fault twin fails as it must (runs/final_pass.rst).
 
@@ -69,7 +69,7 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst). A tree of the project's own for the four lane pins is the remedy for the cause; it has not been tried.
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Two attempts with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) are recorded; a trunk built for the 109 clock gates has not been tried.
 - `make signoff` has never run in full: its steps add up to more than a working session on this machine. It can now be resumed on the same commit (`SIGNOFF_RESUME=1`), but no run of it has been started.
-- `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`; the top's `flow/top/global_route.tcl` now adds a second repair on the fresh global route that the lane's does not have. A shared script in `flow/common` with the level's settings as inputs is not written, so as not to change the lane's stages, whose results repeat run D exactly.
+- `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`; the top's `flow/top/global_route.tcl` now adds a second repair on the fresh global route that the lane's does not have. A shared script in `flow/common` with the level's settings as inputs is not written; the lane's repair now differs from run D's anyway (`LANE_MAX_WIRE_LENGTH`), so the next lane build is the time to merge them.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
 - The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
