@@ -55,7 +55,7 @@ The restarted router read 970 violations after its first pass, more than either 
 What the two routes show
 ------------------------
 
-On both levels the router, given only the edited nets, reduced the violations slowly after its first pass (the lane by 6 to 18% a pass from pass 3 on, where its own route had taken 30 to 60%), and on the top it twice stopped in its third pass on a pin of a net that the edits had not touched. One suspected cause was that the nets that keep their wires had lost their guides. A third try on the top kept every guide (``ECO_KEEP_GUIDES=1``, 10 threads, written to a database of its own): track assignment then took every net (90,498 vertical wires), yet the first pass read 507 violations and the second 293, about what the tries without guides read, and the third pass stopped on the same untouched pin, ``u_stream_rx.g_entry[6].word[77]/D``. So the guides explain neither the slow passes nor the stops. The pins that lose their access lie in ``u_stream_rx``'s entry registers, whose nets the edits did not touch; which new cell stands beside them has not been read. That try was stopped at 04:23 to land; both pins are now in ``flow/top/reroute_pins.txt``.
+On both levels the router, given only the edited nets, reduced the violations slowly after its first pass (the lane by 6 to 18% a pass from pass 3 on, where its own route had taken 30 to 60%), and on the top it twice stopped in its third pass on a pin of a net that the edits had not touched. One suspected cause was that the nets that keep their wires had lost their guides. A third try on the top kept every guide (``ECO_KEEP_GUIDES=1``, 10 threads, written to a database of its own): track assignment then took every net (90,498 vertical wires), yet the first pass read 507 violations and the second 293, about what the tries without guides read, and the third pass stopped on the same untouched pin, ``u_stream_rx.g_entry[6].word[77]/D``. So the guides explain neither the slow passes nor the stops. The pins that lose their access lie in ``u_stream_rx``'s entry registers, whose nets the edits did not touch; no cell that the edits added or resized stands within 15 um of either register (both at x 20.8 um, y 126.4 and 127.4 um, by the edited database), so their neighbours do not explain the lost access either. That try was stopped at 04:23 to land; both pins are now in ``flow/top/reroute_pins.txt``.
 
 Lane repair with a wire-length limit
 ------------------------------------
