@@ -36,41 +36,8 @@ namespace eval port_skew {
     }
     set mean [expr {$sum / $count}]
 
-    # sign-off counts the chain heads too, whose scan inputs the top's
-    # scan_in ports drive through buffers
-    set pins [registers $clock]
-    set nets {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-      if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        lappend nets [$bterm getNet]
-      }
-    }
-    while {[llength $nets]} {
-      set next {}
-      foreach net $nets {
-        foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-          set inst [$iterm getInst]
-          if {[netlist::is_register $inst]} {
-            set pin [get_pins -quiet [$inst getName]/CLK]
-            if {$pin eq ""} {
-              continue
-            }
-            foreach clk [get_property $pin clocks] {
-              if {[get_full_name $clk] eq $clock} {
-                lappend pins $pin
-                break
-              }
-            }
-          } elseif {[netlist::is_repeater $inst]} {
-            lappend next {*}[netlist::output_nets $inst]
-          }
-        }
-      }
-      set nets $next
-    }
+    # sign-off counts the chain heads too
+    set pins [concat [registers $clock] [chain_heads $clock]]
 
     set moved {}
     foreach pin [lsort -unique $pins] {

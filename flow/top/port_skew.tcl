@@ -116,12 +116,52 @@ namespace eval port_skew {
       if {$pin eq ""} {
         continue
       }
-      foreach clk [get_property $pin clocks] {
-        if {[get_full_name $clk] eq $clock} {
-          lappend pins $pin
-          break
+      if {[on_clock $pin $clock]} {
+        lappend pins $pin
+      }
+    }
+    return $pins
+  }
+
+  proc on_clock {pin clock} {
+    foreach clk [get_property $pin clocks] {
+      if {[get_full_name $clk] eq $clock} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  # clock pins of the chain heads on the clock, the registers whose scan
+  # inputs the top's scan_in ports drive through buffers; sign-off counts
+  # them as port registers
+  proc chain_heads {clock} {
+    set pins {}
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {[netlist::is_register $inst]} {
+            set pin [get_pins -quiet [$inst getName]/CLK]
+            if {$pin ne "" && [on_clock $pin $clock]} {
+              lappend pins $pin
+            }
+          } elseif {[netlist::is_repeater $inst]} {
+            lappend next {*}[netlist::output_nets $inst]
+          }
         }
       }
+      set nets $next
     }
     return $pins
   }
