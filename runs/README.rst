@@ -321,3 +321,21 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 44,627 after the first pass, 5,523 after pass 8
      -
      - route_eco
+   * - recorded top, timing ECO with the late port registers moved, incremental route (three tries)
+     - 0ef10ca (flow of 1b79d13 and 0019a00)
+     - ECO route stopped in pass 3 by DRT-1231 on untouched pins; not taken
+     - met before the edits (sign-off's parasitics)
+     - -42.4 at SS and -47.7 at FF before the edits
+     - 0 (recorded global route)
+     - 385 / 301, 667 / 295 and 507 / 293 after passes 1 / 2
+     -
+     - route_eco
+   * - rebuilt lane's tree database, repair with LANE_MAX_WIRE_LENGTH = 100
+     - 0ef10ca (flow of c177a24)
+     - fresh global route of the repaired database
+     - +2.34 after repair; -23.18 on the fresh global route (-52.56 without the limit)
+     - +15.0 after repair; -26.24 on the fresh global route (-16.55 without)
+     - 86 (87 without)
+     -
+     -
+     - route_eco

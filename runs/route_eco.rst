@@ -1,7 +1,7 @@
 Timing ECO on the routed lane and top
 =====================================
 
-Session of 2026-12-22, from 22:56 UTC of 2026-12-21, on the databases of the recorded sign-off runs (runs/final_pass.rst).
+Session from 22:56 UTC on 2026-12-21 to the morning of 2026-12-22, on the databases of the recorded sign-off runs (runs/final_pass.rst).
 
 Why the lane's ECO route blew up
 --------------------------------

@@ -74,7 +74,8 @@ export HOLD_SLACK_MARGIN = 15
 export LANE_HOLD_BUFFER_PERCENT = 9
 # Wires longer than this (um) are buffered in the repair on global-route
 # parasitics, see flow/lane/grt_repair.tcl. At 100 um the repaired lane kept
-# its global-route overflow (86, against 87) and gained 29 ps of setup.
+# its global-route overflow (86, against 87) and read 29 ps more setup slack
+# at global route (runs/route_eco.rst).
 export LANE_MAX_WIRE_LENGTH ?= 100
 
 # routing

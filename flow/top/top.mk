@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	LANE_VIEWS=$(LANE_VIEWS) \
 	LANE_OUTLINE=$(LANE_OUTLINE)
 
-.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-grt top-route top-route-final top-eco-parasitics \
+.PHONY: top-synth top-floorplan top-place top-check top-report top-picture top-cts top-grt top-route top-eco-parasitics \
 	top-pdn-eco top-route-eco top-route-eco-edit top-route-eco-route top-route-report top-final top-route-picture top-clean top-r7-column top-r7-row
 
 # synthesis reads the lane's port list only
@@ -119,10 +119,6 @@ top-route-report:
 top-final:
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
-
-# the final stage on the top's own route, ahead of the timing ECO
-top-route-final:
-	$(MAKE) --no-print-directory top-final
 
 top-route-picture:
 	klayout -zz -r flow/common/route_picture.py -rd gds=$(TOP_RESULTS)/6_final.gds \
