@@ -57,6 +57,8 @@ What the two routes show
 
 On both levels the router, given only the edited nets, reduced the violations slowly after its first pass (the lane by 6 to 18% a pass from pass 3 on, where its own route had taken 30 to 60%), and on the top it twice stopped in its third pass on a pin of a net that the edits had not touched. One suspected cause was that the nets that keep their wires had lost their guides. A third try on the top kept every guide (``ECO_KEEP_GUIDES=1``, 10 threads, written to a database of its own): track assignment then took every net (90,498 vertical wires), yet the first pass read 507 violations and the second 293, about what the tries without guides read, and the third pass stopped on the same untouched pin, ``u_stream_rx.g_entry[6].word[77]/D``. So the guides explain neither the slow passes nor the stops. The pins that lose their access lie in ``u_stream_rx``'s entry registers, whose nets the edits did not touch; no cell that the edits added or resized stands within 15 um of either register (both at x 20.8 um, y 126.4 and 127.4 um, by the edited database), so their neighbours do not explain the lost access either. That try was stopped at 04:23 to land; both pins are now in ``flow/top/reroute_pins.txt``.
 
+The two registers were read again in the next session, in both the routed database and the edited one. They stand at the same places in both (x 20.790 um, y 126.360 and 127.440 um, R0), and their ``D`` pins (M2, 0.284 to 0.436 um from the cell's left edge, so x 21.074 to 21.226 um) lie under the top's VDD strap at x 20.788 to 21.332 um, whose M2-to-M7 via stacks land on M3 at x 20.920 to 21.200 um over every VDD rail, about 0.13 um from the pins. The M3 tracks over those pins are taken by the stacks, so they can be reached on M2 alone. The ``D`` pins of three other registers on the same two nets (``g_entry[0]``, ``[2]`` and ``[7]`` of ``word[30]``) also overlap the stacks and lost no access, so the strap explains the scarce access but not which pin fails, nor why only in the third pass; that was not traced in the router. A route of every net from a fresh global route (``ECO_ROUTE_MODE=1``, about 1 h 45 min and 18 GB on 6 threads by the top's own route) takes pin access anew for every pin, and is the next try for the top's ECO.
+
 Lane repair with a wire-length limit
 ------------------------------------
 
