@@ -340,7 +340,7 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      - route_eco
    * - recorded top's final database with the grid laid again (M7 every 5.4 um a net, no SRAM halo north and south)
-     - 0ef10ca (grid of this row's commit)
+     - 0ef10ca (grid of eae7985)
      - sign-off's ir check only: VDD 1.62%, VSS 1.62% (3.16% and 2.60% on the recorded grid)
      -
      -
