@@ -164,11 +164,49 @@ Both routes end with no overflow on any layer, and the wire length is 255,305 um
 
 Of the 81 top pins on M5 at the south edge, 15 now lie in line with a grid shape on M5 in the band under the lanes (7 before), so their wires to the lane pins above need a jog.
 
+Top flow to global route
+------------------------
+
+The top was then built with the new grid from its floorplan to global route (``make top-place``, ``top-cts``, ``top-grt`` into a build folder of its own, on the lanes' views that the recorded top used). The floorplan gave the feed points of the committed files. Against the recorded top's logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Recorded grid
+     - New grid
+   * - repair on global-route parasitics: before (setup / hold, ps)
+     - -46.40 / -86.40
+     - +23.20 / -62.32
+   * - buffers, hold buffers (first repair)
+     - 38, 184
+     - 19, 138
+   * - fresh global route: before repair (setup / hold, ps)
+     - -137.37 / +6.45
+     - -42.08 / -37.27
+   * - buffers, hold buffers (second repair)
+     - 59, 118
+     - 53, 381
+   * - fresh global route after repair: setup / hold (ps)
+     - +16.46 / -6.78
+     - -7.51 / -17.83
+   * - overflow
+     - 0
+     - 0
+   * - wire length (um)
+     - 264,981
+     - 289,393
+   * - M5 / M7 usage
+     - 2.83% / 0.59%
+     - 4.14% / 2.05%
+
+The route is 9% longer and climbs more to M5 and M7, and the top ends its global route 24 ps worse in setup and 11 ps worse in hold than the recorded top did. The placement is a new one, so not all of the difference is the grid's; the paths were not read.
+
 Not checked
 -----------
 
 - The new grid has not been through detailed routing, the router's checker, DRC or a full sign-off run. More stacks stand in the rows, and twice as many M7 straps cross the lanes and channels.
-- Timing was not looked at. The stacks take some M3 and M5 tracks in the rows, and the global route's wire length is unchanged.
+- Timing was read only at global route (above). The stacks take some M3 and M5 tracks in the rows.
 - The final database with the grid laid again keeps its signal wires, which the new straps and vias cross. It served only the ir check.
 - Current density was not judged, as sign-off does not judge it.
 - The lane's own ir check was not run with the lane's new feed points.
