@@ -1,7 +1,14 @@
 source [file join [file dirname [info script]] .. common scan.tcl]
 
-# clamp fence in place of the blockage
 set block [ord::get_db_block]
+set group [$block findGroup regfile]
+if {$group ne "NULL"} {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+
+# clamp fence in place of the blockage
 set fence ""
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getInstance] eq "NULL"} {

@@ -69,3 +69,25 @@ odb::dbBlockage_create $block [netlist::dbu $eco_lx] [netlist::dbu $eco_ly] [net
 utl::info FLW 911 [format "clamp region %.2f %.2f %.2f %.2f, %d cells, %.1f um2, density %.2f" \
   $eco_lx $eco_ly $eco_ux $eco_uy [llength $members] $area \
   [expr {$area / (($eco_ux - $eco_lx) * ($eco_uy - $eco_ly))}]]
+
+# register file region
+# LANE_REGFILE_REGION (boxes of x0 y0 x1 y1 in um) holds the register file's cells to
+# a box for global placement alone. Spread over the lane's full height, its
+# read trees run north to south and fill M3 and M5, while the horizontal
+# layers keep half their tracks.
+if {[info exists ::env(LANE_REGFILE_REGION)] && $::env(LANE_REGFILE_REGION) ne ""} {
+  set region [odb::dbRegion_create $block regfile]
+  $region setRegionType INCLUSIVE
+  foreach {x0 y0 x1 y1} $::env(LANE_REGFILE_REGION) {
+    odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {netlist::dbu $value}]
+  }
+  set group [odb::dbGroup_create $region regfile]
+  set members 0
+  foreach inst [netlist::find_insts u_regfile/*] {
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  utl::info FLW 913 "register file region $::env(LANE_REGFILE_REGION), $members cells"
+}
