@@ -17,9 +17,20 @@ if {[info exists ::env(LANE_ICG_MASTER)] && $::env(LANE_ICG_MASTER) ne ""} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 repair_clock_inverters
-clock_tree_synthesis {*}$::env(LANE_CTS_TRIAL_ARGS)
 
-# insertion counts from the clock pin, without the SDC's port driver
+# An own trunk leaves the builder only the nets below its taps, and none
+# when it has built the leaves too.
+if {[info exists ::env(LANE_CTS_TRUNK)] && $::env(LANE_CTS_TRUNK) ne ""} {
+  source $::env(LANE_CTS_TRUNK)
+  if {$::trunk_clock_nets ne ""} {
+    clock_tree_synthesis {*}$::env(LANE_CTS_TRIAL_ARGS) -clk_nets [join $::trunk_clock_nets " "]
+  }
+} else {
+  clock_tree_synthesis {*}$::env(LANE_CTS_TRIAL_ARGS)
+}
+
+# Insertion counts from the clock pin. read_sdc adds to the constraints of
+# 3_place.sdc, so the pin keeps that SDC's driver (BUFx4_ASAP7_75t_R).
 set ::clock_tree_built 1
 set ::env(LANE_TIMING_VIEW) 1
 read_sdc $::env(LANE_FUNC_SDC)

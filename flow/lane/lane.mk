@@ -50,10 +50,15 @@ lane-cts:
 LANE_CTS_TRIAL ?= base
 LANE_CTS_TRIAL_ARGS ?= -sink_clustering_enable -repair_clock_nets -buf_list {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 LANE_ICG_MASTER ?=
+# LANE_CTS_TRUNK names a script that builds a trunk before the tree (see
+# flow/lane/clock_trunk.tcl)
+LANE_CTS_TRUNK ?=
+LANE_CTS_TRIAL_CORES ?= 6
 
 lane-cts-trial:
-	$(LANE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lane/cts_trial.tcl RUN_LOG_NAME_STEM=cts_trial_$(LANE_CTS_TRIAL) \
-		LANE_CTS_TRIAL_NAME=$(LANE_CTS_TRIAL) LANE_CTS_TRIAL_ARGS='$(LANE_CTS_TRIAL_ARGS)' LANE_ICG_MASTER=$(LANE_ICG_MASTER)
+	$(LANE_ORFS) NUM_CORES=$(LANE_CTS_TRIAL_CORES) run RUN_SCRIPT=$(CURDIR)/flow/lane/cts_trial.tcl RUN_LOG_NAME_STEM=cts_trial_$(LANE_CTS_TRIAL) \
+		LANE_CTS_TRIAL_NAME=$(LANE_CTS_TRIAL) LANE_CTS_TRIAL_ARGS='$(LANE_CTS_TRIAL_ARGS)' LANE_ICG_MASTER=$(LANE_ICG_MASTER) \
+		LANE_CTS_TRUNK=$(abspath $(LANE_CTS_TRUNK))
 
 # timing repair on global-route parasitics, then global routing of the
 # repaired database, both by the project's own stages, see
