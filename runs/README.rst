@@ -349,7 +349,7 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      - top_ir_grid
    * - lane placed again from run D's pin placement, routability mode off (trial 4)
-     - 0ef10ca (flow of this record)
+     - 0ef10ca (flow of 173bdbd)
      - fresh global route after the tree and repair
      - +5.35 (global route)
      - -2.00 (global route)
@@ -358,7 +358,7 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      - lane_routability
    * - lane trials with the register file held to a region (trials 2, 3 and 5)
-     - 0ef10ca (flow of this record)
+     - 0ef10ca (flow of 173bdbd)
      - global route; trials 2 and 3 stopped after the first
      - -11.6 (trial 5)
      - -15.7 (trial 5)
