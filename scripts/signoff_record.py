@@ -47,10 +47,17 @@ def main():
     total = 0.0
     peak = 0.0
     stopped = None
+    unfinished = []
     for step in steps:
         figures = step_figures(logs, step)
         if figures is None:
-            rows.append((step, "not run", "", "", ""))
+            began = read(os.path.join(logs, f"{step}.started"))
+            if began:
+                # GNU time writes its record only when the step ends
+                unfinished.append(step)
+                rows.append((step, "no time record (running, or stopped with the run)", began, "", ""))
+            else:
+                rows.append((step, "not run", "", "", ""))
             continue
         if figures["status"] != 0 and stopped is None:
             stopped = step
@@ -61,7 +68,12 @@ def main():
                      duration(figures["wall"]) if figures["wall"] is not None else "",
                      f"{figures['memory']:,.0f}" if figures["memory"] is not None else ""))
 
-    if stopped:
+    if unfinished:
+        outcome = (f"The run had not ended when this record was written: ``{unfinished[0]}`` started at "
+                   f"{read(os.path.join(logs, unfinished[0] + '.started'))} and has no time record yet.")
+        if stopped:
+            outcome += f" ``{stopped}`` failed before it; its log is build/signoff_make/{stopped}.log."
+    elif stopped:
         outcome = f"The run stopped at ``{stopped}``, whose log is build/signoff_make/{stopped}.log."
     elif any(row[1] == "not run" for row in rows):
         outcome = "The run ended before every step had started."
