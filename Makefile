@@ -2,7 +2,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 .PHONY: all ci bench bench-top bench-lane mutants early top-early trace trace-fault clean \
-	signoff signoff-run-lane signoff-run-top lane-outline
+	signoff signoff-record signoff-run-lane signoff-run-top lane-outline
 
 all: ci
 
@@ -99,6 +99,11 @@ signoff:
 		echo $$? > $(SIGNOFF_LOGS)/status
 	python3 scripts/signoff_record.py $(SIGNOFF_LOGS) $(SIGNOFF_RECORD) $(SIGNOFF_STEPS)
 	exit $$(cat $(SIGNOFF_LOGS)/status)
+
+# the record of a run that is still going or was stopped, taken between
+# sittings (SIGNOFF_LOGS may name the step folder of another checkout)
+signoff-record:
+	python3 scripts/signoff_record.py $(SIGNOFF_LOGS) $(SIGNOFF_RECORD) $(SIGNOFF_STEPS)
 
 # make -n runs recipes that name $(MAKE): a dry run writes no time record,
 # which a resumed run would take for a finished step
