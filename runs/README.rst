@@ -366,3 +366,12 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - lane_routability
+   * - lane of the first make signoff, routability mode off, detailed route stopped after pass 8
+     - 0ef10ca (flow of eaf1102)
+     - detailed route
+     - +5.35 (global route)
+     - -2.00 (global route)
+     - 70 (global route); 9,047 detailed-route violations after pass 8 (run D: 731)
+     -
+     -
+     - lane_routability, signoff_make

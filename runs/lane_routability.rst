@@ -66,7 +66,25 @@ Trial 5 has the least wire, 9.3% less than run D, but 364 overflows, 340 of them
 
 Trial 4 is better than run D on every figure at global route: 5.6% less wire, M3 at 74.5% and M5 at 49.3% of their resources (78.0% and 54.7%), 16 fewer overflows, 29 ps more setup slack and 24 ps more hold slack. ``GPL_ROUTABILITY_DRIVEN = 0`` is now in ``flow/lane/config.mk``. The overflow left lies, as before, at the top of the west SRAM column (28 of the 30 congested cells in x 70 to 90 um, y 100 to 110 um).
 
+Detailed route of the placement without the routability mode
+--------------------------------------------------------------
+
+The first ``make signoff`` (clean clone of eaf1102, 2026-12-22, runs/signoff_make.rst) placed the lane without the mode; its global route repeated trial 4 exactly (70 overflows, 1,064,932 um, +5.35 / -2.00 ps). Its detailed route (12 threads, stopped after pass 8 as the flow sets) took 3 h 27 min of wall time for the step at 31.2 GB peak and left far more violations than run D at every pass (``5_2_route.log`` of that run)::
+
+   pass   run D    without the mode
+   0      79,934    85,123
+   1      36,887    49,469
+   2      35,574    49,327
+   3       7,362    23,167
+   4       2,969    16,523
+   5       1,915    13,715
+   6       1,264    11,735
+   7         933    10,285
+   8         731     9,047
+
+So global-route overflow did not predict the detailed route here: the mode's inflated cells leave the router room to reach pins in the register file that the evenly spread placement does not. ``GPL_ROUTABILITY_DRIVEN = 0`` was taken out of ``flow/lane/config.mk`` again; the mode is on, as in run D. The violations' locations in that run were not read.
+
 Not checked
 -----------
 
-No lane has been routed in detail with this placement. The window of run D's leftover violations is hardly thinner (57 and 58% of cell area, against 59 and 62%), so the detailed router may crowd there again.
+Beyond the detailed route above, no lane has been built with this placement. The window of run D's leftover violations is hardly thinner (57 and 58% of cell area, against 59 and 62%), so the detailed router may crowd there again.

@@ -1,7 +1,7 @@
 make signoff
 ============
 
-``make signoff`` ran on commit eaf1102b81d72f730d9b36f48466ed77abbcef67 in a clean tree, from 2026-12-22T11:49Z. The run had not ended when this record was written: ``lane-route`` started at 2026-12-22T13:11Z and has no time record yet. Wall time and peak memory are those of GNU time for each step. Peak memory is the resident size of the step's largest process.
+``make signoff`` ran on commit eaf1102b81d72f730d9b36f48466ed77abbcef67 in a clean tree, from 2026-12-22T11:49Z. The run had not ended when this record was written: ``lane-route-eco-swap`` started at 2026-12-22T16:58Z and has no time record yet. Wall time and peak memory are those of GNU time for each step. Peak memory is the resident size of the step's largest process.
 
 .. list-table::
    :header-rows: 1
@@ -47,23 +47,23 @@ make signoff
      - 0:54:17
      - 3,178
    * - lane-route
-     - no time record (running, or stopped with the run)
+     - passed
      - 2026-12-22T13:11Z
-     -
-     -
+     - 3:27:30
+     - 30,492
    * - lane-route-final
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T16:39Z
+     - 0:08:46
+     - 3,158
    * - lane-eco-parasitics
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T16:47Z
+     - 0:10:30
+     - 2,158
    * - lane-route-eco-swap
-     - not run
-     -
+     - no time record (running, or stopped with the run)
+     - 2026-12-22T16:58Z
      -
      -
    * - lane-final
@@ -154,5 +154,5 @@ make signoff
    * - all steps
      -
      -
-     - 1:21:52
-     - 3,178
+     - 5:08:38
+     - 30,492

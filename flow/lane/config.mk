@@ -52,12 +52,11 @@ export MAX_ROUTING_LAYER = M6
 # global routing could not clear M3 and M5 there (78 congested cells after
 # 20 extra iterations). At 0.54 the cells spread closer to the core's 50%.
 export PLACE_DENSITY = 0.54
-# The routability mode inflated the register file's middle, where its read
-# and select nets overlap, and packed the rest of it into a ring around it:
-# 19 to 40% of cell area inside, up to 79% at the edges. Without it, global
-# routing left 70 overflows instead of 86 on 5.6% less wire, with 29 ps more
-# setup slack (runs/lane_routability.rst).
-export GPL_ROUTABILITY_DRIVEN = 0
+# The routability mode stays on (the flow's default). It packs the register
+# file into a ring (19 to 40% of cell area inside, up to 79% at the edges),
+# and without it global routing left 70 overflows instead of 86 on 5.6% less
+# wire; but the detailed router then ended pass 8 with 9,047 violations
+# against 731 with the mode on (runs/lane_routability.rst).
 # partial blockage west of the west SRAM column's pin channel, see
 # flow/lane/macros.tcl
 export LANE_PIN_BAND_DENSITY ?= 0.40
