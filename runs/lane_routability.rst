@@ -69,7 +69,7 @@ Trial 4 is better than run D on every figure at global route: 5.6% less wire, M3
 Detailed route of the placement without the routability mode
 --------------------------------------------------------------
 
-The first ``make signoff`` (clean clone of eaf1102, 2026-12-22, runs/signoff_make.rst) placed the lane without the mode; its global route repeated trial 4 exactly (70 overflows, 1,064,932 um, +5.35 / -2.00 ps). Its detailed route (12 threads, stopped after pass 8 as the flow sets) took 3 h 27 min of wall time for the step at 31.2 GB peak and left far more violations than run D at every pass (``5_2_route.log`` of that run)::
+The first ``make signoff`` (clean clone of eaf1102, 2026-12-22, runs/signoff_make.rst) placed the lane without the mode; its global route repeated trial 4 exactly (70 overflows, 1,064,932 um, +5.35 / -2.00 ps). Its detailed route (12 threads, stopped after pass 8 as the flow sets) took 3 h 27 min of wall time for the step at a peak of 30,492 MB and left far more violations than run D at every pass (``5_2_route.log`` of that run)::
 
    pass   run D    without the mode
    0      79,934    85,123

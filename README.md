@@ -58,7 +58,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 11 to 12 hours on this machine (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min), more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. Its steps run with `make -k`, so that a failing step leaves the later ones to run. The first full run started at 11:49 UTC on 2026-12-22 from a clean clone of commit eaf1102: its steps up to the lane's global route took 1 h 22 min and the lane's detailed route 3 h 27 min at 31.2 GB (runs/signoff_make.rst, the record as it stood when this README was last written, with the running step marked; not a finished run). That commit placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run is not to be resumed: the next run starts afresh on a later commit. The routed ECO stage has not run at all (runs/eco_lane.rst).
+`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 11 to 12 hours on this machine (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min), more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. Its steps run with `make -k`, so that a failing step leaves the later ones to run. The first full run started at 11:49 UTC on 2026-12-22 from a clean clone of commit eaf1102: its steps up to the lane's global route took 1 h 22 min and the lane's detailed route 3 h 27 min at a peak of 30,492 MB (runs/signoff_make.rst, the record as it stood when this README was last written, with the running step marked; not a finished run). That commit placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run is not to be resumed: the next run starts afresh on a later commit. The routed ECO stage has not run at all (runs/eco_lane.rst).
 
 ## Open items
 
