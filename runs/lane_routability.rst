@@ -64,7 +64,7 @@ Global placement took the two boxes of trial 2 as their bounding box, which cove
 
 Trial 5 has the least wire, 9.3% less than run D, but 364 overflows, 340 of them on M5. Its 18 congested cells all lie at x 70 to 90 um, y 100 to 110 um, where the register file's region ends beside the top of the west SRAM column, so more of the lane's traffic to the SRAMs and the store passes that corner.
 
-Trial 4 is better than run D on every figure at global route: 5.6% less wire, M3 at 74.5% and M5 at 49.3% of their resources (78.0% and 54.7%), 16 fewer overflows, 29 ps more setup slack and 24 ps more hold slack. ``GPL_ROUTABILITY_DRIVEN = 0`` is now in ``flow/lane/config.mk``. The overflow left lies, as before, at the top of the west SRAM column (28 of the 30 congested cells in x 70 to 90 um, y 100 to 110 um).
+Trial 4 is better than run D on every figure at global route: 5.6% less wire, M3 at 74.5% and M5 at 49.3% of their resources (78.0% and 54.7%), 16 fewer overflows, 29 ps more setup slack and 24 ps more hold slack. ``GPL_ROUTABILITY_DRIVEN = 0`` was put in ``flow/lane/config.mk`` on that ground (173bdbd) and taken out again after the detailed route below (64e64d6). The overflow left lies, as before, at the top of the west SRAM column (28 of the 30 congested cells in x 70 to 90 um, y 100 to 110 um).
 
 Detailed route of the placement without the routability mode
 --------------------------------------------------------------
@@ -82,7 +82,16 @@ The first ``make signoff`` (clean clone of eaf1102, 2026-12-22, runs/signoff_mak
    7         933    10,285
    8         731     9,047
 
-So global-route overflow did not predict the detailed route here: the mode's inflated cells leave the router room to reach pins in the register file that the evenly spread placement does not. ``GPL_ROUTABILITY_DRIVEN = 0`` was taken out of ``flow/lane/config.mk`` again; the mode is on, as in run D. The violations' locations in that run were not read.
+The router's own last lines in that log::
+
+   [INFO DRT-0199]   Number of violations = 9047.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 918808 um.
+   [INFO DRT-0267] cpu time = 33:40:45, elapsed time = 03:22:07, memory = 23101.88 (MB), peak = 30491.64 (MB)
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO ANT-0002] Found 0 net violations.
+
+So global-route overflow did not predict the detailed route here. A likely reason, not checked, is that the mode's inflated cells leave the router room to reach pins in the register file that the evenly spread placement does not. ``GPL_ROUTABILITY_DRIVEN = 0`` was taken out of ``flow/lane/config.mk`` again; the mode is on, as in run D. The violations' locations in that run were not read.
 
 Not checked
 -----------

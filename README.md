@@ -77,4 +77,4 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - Mutants: both draws pass (lane and top 29 of 30). Three lane survivors and two of the top's are taken as equivalent at the ports by reasoning, not by a proof.
 - `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
 - The lane's static-IR feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
-- CI takes longer than the 20 minutes it aims at, mostly in the lane's placement with its checks and in the mutants and coverage: a rehearsal of `.ci/run` in a fresh clone of commit 6eae574, with an empty HOME and `nice -n 19` beside the lane's detailed route, passed in 63 minutes (runs/rebuild.rst); a second, of commit eaf1102 beside the lane's detailed route of the first `make signoff`, passed in 40 minutes (the log of that rehearsal is not kept in the repository).
+- CI takes longer than the 20 minutes it aims at, mostly in the lane's placement with its checks and in the mutants and coverage: a rehearsal of `.ci/run` in a fresh clone of commit 6eae574, with an empty HOME and `nice -n 19` beside the lane's detailed route, passed in 63 minutes (runs/rebuild.rst); a second, of commit eaf1102 beside the lane's detailed route of the first `make signoff`, ended without a make error in 40 minutes (runs/ci_rehearsal.rst; its exit status was not captured).
