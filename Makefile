@@ -97,7 +97,7 @@ signoff:
 # leaves the other level's and the own checks' results
 	mkdir -p $(SIGNOFF_LOGS); $(MAKE) --no-print-directory -j1 -k $(addprefix timed-,$(SIGNOFF_STEPS)); \
 		echo $$? > $(SIGNOFF_LOGS)/status
-	python3 scripts/signoff_record.py $(SIGNOFF_LOGS) $(SIGNOFF_RECORD) $(SIGNOFF_STEPS)
+	$(MAKE) --no-print-directory signoff-record
 	exit $$(cat $(SIGNOFF_LOGS)/status)
 
 # the record of a run that is still going or was stopped, taken between
