@@ -57,13 +57,18 @@ clean:
 
 # Sign-off from the sources: both levels are removed and rebuilt to GDS, the
 # lane's views and outline come from its final database, then each level is
-# signed off and the own checks run. Each step runs alone, with the others
-# taken as done, and its wall time and peak memory go into the record. The
-# steps run with -k so that every check runs even after one has failed.
-# The ECO revision is built on the routed lane, then signed off with the top.
-# The lane's setup ECO by SLVT twins times on sign-off's parasitics of the
-# routed lane, so the lane's final stage runs before it (lane-route-final)
-# and again after it.
+# signed off and the own checks run. The ECO revision is built on the routed
+# lane, then signed off with the top. The lane's setup ECO by SLVT twins
+# times on sign-off's parasitics of the routed lane, so the lane's final stage
+# runs before it (lane-route-final) and again after it.
+# Each step's wall time and peak memory go into the record. A step starts
+# once the steps whose results it reads have ended (the list below), so
+# steps that do not read one another run side by side, SIGNOFF_JOBS at a
+# time: the lane's sign-off, its ECO revision and the top's build after the
+# lane's final stage; the top's sign-off, the own checks and the ECO's
+# sign-offs after the top's. A step that fails is recorded and the steps
+# after it still run, so that every check runs even after one has failed;
+# the run's status is then 1.
 ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top eco-lane-signoff eco-top-signoff
 SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route-final \
 	lane-eco-parasitics lane-route-eco-swap lane-final \
@@ -71,6 +76,34 @@ SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-c
 	signoff-run-lane signoff-run-top checks
 SIGNOFF_LOGS = build/signoff_make
 SIGNOFF_RECORD = runs/signoff_make.rst
+SIGNOFF_JOBS ?= 4
+# cores of each level's sign-off, so that the steps beside it have theirs
+SIGNOFF_RUN_CORES ?= 6
+
+# the steps whose results each step reads
+timed-lane-synth: timed-lane-clean timed-top-clean
+timed-lane-floorplan: timed-lane-synth
+timed-lane-place: timed-lane-floorplan
+timed-lane-cts: timed-lane-place
+timed-lane-grt: timed-lane-cts
+timed-lane-route: timed-lane-grt
+timed-lane-route-final: timed-lane-route
+timed-lane-eco-parasitics: timed-lane-route-final
+timed-lane-route-eco-swap: timed-lane-eco-parasitics
+timed-lane-final: timed-lane-route-eco-swap
+timed-lane-views timed-lane-outline timed-eco-lane: timed-lane-final
+timed-top-synth: timed-lane-views
+timed-top-floorplan: timed-top-synth timed-lane-outline
+timed-top-place: timed-top-floorplan
+timed-top-cts: timed-top-place
+timed-top-route: timed-top-cts
+timed-top-final: timed-top-route
+timed-eco-lane-views: timed-eco-lane
+timed-eco-lane-signoff: timed-eco-lane-views
+timed-eco-top: timed-top-final timed-eco-lane-views
+timed-eco-top-signoff: timed-eco-top
+timed-signoff-run-lane: timed-lane-views timed-lane-outline
+timed-signoff-run-top timed-checks: timed-top-final timed-lane-views
 
 # The steps add up to more than a working session on this machine (the lane's
 # detailed route alone takes over three hours), so SIGNOFF_RESUME=1 goes on
@@ -92,11 +125,19 @@ signoff:
 		date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/started; \
 	fi
 	date -u +%Y-%m-%dT%H:%MZ >> $(SIGNOFF_LOGS)/sittings
-# make -n runs the next line alone, so it makes its own folder; -k goes on
-# after a step that fails, so that a failing sign-off of one level still
-# leaves the other level's and the own checks' results
-	mkdir -p $(SIGNOFF_LOGS); $(MAKE) --no-print-directory -j1 -k $(addprefix timed-,$(SIGNOFF_STEPS)); \
-		echo $$? > $(SIGNOFF_LOGS)/status
+# make -n runs the next line alone, so it makes its own folder. The machine's
+# memory in use is sampled every 30 seconds while the steps run, since steps
+# side by side can hold more together than any one of them.
+	mkdir -p $(SIGNOFF_LOGS); \
+		( while sleep 30; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ {print $$3}')"; done \
+			>> $(SIGNOFF_LOGS)/memory ) & sampler=$$!; \
+		$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) -k $(addprefix timed-,$(SIGNOFF_STEPS)); made=$$?; \
+		kill $$sampler; \
+		status=$$made; \
+		for step in $(SIGNOFF_STEPS); do \
+			grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$$step.time 2>/dev/null || { echo "signoff: $$step did not pass"; status=1; }; \
+		done; \
+		echo $$status > $(SIGNOFF_LOGS)/status
 	$(MAKE) --no-print-directory signoff-record
 	exit $$(cat $(SIGNOFF_LOGS)/status)
 
@@ -109,6 +150,8 @@ signoff-record:
 # which a resumed run would take for a finished step
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
+# A step's own make takes the other steps as done (-o). Its status is kept in
+# its time record, and the recipe goes on, so that the steps after it run.
 ifneq ($(DRY_RUN),)
 timed-%:
 	$(MAKE) --no-print-directory -k $* $(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS)))
@@ -118,9 +161,12 @@ timed-%:
 		echo "signoff: $* ran to its end before, skipped"; \
 	else \
 		echo "signoff: $* from $$(date +%H:%M)"; \
-		date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/$*.started; \
+		rm -f $(SIGNOFF_LOGS)/$*.time $(SIGNOFF_LOGS)/$*.ended; \
+		date -u +%Y-%m-%dT%H:%M:%SZ > $(SIGNOFF_LOGS)/$*.started; \
 		/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory -k $* \
-			$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1; \
+			$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1 || \
+			echo "signoff: $* failed at $$(date +%H:%M), see $(SIGNOFF_LOGS)/$*.log"; \
+		date -u +%Y-%m-%dT%H:%M:%SZ > $(SIGNOFF_LOGS)/$*.ended; \
 	fi
 endif
 
@@ -133,7 +179,7 @@ lane-outline:
 	cat build/lane/outline.txt
 
 signoff-run-lane:
-	signoff run signoff/zfp_lane.toml --out build/signoff/make_lane
+	signoff run signoff/zfp_lane.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/make_lane
 
 signoff-run-top:
-	signoff run signoff/zfp_top.toml --out build/signoff/make_top
+	signoff run signoff/zfp_top.toml -j $(SIGNOFF_RUN_CORES) --out build/signoff/make_top

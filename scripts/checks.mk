@@ -2,6 +2,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 CHECKS_BUILD = build/checks
 CHECK_THREADS ?= 2
+# flat timing's sessions, mode-corner
+FLAT_SESSIONS = func-slow func-fast shift-slow shift-fast
 
 # The checks read the final views by default. CHECK_STAGE=placed or cts
 # runs them on 3_place.odb or 4_cts.odb, with netlists and estimated
@@ -50,7 +52,7 @@ TARGET_INPUTS = --lane-floorplan $(LANE_FLOORPLAN) --top-floorplan $(TOP_FLOORPL
 	$(if $(CLOCK_SPEF_lane),--lane-spef $(CLOCK_SPEF_lane)) $(if $(CLOCK_SPEF_top),--top-spef $(CLOCK_SPEF_top))
 
 .PHONY: scan-check scan-check-lane scan-check-top scan-check-fault scan-in-proof scan-in-proof-fault reset-check reset-check-fault \
-	flat-timing flat-timing-fault clock-tree clock-tree-lane clock-tree-top targets-check targets-check-fault \
+	flat-timing $(addprefix flat-timing-,$(FLAT_SESSIONS)) flat-timing-fault clock-tree clock-tree-lane clock-tree-top targets-check targets-check-fault \
 	coverage checks power-sources power-sources-fault
 
 checks: scan-check scan-check-fault scan-in-proof scan-in-proof-fault reset-check reset-check-fault flat-timing flat-timing-fault clock-tree \
@@ -119,16 +121,16 @@ FLAT_RUN = FLOW_HOME=$(FLOW_HOME) CHECK_THREADS=$(CHECK_THREADS) $(FLAT_ENV) \
 	TOP_NETLIST=$(TOP_NETLIST) LANE_NETLIST=$(LANE_NETLIST) TOP_SPEF=$(TOP_SPEF) LANE_SPEF=$(LANE_SPEF) \
 	sta -no_splash -exit scripts/flat_timing.tcl
 
-flat-timing: $(FLAT_INPUTS)
+# The four sessions are targets of their own, so that they run side by side
+# under make -j; with -k each runs even when another has failed.
+flat-timing: $(addprefix flat-timing-,$(FLAT_SESSIONS))
+
+$(addprefix flat-timing-,$(FLAT_SESSIONS)): flat-timing-%: $(FLAT_INPUTS)
 	mkdir -p $(CHECKS_BUILD)/flat
-	status=0; \
-	for mode in func shift; do \
-		for corner in slow fast; do \
-			log=$(CHECKS_BUILD)/flat/$${mode}_$${corner}.log; \
-			FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) > $$log 2>&1 || status=1; \
-			sed -n '/^flat timing, mode/,$$p' $$log | grep . || tail -5 $$log; \
-		done; \
-	done; \
+	mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	log=$(CHECKS_BUILD)/flat/$${mode}_$${corner}.log; \
+	FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_RUN) > $$log 2>&1; status=$$?; \
+	sed -n '/^flat timing, mode/,$$p' $$log | grep . || tail -5 $$log; \
 	exit $$status
 
 # flat timing must fail when the top cell in front of lane 0 is slowed

@@ -2,6 +2,7 @@
 import os
 import re
 import sys
+from datetime import datetime
 
 
 def read(path, default=""):
@@ -22,6 +23,16 @@ def duration(total):
     return f"{hours}:{minutes:02d}:{rest:02d}"
 
 
+def moment(text):
+    """A UTC time as the Makefile writes it, with or without seconds."""
+    for form in ("%Y-%m-%dT%H:%M:%SZ", "%Y-%m-%dT%H:%MZ"):
+        try:
+            return datetime.strptime(text, form)
+        except ValueError:
+            pass
+    return None
+
+
 def step_figures(logs, step):
     text = read(os.path.join(logs, f"{step}.time"))
     if not text:
@@ -30,6 +41,7 @@ def step_figures(logs, step):
     memory = re.search(r"Maximum resident set size \(kbytes\): (\d+)", text)
     status = re.search(r"Exit status: (\d+)", text)
     return {"started": read(os.path.join(logs, f"{step}.started")),
+            "ended": read(os.path.join(logs, f"{step}.ended")),
             "wall": seconds(wall.group(1)) if wall else None,
             "memory": int(memory.group(1)) / 1024 if memory else None,
             "status": int(status.group(1)) if status else None}
@@ -48,6 +60,7 @@ def main():
     peak = 0.0
     stopped = None
     unfinished = []
+    spans = []
     for step in steps:
         figures = step_figures(logs, step)
         if figures is None:
@@ -55,16 +68,17 @@ def main():
             if began:
                 # GNU time writes its record only when the step ends
                 unfinished.append(step)
-                rows.append((step, "no time record (running, or stopped with the run)", began, "", ""))
+                rows.append((step, "no time record (running, or stopped with the run)", began, "", "", ""))
             else:
-                rows.append((step, "not run", "", "", ""))
+                rows.append((step, "not run", "", "", "", ""))
             continue
         if figures["status"] != 0 and stopped is None:
             stopped = step
         total += figures["wall"] or 0.0
         peak = max(peak, figures["memory"] or 0.0)
+        spans.append((moment(figures["started"]), moment(figures["ended"])))
         rows.append((step, "passed" if figures["status"] == 0 else f"failed ({figures['status']})",
-                     figures["started"],
+                     figures["started"], figures["ended"],
                      duration(figures["wall"]) if figures["wall"] is not None else "",
                      f"{figures['memory']:,.0f}" if figures["memory"] is not None else ""))
 
@@ -83,16 +97,35 @@ def main():
     sittings = [line for line in read(os.path.join(logs, "sittings")).splitlines() if line.strip()]
     if len(sittings) > 1:
         sitting = (f" It ran in {len(sittings)} sittings ({', '.join(sittings)}; the later ones with "
-                   "SIGNOFF_RESUME=1), so the total is the sum of the steps' wall times, not one stretch.")
+                   "SIGNOFF_RESUME=1).")
     else:
         sitting = ""
+    # Steps ran side by side, so the run's wall time is the span of each
+    # sitting, from its start to the end of its last step, added up.
+    starts = sorted(moment(line) for line in sittings if moment(line))
+    elapsed = 0.0
+    for index, begin in enumerate(starts):
+        limit = starts[index + 1] if index + 1 < len(starts) else None
+        ends = [end for start, end in spans if start and end and start >= begin and (limit is None or start < limit)]
+        if ends:
+            elapsed += (max(ends) - begin).total_seconds()
+    memory_lines = read(os.path.join(logs, "memory")).splitlines()
+    machine = [int(line.split()[1]) for line in memory_lines if len(line.split()) == 2 and line.split()[1].isdigit()]
+    if machine:
+        summary = (f" The sittings' spans add up to {duration(elapsed)} of wall time; the steps' own wall "
+                   f"times add up to {duration(total)}. The machine's memory in use, sampled every 30 s "
+                   f"during the steps ({len(machine)} samples, anything else running on the machine included), "
+                   f"peaked at {max(machine):,} MB.")
+    else:
+        summary = (f" The steps' own wall times add up to {duration(total)}; this run kept no memory "
+                   "samples, so its span and the machine's peak are not recorded.")
     lines = ["make signoff", "============", "",
-             f"``make signoff`` ran on commit {commit} in {tree}, from {started}. {outcome}{sitting} "
-             "Wall time and peak memory are those of GNU time for each step. Peak memory is the "
-             "resident size of the step's largest process.", "",
+             f"``make signoff`` ran on commit {commit} in {tree}, from {started}. {outcome}{sitting}{summary} "
+             "A step's wall time and peak memory are those of GNU time; its peak memory is the "
+             "resident size of its largest process.", "",
              ".. list-table::", "   :header-rows: 1", "",
-             "   * - Step", "     - Result", "     - Started (UTC)", "     - Wall time", "     - Peak memory (MB)"]
-    for row in rows + [("all steps", "", "", duration(total), f"{peak:,.0f}")]:
+             "   * - Step", "     - Result", "     - Started (UTC)", "     - Ended (UTC)", "     - Wall time", "     - Peak memory (MB)"]
+    for row in rows + [("all steps, one after another", "", "", "", duration(total), f"{peak:,.0f}")]:
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {cell}".rstrip() for cell in row[1:]]
     with open(record, "w") as handle:
