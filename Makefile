@@ -49,8 +49,11 @@ top-early: top-synth
 
 # CI stops the lane after placement, so its views come from the placed database.
 # Coverage runs from the RTL freeze on.
+# make -j starts prerequisites in the order given, so the two longest, the
+# lane's placement (which the early checks wait for) and the mutants, come
+# first.
 ci: LANE_STAGE = 3_place
-ci: model-check bench coverage mutants trace trace-fault lane-place early
+ci: lane-place mutants model-check bench coverage trace trace-fault early
 
 clean:
 	rm -rf build/*

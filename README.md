@@ -49,7 +49,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
 | `make scan-check`, `make scan-in-proof`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, the proof behind the top's functional cut of the lanes' scan inputs (they reach only scan-flop SI pins enabled by scan_en), four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure, among them the lane's insertion limit. Each of them but `make clock-tree`, which only reports, has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
-| `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`, one step at a time. The wall time and peak memory of each step go into runs/signoff_make.rst, with the commit it ran on. |
+| `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`. A step starts once the steps whose results it reads have ended, and steps that do not read one another run side by side, four at a time (`SIGNOFF_JOBS`). The wall time, end and peak memory of each step, the span of the run and the machine's memory in use (sampled every 30 s) go into runs/signoff_make.rst, with the commit it ran on. |
 | `make lane-route-eco-swap` | the lane's setup ECO on its routed database by SLVT twins alone (same footprint and pins: no placement or route change), timed on sign-off's parasitics (`make lane-eco-parasitics` writes them); `make lane-final` then makes its final stage and GDS |
 | `make signoff-record` | the record of a `make signoff` run that is still going or was stopped, written to runs/signoff_make.rst from its step folder (`SIGNOFF_LOGS`, by default build/signoff_make) |
 | `make power-sources` | the static-IR feed points of both levels (`signoff/zfp_lane.sources.toml`, `signoff/zfp_top.sources.toml`), written from the floorplan databases |
@@ -58,7 +58,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 11 to 12 hours on this machine (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min), more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. Its steps run with `make -k`, so that a failing step leaves the later ones to run. The first full run started at 11:49 UTC on 2026-12-22 from a clean clone of commit eaf1102: its steps up to the lane's global route took 1 h 22 min and the lane's detailed route 3 h 27 min at a peak of 30,492 MB (runs/signoff_make.rst, the record as it stood when this README was last written, with the running step marked; not a finished run). That commit placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run is not to be resumed: the next run starts afresh on a later commit. The routed ECO stage has not run at all (runs/eco_lane.rst).
+`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. A failing step is recorded and leaves the later ones to run. The first full run started at 11:49 UTC on 2026-12-22 from a clean clone of commit eaf1102: its steps up to the lane's global route took 1 h 22 min and the lane's detailed route 3 h 27 min at a peak of 30,492 MB (runs/signoff_make.rst, the record as it stood when this README was last written, with the running step marked; not a finished run). That commit placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run is not to be resumed: the next run starts afresh on a later commit. The routed ECO stage has not run at all (runs/eco_lane.rst).
 
 ## Open items
 
