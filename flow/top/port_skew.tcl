@@ -1,4 +1,5 @@
-# Port registers that the tree clocks early, delayed to the mean.
+# Port registers that the tree clocks early, delayed to the mean, and late
+# ones moved up the tree.
 #
 # Sign-off holds every register on a port path within 5% of the period of
 # the mean clock arrival at those registers, at every corner ('clocks'; the
@@ -16,6 +17,8 @@
 
 namespace eval port_skew {
   variable buffer_cell BUFx4f_ASAP7_75t_SL
+  # buffers inserted so far, which names the next
+  variable index 0
 
   # the ports that carry data of a clock: clocks, the scan controls and the
   # reset are left out (case analysis holds the scan controls in sign-off's
@@ -228,8 +231,71 @@ namespace eval port_skew {
         dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
       }
     }
+    # Late registers (PORT_SKEW_LATE=1, off by default): each leaves its leaf
+    # net for the input net of the
+    # buffer that drives it, up to three levels, at the level whose arrival
+    # is nearest the mean; only plain buffers are passed, never a clock gate
+    # or an inverter, and no level earlier than the mean by more than the
+    # share is taken. The arrival at the buffer's input stands for the
+    # register's there; the wire to the register comes on top. Tried once on
+    # the top's tree (two u_dispatch registers, +80.7 and +91.1 ps, moved up
+    # one level each): the hold repair after it then inserted 61 buffers and
+    # stopped at -105.5 ps, where without the move it inserted 7,558 and met
+    # hold, so the move stays off until that is understood.
+    set moved 0
+    set late_move [expr {[info exists ::env(PORT_SKEW_LATE)] ? $::env(PORT_SKEW_LATE) : 0}]
+    foreach entry [expr {$late_move ? $arrivals : {}}] {
+      lassign $entry pin value
+      if {$value <= $mean + $share * $limit} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      set best_net ""
+      set best_gap [expr {$value - $mean}]
+      for {set level 0} {$level < 3} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} {
+          break
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+          break
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+          break
+        }
+        set at [arrival [get_pins [$inst getName]/A]]
+        set gap [expr {$at - $mean}]
+        if {$gap < -$share * $limit} {
+          break
+        }
+        if {abs($gap) < abs($best_gap)} {
+          set best_net [$input getNet]
+          set best_gap $gap
+        }
+        set net [$input getNet]
+      }
+      if {$best_net ne ""} {
+        set from [$iterm getNet]
+        # through the timer's network edits, which keep the estimated
+        # parasitics in step (an odb reconnection left them inconsistent,
+        # EST-0104)
+        disconnect_pin [get_nets [$from getName]] $pin
+        connect_pin [get_nets [$best_net getName]] $pin
+        utl::info FLW 944 [format "port_skew: %s from %s to %s, %+.1f ps from the mean before, %+.1f ps at the buffer's input" \
+          [get_full_name $pin] [$from getName] [$best_net getName] [expr {$value - $mean}] $best_gap]
+        incr moved
+      }
+    }
+    # the moved pins' nets are estimated again before buffers go in
+    if {$moved} {
+      estimate_parasitics -placement
+    }
     set block [ord::get_db_block]
-    set index 0
+    variable index
+    set inserted 0
     dict for {net loads} $early {
       # the buffer stands at the loads' centre
       set xs {}
@@ -247,7 +313,8 @@ namespace eval port_skew {
       [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
       utl::info FLW 941 "port_skew: $buffer_cell portskew_$index before [llength $loads] registers on $net"
       incr index
+      incr inserted
     }
-    return $index
+    return [expr {$inserted + $moved}]
   }
 }

@@ -62,14 +62,26 @@ report_worst_slack -min
 # port registers that the tree clocks early get a clock buffer, see
 # flow/top/port_skew.tcl
 source [file join [file dirname [info script]] port_skew.tcl]
+# One buffer delays a group by about 20 ps at SS, and the mapper port's
+# address registers stood 137 to 155 ps early, so the step is repeated on
+# the retimed tree, a buffer level at a time, until no register is moved or
+# buffered, for PORT_SKEW_ROUNDS rounds at most.
+set skew_rounds [expr {[info exists ::env(PORT_SKEW_ROUNDS)] ? $::env(PORT_SKEW_ROUNDS) : 12}]
 sta::find_timing 1
 set skew_buffers 0
-foreach clock {core_clk mac_clk} {
-  incr skew_buffers [port_skew::balance $clock [get_property [get_clocks $clock] period]]
-}
-if {$skew_buffers} {
+for {set round 0} {$round < $skew_rounds} {incr round} {
+  set changed 0
+  foreach clock {core_clk mac_clk} {
+    incr changed [port_skew::balance $clock [get_property [get_clocks $clock] period]]
+  }
+  if {!$changed} {
+    break
+  }
+  incr skew_buffers $changed
   estimate_parasitics -placement
   sta::find_timing 1
+}
+if {$skew_buffers} {
   foreach clock {core_clk mac_clk} {
     port_skew::balance $clock [get_property [get_clocks $clock] period] report
   }
