@@ -375,3 +375,12 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - lane_routability, signoff_make
+   * - top of 2026-12-22 on the lane's tree views, port-skew step in rounds (0d3ceb5)
+     - 0ef10ca
+     - global route
+     - +12.65 (global route, slow corner)
+     - -17.98 (global route)
+     - 0 global-route overflow, 6.42% of the resources
+     -
+     -
+     - top_port_skew

@@ -35,3 +35,14 @@ Late registers, tried and left off
 The two late registers (``u_dispatch.channel[0][1]``, +80.7 ps, and ``u_dispatch.tone_data[0]``, +91.1 ps, in the tree stage) are on the leaves of gated branches. A move of each register's clock pin up its tree, to the input net of the buffer that drives its leaf net, was written (``PORT_SKEW_LATE=1``) and tried once: the two moved one level each (+20.0 and -16.7 ps at the buffer's input), and the hold repair after it then inserted only 61 buffers and stopped at -105.5 ps, churning on ``u_dispatch.channel[0][5]$_DFF_P_/SI`` (-107.5 ps) for 3,830 iterations, where the same tree without the move took 7,558 buffers and met hold. The cause was not found, so the move is off by default and the late side stays open (signoff/pending, zfp_top:clocks).
 
 A first form of the move reconnected the pins in the database directly and stopped the stage with ``[ERROR EST-0104] inconsistent parasitics state``; it now goes through the timer's ``disconnect_pin`` and ``connect_pin`` and estimates the moved nets again.
+
+Smaller clock clusters, tried and not taken
+-------------------------------------------
+
+The two late registers sit on leaves of the gated branches ``u_dispatch.fetch_clock`` (409 sinks) and ``u_dispatch.beat_clock`` (130), which the tree builder clustered 20 sinks to a leaf within 50 um (``CTS-0206 Best clustering solution was found from clustering size of 20 and clustering diameter of 50``); one such leaf, ``clkbuf_leaf_19_u_dispatch.fetch_clock``, drove 31 pins with 150 ps of delay at FF. A trial on the same placement with ``CTS_CLUSTER_SIZE=10`` and ``CTS_CLUSTER_DIAMETER=20`` (a build folder of its own, same rounds, move off):
+
+- tree stage: before the rounds the port registers spread from -120.5 to +51.1 ps about the mean (1,023.5 ps), after them from -21.7 to +48.3 ps, within the 58.8 ps limit; hold repair 6,996 buffers, setup +11.42 ps and hold +10.69 ps;
+- repair on global-route parasitics: before, setup -51.60 ps and hold -108.70 ps (the default clusters: hold -54.26 ps); after, setup +10.19 ps and hold -16.91 ps (default clusters: +10.62 and +15.00 ps);
+- fresh global route of the repaired database: stopped with ``[ERROR GRT-0116] Global routing finished with congestion``, 521 overflows, 8.47% of the resources, where the default clusters' route had none at 6.42%.
+
+So the smaller clusters are not taken: the flow keeps the tree builder's own choice, and the late side stays open.
