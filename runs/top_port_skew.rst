@@ -46,3 +46,8 @@ The two late registers sit on leaves of the gated branches ``u_dispatch.fetch_cl
 - fresh global route of the repaired database: stopped with ``[ERROR GRT-0116] Global routing finished with congestion``, 521 overflows, 8.47% of the resources, where the default clusters' route had none at 6.42%.
 
 So the smaller clusters are not taken: the flow keeps the tree builder's own choice, and the late side stays open.
+
+Early sign-off of the trial top
+-------------------------------
+
+``signoff run signoff/zfp_top.toml --early build/top/results/asap7/zfp_top/base/5_1_grt.odb -j 2`` on the trial's global-route database (default clusters): PASS for lock, placement (taps, 23,481 of 23,481 cells on a row with one), exceptions, constrained and sdc; SIGNOFF PARTIAL, as every early run is.
