@@ -4,7 +4,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7 (top route of 2026-12-21, runs/final_pass.rst)](runs/zfp_top_route.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c). The flow has changed since those runs, and no level built with the present flow has been routed yet: the lane's repair buffers wires over 100 um, and the top's grid has M7 straps every 5.4 um a net (eae7985). The first full `make signoff`, from a clean clone of eaf1102, ran the lane's steps through its detailed route and was stopped once that route had been read (below, and runs/signoff_make.rst):
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c). The flow has changed since those runs: the lane's repair buffers wires over 100 um, the top's grid has M7 straps every 5.4 um a net (eae7985), and the top's port-skew step buffers early port registers in rounds (0d3ceb5). The lane has since been routed once with its present flow, in the `make signoff` run of commit 64324c5 (675 detailed-route violations after pass 8 against run D's 731, runs/lane_route_present.rst), and the top built to global route on that lane's tree views (no overflow, runs/top_port_skew.rst); neither has been signed off yet, and no top has been routed with the present flow. That `make signoff` run had not ended when this README was written (runs/signoff_make.rst). The figures below are still those of the recorded runs:
 
 - `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. The recorded lane repeats run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
 - `zfp_top`: SIGNOFF OPEN, every miss in `signoff/pending`; 23 checks pass, among them routing (no router violation left), lvs (the lanes traced to their pins) and crossings. Open: hold -48.8 ps at SS on the mapper's address inputs and -47.7 ps at FF on scan paths inside the mapper port (setup met, +5.3 ps); port skew 107.3 ps at SS at `u_map_port.map_rd_valid` against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2%; 22 DRC markers, all inside lanes 2 and 3 in the lane's crowded window; and levels, since the lane's own run ended OPEN.
@@ -58,18 +58,18 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. A failing step is recorded and leaves the later ones to run. The first full run started at 11:49 UTC on 2026-12-22 from a clean clone of commit eaf1102: its steps up to the lane's global route took 1 h 22 min and the lane's detailed route 3 h 27 min at a peak of 30,492 MB (runs/signoff_make.rst, the record as it stood when this README was last written, with the running step marked; not a finished run). That commit placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run is not to be resumed: the next run starts afresh on a later commit. The routed ECO stage has not run at all (runs/eco_lane.rst).
+`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked: not a finished run. The routed ECO stage has not run at all (runs/eco_lane.rst).
 
 ## Open items
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
 
-- The lane's route stops after pass 8 of the router with 731 violations (run D, repeated exactly by the rebuild); 491 of them lie in a window of 10 x 20 um where the register file's ring meets the west SRAM column's pin channel (runs/lane_route.rst, runs/rebuild.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires: its first pass kept 728 of the 731, and its second stopped with DRT-1231 on a pin it had not been asked to touch. A placement that spreads the register file further from the SRAM pins is the other way. The routability mode of global placement turned out to leave the register file a hollow ring (19 to 40% density inside, up to 79% at its edges); without it (173bdbd) the lane's global route read 70 overflows against 86, 5.6% less wire, and setup +5.35 ps and hold -2.00 ps against -23.18 and -26.24 ps, though the crowded window still holds 57 to 58% (runs/lane_routability.rst). Holding the register file to a region read worse in three trials. The first `make signoff` routed that placement in detail, and it ended pass 8 with 9,047 violations against run D's 731 (runs/lane_routability.rst), so the mode is on again, as in run D.
+- The lane's route stops after pass 8 of the router with 731 violations (run D, repeated exactly by the rebuild; 675 with the present flow, 228 of them in the crowded window and the rest spread over the register file's ring, runs/lane_route_present.rst); 491 of them lie in a window of 10 x 20 um where the register file's ring meets the west SRAM column's pin channel (runs/lane_route.rst, runs/rebuild.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires: its first pass kept 728 of the 731, and its second stopped with DRT-1231 on a pin it had not been asked to touch. A placement that spreads the register file further from the SRAM pins is the other way. The routability mode of global placement turned out to leave the register file a hollow ring (19 to 40% density inside, up to 79% at its edges); without it (173bdbd) the lane's global route read 70 overflows against 86, 5.6% less wire, and setup +5.35 ps and hold -2.00 ps against -23.18 and -26.24 ps, though the crowded window still holds 57 to 58% (runs/lane_routability.rst). Holding the register file to a region read worse in three trials. The first `make signoff` routed that placement in detail, and it ended pass 8 with 9,047 violations against run D's 731 (runs/lane_routability.rst), so the mode is on again, as in run D.
 - The lane's timing: setup -64.0 ps at SS on two clock-gate enables fed from `tone_in_tag` over a long wire, hold -14.4 ps at FF on 65 endpoints (`u_input` to `u_regfile`), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT. All need cells added and so a routed ECO. The two earlier ECO routes blew up because the edit sessions extracted the routed lane and then wrote it: extraction orders every net's wire, and the router reads ordered wires as violations everywhere (runs/route_eco.rst). With that mended, the lane's ECO (391 slew buffers, 144 delay cells, 5 SLVT swaps, timed on sign-off's parasitics) routed without a blow-up but did not converge (5,523 violations after pass 8, against the lane's own 731) and read setup -224.1 ps at SS on the flow's extraction, since a buffer beside the driver of a long register-file net leaves the long wire. It was not taken. The slew nets' loads lie mostly 60 to 160 um from their drivers; `LANE_MAX_WIRE_LENGTH` in the lane's repair on global-route parasitics buffers such wires before routing: at 100 um, on a copy of the lane's tree database, it added 1,997 buffers, left the global-route overflow as it was (86 against 87) and read setup 29 ps better and hold 10 ps worse at global route (runs/route_eco.rst). The lane's configuration now sets it; no lane has been routed with it yet.
-- The top (runs/final_pass.rst): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step after the tree does not treat; the ECO's `flow/top/eco_port_skew.tcl` does) against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). On the recorded run the worst VDD nodes are clock buffers in the rows of the 8 um channel between lanes 0 and 1 at the south edge (22.1 mV at `clkbuf_leaf_4_core_clk`) and next to lane 0's west side (20.1 mV at `clkbuf_0_core_clk`), where the top's M7 straps stop short of the lanes, and the worst VSS nodes are the lanes' own feed (18.2 mV at each lane), which reaches them only through the top's 0.544 um M7 straps; the grid of eae7985 (M7 straps every 5.4 um a net, no SRAM halo north and south) read 1.62% on both rails when laid again on the recorded database, and a top built with it to global route had no overflow, 9% more wire, and setup -7.51 ps and hold -17.83 ps at global route against +16.46 and -6.78 ps (runs/top_ir_grid.rst); no top on it has been routed. A timing ECO on the routed top (hold, slew and the late port registers) was edited, but its detailed route stopped with DRT-1231 on two register pins under the VDD strap's M2 to M7 via stacks (runs/route_eco.rst); the next try is a fresh global and full detailed route (`ECO_ROUTE_MODE=1`).
+- The top (runs/final_pass.rst): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step after the tree does not treat; the ECO's `flow/top/eco_port_skew.tcl` does) against 58.8 ps. The port-skew step now buffers early port registers in rounds: on a top built to global route on the present flow the earliest reads -38.4 ps, but two late `u_dispatch` registers on gated leaves read +78.5 and +84.7 ps; moving them up the tree broke the hold repair, and smaller clock clusters broke the fresh global route, so both were left out (runs/top_port_skew.rst); slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). On the recorded run the worst VDD nodes are clock buffers in the rows of the 8 um channel between lanes 0 and 1 at the south edge (22.1 mV at `clkbuf_leaf_4_core_clk`) and next to lane 0's west side (20.1 mV at `clkbuf_0_core_clk`), where the top's M7 straps stop short of the lanes, and the worst VSS nodes are the lanes' own feed (18.2 mV at each lane), which reaches them only through the top's 0.544 um M7 straps; the grid of eae7985 (M7 straps every 5.4 um a net, no SRAM halo north and south) read 1.62% on both rails when laid again on the recorded database, and a top built with it to global route had no overflow, 9% more wire, and setup -7.51 ps and hold -17.83 ps at global route against +16.46 and -6.78 ps (runs/top_ir_grid.rst); no top on it has been routed. A timing ECO on the routed top (hold, slew and the late port registers) was edited, but its detailed route stopped with DRT-1231 on two register pins under the VDD strap's M2 to M7 via stacks (runs/route_eco.rst); the next try is a fresh global and full detailed route (`ECO_ROUTE_MODE=1`).
 - The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst). A tree of the project's own for the four lane pins is the remedy for the cause; it has not been tried.
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Three attempts are recorded and the target stays open: two with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) and a third with an own H-tree of BUFx16f and the 109 clock gates cloned to 330 gates of at most 40 registers, built without the tree builder (`flow/lane/clock_trunk.tcl`, runs/lane_tree_trials.rst): 233.8 ps at the latest register and 214.7 ps mean at SS on placement parasitics, limited by six cell levels of 22 to 33 ps and about 73 ps of wire from the north-edge pin to the lane's far corners. It is a trial target only; a lane stage with it would need its own tree script and a branch of its own for the SRAMs, and has not been routed.
-- `make signoff` has not yet run in full: its steps add up to more than a working session on this machine. The first run (commit eaf1102, started 2026-12-22) ran the lane's steps to its route (4 h 49 min) and was stopped once that route had been read; its lane, placed without the routability mode, is not kept. A run on the present commit resumes with `make signoff SIGNOFF_RESUME=1` in the same checkout between sittings, and is lost if its build folder is.
+- `make signoff` has not yet run in full: its steps add up to more than a working session on this machine, even side by side (about 10 hours, estimated). The second run (commit 64324c5) is recorded as far as it got (runs/signoff_make.rst). A run resumes with `make signoff SIGNOFF_RESUME=1` in the same checkout on the same commit, and is lost if its build folder is; the build folder has been lost with the machine twice.
 - `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`; the top's `flow/top/global_route.tcl` now adds a second repair on the fresh global route that the lane's does not have. A shared script in `flow/common` with the level's settings as inputs is not written; the lane's repair now differs from run D's anyway (`LANE_MAX_WIRE_LENGTH`), so the next lane build is the time to merge them.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
@@ -77,4 +77,4 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - Mutants: both draws pass (lane and top 29 of 30). Three lane survivors and two of the top's are taken as equivalent at the ports by reasoning, not by a proof.
 - `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
 - The lane's static-IR feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
-- CI takes longer than the 20 minutes it aims at, mostly in the lane's placement with its checks and in the mutants and coverage: a rehearsal of `.ci/run` in a fresh clone of commit 6eae574, with an empty HOME and `nice -n 19` beside the lane's detailed route, passed in 63 minutes (runs/rebuild.rst); a second, of commit eaf1102 beside the lane's detailed route of the first `make signoff`, ended without a make error in 40 minutes (runs/ci_rehearsal.rst; its exit status was not captured).
+- CI takes longer than the 20 minutes it aims at, mostly in the lane's placement with its checks and in the mutants and coverage: a rehearsal of `.ci/run` in a fresh clone of commit 6eae574, with an empty HOME and `nice -n 19` beside the lane's detailed route, passed in 63 minutes (runs/rebuild.rst); a second, of commit eaf1102 beside the lane's detailed route of the first `make signoff`, ended without a make error in 40 minutes (runs/ci_rehearsal.rst; its exit status was not captured). The last CI on record passed in 2,552 s. Since commit fd7efc4 `make -j4 ci` starts the lane's placement (synthesis, floorplan and placement took 22 minutes in the run of 64324c5) and the mutants (about 28 minutes) first, where they had waited behind the shorter targets; the change has not been timed yet, and the lane's placement and the early checks after it still hold CI near half an hour.
