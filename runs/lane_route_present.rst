@@ -65,3 +65,13 @@ Where the 675 lie
 Read from ``5_route_drc.rpt`` by a short Python count of each marker's lower-left corner (not a committed script): by type Lef58EolKeepOut 290, Short 180, Metal Spacing 88, Lef58SpacingEndOfLine 62, Lef58CutSpacingTable 41, Cut Short 7, Recheck 7; by layer M3 263, M2 219, M4 104, M5 41, V3 31, V4 8, V2 6, V5 3. By 10 x 10 um window (lower-left corner in um): (50, 100) 162, (20, 120) 90, (0, 90) 69, (50, 90) 66, (50, 140) 46, (20, 100) 38, (20, 130) 35, (0, 120) 28, (50, 70) 28, (50, 150) 22. So the window that held 491 of run D's 731 (x 50 to 60, y 90 to 110 um) holds 228 here, and the rest is spread over the register file's ring west of it and near the west edge, on ``u_regfile`` nets.
 
 This lane goes on through the run's later steps (route-final, the parasitics for the SLVT-twin ECO, the ECO, the final stage and views); the run's record is runs/signoff_make.rst. Sign-off has not run on it when this was written.
+
+Setup ECO by SLVT twins on it
+-----------------------------
+
+``lane-route-eco-swap`` of the same run, timed on sign-off's parasitics of the routed lane (``lane-eco-parasitics``), in the script's words (``eco_swap_func.txt``, ``eco_swap_shift.txt``):
+
+- func: routed, setup -48.8 ps at SS on 5 endpoints (run D: -118.4 ps on 126) and hold -21.0 ps at FF on 93 (run D: -14.4 ps on 65); 12 cells swapped; edited, setup -36.2 ps on 1 endpoint, hold unchanged (no delay cells in a swap-only round);
+- shift: setup met; hold -3.1 ps at FF on 6 endpoints; nothing swapped.
+
+So the wire buffering of the present flow took most of the lane's setup miss away, and its hold miss at FF is a little larger than run D's.
