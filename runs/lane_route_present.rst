@@ -75,3 +75,8 @@ Setup ECO by SLVT twins on it
 - shift: setup met; hold -3.1 ps at FF on 6 endpoints; nothing swapped.
 
 So the wire buffering of the present flow took most of the lane's setup miss away, and its hold miss at FF is a little larger than run D's.
+
+Picture
+-------
+
+``runs/zfp_lane_route_present.png``: the lane's ``6_final.gds`` after the final stage of the same run, drawn by ``flow/common/route_picture.py`` (the recipe of ``make lane-route-picture``, pointed at the run's GDS); the SRAM columns at the east show as the empty-celled areas with their pins.
