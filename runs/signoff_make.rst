@@ -1,7 +1,7 @@
 make signoff
 ============
 
-``make signoff`` ran on commit eaf1102b81d72f730d9b36f48466ed77abbcef67 in a clean tree, from 2026-12-22T11:49Z. The run had not ended when this record was written: ``lane-route-eco-swap`` started at 2026-12-22T16:58Z and has no time record yet. Wall time and peak memory are those of GNU time for each step. Peak memory is the resident size of the step's largest process.
+``make signoff`` ran on commit 64324c51ea8baaa10bfc18cdd45d03cefc23a3ef in a clean tree, from 2026-12-22T18:19Z. The run had not ended when this record was written: ``top-route`` (from 2026-12-22T23:37:33Z), ``eco-lane`` (from 2026-12-22T23:18:21Z), ``signoff-run-lane`` (from 2026-12-22T23:27:07Z) have no time record yet. The sittings' spans add up to 5:18:33 of wall time; the steps' own wall times add up to 5:18:02. The machine's memory in use, sampled every 30 s during the steps (678 samples, anything else running on the machine included), peaked at 39,884 MB. A step's wall time and peak memory are those of GNU time; its peak memory is the resident size of its largest process.
 
 .. list-table::
    :header-rows: 1
@@ -9,100 +9,120 @@ make signoff
    * - Step
      - Result
      - Started (UTC)
+     - Ended (UTC)
      - Wall time
      - Peak memory (MB)
    * - lane-clean
      - passed
-     - 2026-12-22T11:49Z
+     - 2026-12-22T18:19:33Z
+     - 2026-12-22T18:19:33Z
      - 0:00:00
      - 3
    * - top-clean
      - passed
-     - 2026-12-22T11:49Z
+     - 2026-12-22T18:19:33Z
+     - 2026-12-22T18:19:33Z
      - 0:00:00
      - 3
    * - lane-synth
      - passed
-     - 2026-12-22T11:49Z
-     - 0:05:11
-     - 643
+     - 2026-12-22T18:19:33Z
+     - 2026-12-22T18:24:54Z
+     - 0:05:21
+     - 642
    * - lane-floorplan
      - passed
-     - 2026-12-22T11:54Z
-     - 0:01:26
-     - 890
+     - 2026-12-22T18:24:54Z
+     - 2026-12-22T18:26:23Z
+     - 0:01:29
+     - 889
    * - lane-place
      - passed
-     - 2026-12-22T11:56Z
-     - 0:15:35
-     - 2,090
+     - 2026-12-22T18:26:23Z
+     - 2026-12-22T18:47:03Z
+     - 0:20:40
+     - 2,085
    * - lane-cts
      - passed
-     - 2026-12-22T12:11Z
-     - 0:05:22
-     - 1,621
+     - 2026-12-22T18:47:03Z
+     - 2026-12-22T18:55:25Z
+     - 0:08:22
+     - 1,615
    * - lane-grt
      - passed
-     - 2026-12-22T12:17Z
-     - 0:54:17
-     - 3,178
+     - 2026-12-22T18:55:25Z
+     - 2026-12-22T20:17:59Z
+     - 1:22:33
+     - 3,255
    * - lane-route
      - passed
-     - 2026-12-22T13:11Z
-     - 3:27:30
-     - 30,492
+     - 2026-12-22T20:17:59Z
+     - 2026-12-22T22:52:16Z
+     - 2:34:16
+     - 30,616
    * - lane-route-final
      - passed
-     - 2026-12-22T16:39Z
-     - 0:08:46
-     - 3,158
+     - 2026-12-22T22:52:16Z
+     - 2026-12-22T22:58:39Z
+     - 0:06:24
+     - 3,172
    * - lane-eco-parasitics
      - passed
-     - 2026-12-22T16:47Z
-     - 0:10:30
-     - 2,158
+     - 2026-12-22T22:58:39Z
+     - 2026-12-22T23:06:03Z
+     - 0:07:24
+     - 2,172
    * - lane-route-eco-swap
-     - no time record (running, or stopped with the run)
-     - 2026-12-22T16:58Z
-     -
-     -
+     - passed
+     - 2026-12-22T23:06:03Z
+     - 2026-12-22T23:11:25Z
+     - 0:05:21
+     - 3,390
    * - lane-final
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T23:11:25Z
+     - 2026-12-22T23:18:21Z
+     - 0:06:56
+     - 3,166
    * - lane-views
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T23:18:21Z
+     - 2026-12-22T23:27:07Z
+     - 0:08:46
+     - 1,967
    * - lane-outline
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T23:18:21Z
+     - 2026-12-22T23:18:24Z
+     - 0:00:03
+     - 345
    * - top-synth
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T23:27:07Z
+     - 2026-12-22T23:27:54Z
+     - 0:00:48
+     - 515
    * - top-floorplan
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T23:27:54Z
+     - 2026-12-22T23:29:05Z
+     - 0:01:11
+     - 572
    * - top-place
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T23:29:05Z
+     - 2026-12-22T23:34:21Z
+     - 0:05:16
+     - 1,552
    * - top-cts
-     - not run
-     -
-     -
-     -
+     - passed
+     - 2026-12-22T23:34:21Z
+     - 2026-12-22T23:37:33Z
+     - 0:03:12
+     - 1,044
    * - top-route
-     - not run
+     - no time record (running, or stopped with the run)
+     - 2026-12-22T23:37:33Z
      -
      -
      -
@@ -111,8 +131,10 @@ make signoff
      -
      -
      -
+     -
    * - eco-lane
-     - not run
+     - no time record (running, or stopped with the run)
+     - 2026-12-22T23:18:21Z
      -
      -
      -
@@ -121,8 +143,10 @@ make signoff
      -
      -
      -
+     -
    * - eco-top
      - not run
+     -
      -
      -
      -
@@ -131,13 +155,16 @@ make signoff
      -
      -
      -
+     -
    * - eco-top-signoff
      - not run
      -
      -
      -
+     -
    * - signoff-run-lane
-     - not run
+     - no time record (running, or stopped with the run)
+     - 2026-12-22T23:27:07Z
      -
      -
      -
@@ -146,13 +173,16 @@ make signoff
      -
      -
      -
+     -
    * - checks
      - not run
      -
      -
      -
-   * - all steps
+     -
+   * - all steps, one after another
      -
      -
-     - 5:08:38
-     - 30,492
+     -
+     - 5:18:02
+     - 30,616

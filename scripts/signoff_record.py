@@ -83,8 +83,9 @@ def main():
                      f"{figures['memory']:,.0f}" if figures["memory"] is not None else ""))
 
     if unfinished:
-        outcome = (f"The run had not ended when this record was written: ``{unfinished[0]}`` started at "
-                   f"{read(os.path.join(logs, unfinished[0] + '.started'))} and has no time record yet.")
+        running = ", ".join(f"``{step}`` (from {read(os.path.join(logs, step + '.started'))})" for step in unfinished)
+        outcome = (f"The run had not ended when this record was written: {running} "
+                   f"{'has' if len(unfinished) == 1 else 'have'} no time record yet.")
         if stopped:
             outcome += f" ``{stopped}`` failed before it; its log is build/signoff_make/{stopped}.log."
     elif stopped:
