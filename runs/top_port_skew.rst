@@ -16,7 +16,7 @@ and after its one buffer the mapper port's address registers still stood 137.5 p
 Change
 ------
 
-The step now runs in rounds (``PORT_SKEW_ROUNDS``, 12 at most), each on the tree timed again after the round before, and each adds a buffer level in front of the registers still earlier than half the limit. In this trial it ran 8 rounds with buffers (19 buffers) and stopped when a round changed nothing::
+The step now runs in rounds (``PORT_SKEW_ROUNDS``, 12 at most), each on the tree timed again after the round before, and each adds a buffer level in front of the registers still earlier than half the limit. In this trial 9 rounds added buffers (19 in all) and stopped when a round changed nothing::
 
    [INFO FLW-0940] port_skew: core_clk, 399 port registers, arrival mean 1013.5 ps, from 989.7 to 1101.4, limit 58.8
 

@@ -232,8 +232,7 @@ namespace eval port_skew {
       }
     }
     # Late registers (PORT_SKEW_LATE=1, off by default): each leaves its leaf
-    # net for the input net of the
-    # buffer that drives it, up to three levels, at the level whose arrival
+    # net for the input net of the buffer that drives it, up to three levels, at the level whose arrival
     # is nearest the mean; only plain buffers are passed, never a clock gate
     # or an inverter, and no level earlier than the mean by more than the
     # share is taken. The arrival at the buffer's input stands for the
