@@ -49,7 +49,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make trace`, `make eco-trace` | lane port trace digests against the first RTL release and its ECO revision |
 | `make eco-tree`, `make eco-bench` | the pivot clamp patch applied to a copy, and its bench |
 | `make scan-check`, `make scan-in-proof`, `make reset-check`, `make flat-timing`, `make clock-tree`, `make targets-check` | the project's own checks: scan shift, the proof behind the top's functional cut of the lanes' scan inputs (they reach only scan-flop SI pins enabled by scan_en), four-state reset, flat timing across the hierarchy, clock insertion and skew of each level, and the targets that sign-off does not measure, among them the lane's insertion limit. Each of them but `make clock-tree`, which only reports, has a `-fault` twin that must fail on a bad input. `make checks` runs them all. |
-| `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`. A step starts once the steps whose results it reads have ended, and steps that do not read one another run side by side, four at a time (`SIGNOFF_JOBS`). The wall time, end and peak memory of each step, the span of the run and the machine's memory in use (sampled every 30 s) go into runs/signoff_make.rst, with the commit it ran on. |
+| `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`. A step starts once the steps whose results it reads have ended, and steps that do not read one another run side by side, four at a time (`SIGNOFF_JOBS`), except that the two detailed routes after the lane's (the top's and the ECO lane's) run one after the other for memory. The wall time, end and peak memory of each step, the span of the run and the machine's memory in use (sampled every 30 s) go into runs/signoff_make.rst, with the commit it ran on. |
 | `make lane-route-eco-swap` | the lane's setup ECO on its routed database by SLVT twins alone (same footprint and pins: no placement or route change), timed on sign-off's parasitics (`make lane-eco-parasitics` writes them); `make lane-final` then makes its final stage and GDS |
 | `make signoff-record` | the record of a `make signoff` run that is still going or was stopped, written to runs/signoff_make.rst from its step folder (`SIGNOFF_LOGS`, by default build/signoff_make) |
 | `make power-sources` | the static-IR feed points of both levels (`signoff/zfp_lane.sources.toml`, `signoff/zfp_top.sources.toml`), written from the floorplan databases |
