@@ -1,7 +1,7 @@
 make signoff
 ============
 
-``make signoff`` ran on commit 64324c51ea8baaa10bfc18cdd45d03cefc23a3ef in a clean tree, from 2026-12-22T18:19Z. The run had not ended when this record was written: ``top-route`` (from 2026-12-22T23:37:33Z), ``eco-lane`` (from 2026-12-22T23:18:21Z), ``signoff-run-lane`` (from 2026-12-22T23:27:07Z) have no time record yet. The sittings' spans add up to 5:18:33 of wall time; the steps' own wall times add up to 5:18:02. The machine's memory in use, sampled every 30 s during the steps (678 samples, anything else running on the machine included), peaked at 39,884 MB. A step's wall time and peak memory are those of GNU time; its peak memory is the resident size of its largest process.
+``make signoff`` ran on commit 64324c51ea8baaa10bfc18cdd45d03cefc23a3ef in a clean tree, from 2026-12-22T18:19Z. The run stopped at ``top-route``, whose log is build/signoff_make/top-route.log. The sittings' spans add up to 6:48:59 of wall time; the steps' own wall times add up to 9:54:32. The machine's memory in use, sampled every 30 s during the steps (816 samples, anything else running on the machine included), peaked at 47,575 MB. A step's wall time and peak memory are those of GNU time; its peak memory is the resident size of its largest process.
 
 .. list-table::
    :header-rows: 1
@@ -121,68 +121,68 @@ make signoff
      - 0:03:12
      - 1,044
    * - top-route
-     - no time record (running, or stopped with the run)
+     - failed (2)
      - 2026-12-22T23:37:33Z
-     -
-     -
-     -
+     - 2026-12-23T00:39:00Z
+     - 1:01:27
+     - 1,992
    * - top-final
-     - not run
-     -
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T00:39:00Z
+     - 2026-12-23T00:39:13Z
+     - 0:00:13
+     - 479
    * - eco-lane
-     - no time record (running, or stopped with the run)
+     - failed (2)
      - 2026-12-22T23:18:21Z
-     -
-     -
-     -
+     - 2026-12-23T00:16:36Z
+     - 0:58:15
+     - 29,154
    * - eco-lane-views
-     - not run
-     -
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T00:16:36Z
+     - 2026-12-23T00:16:45Z
+     - 0:00:09
+     - 277
    * - eco-top
-     - not run
-     -
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T00:39:13Z
+     - 2026-12-23T00:39:13Z
+     - 0:00:00
+     - 3
    * - eco-lane-signoff
-     - not run
-     -
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T00:16:45Z
+     - 2026-12-23T00:38:22Z
+     - 0:21:36
+     - 1,520
    * - eco-top-signoff
-     - not run
-     -
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T00:39:18Z
+     - 2026-12-23T01:07:59Z
+     - 0:28:41
+     - 2,473
    * - signoff-run-lane
-     - no time record (running, or stopped with the run)
+     - failed (2)
      - 2026-12-22T23:27:07Z
-     -
-     -
-     -
+     - 2026-12-23T00:26:23Z
+     - 0:59:16
+     - 11,256
    * - signoff-run-top
-     - not run
-     -
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T00:39:13Z
+     - 2026-12-23T01:01:03Z
+     - 0:21:50
+     - 2,582
    * - checks
-     - not run
-     -
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T00:39:13Z
+     - 2026-12-23T01:04:15Z
+     - 0:25:02
+     - 1,968
    * - all steps, one after another
      -
      -
      -
-     - 5:18:02
+     - 9:54:32
      - 30,616
