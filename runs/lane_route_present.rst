@@ -87,3 +87,8 @@ The rest of the run
 The top's steps of the same run, on this lane's final views (commit 64324c5, so with the port-skew step of one round): synthesis to tree passed (the tree stage left setup -28.03 ps and hold +3.95 ps on placement parasitics, port registers from -54.0 to +65.2 ps about the mean). ``top-route`` failed in its global-route stage: the repair on global-route parasitics read setup -34.40 ps and hold -128.17 ps before, and after 462 hold buffers ``[WARNING RSZ-0064] Unable to repair all hold checks within margin`` with hold -41.99 ps; the fresh global route of the repaired database then ended ``[ERROR GRT-0116] Global routing finished with congestion`` with 33,740 overflows at 13.94% of the resources and 602,565 um of wire (the trial top on the lane's tree views: no overflow, 6.42%, 271,380 um). A count of the congestion report's markers by 50 um window puts most of them at x 450 to 600 um and y 0 to 100 um and 150 to 250 um, around lane 3, where the rebuild of 2026-12-21 had met the same failure on hold buffers before the functional cut of the lanes' scan inputs; their cause this time has not been read. Every later top step, both sign-offs of the ECO revision and the own checks failed for want of the top's database. The ECO lane's detailed route was killed by the kernel out of memory (47.6 GB in use, with the top's route and the lane's sign-off beside it); edc7424 orders those routes one after the other.
 
 The lane's sign-off in that run (``signoff-run-lane``, no ``--record``): SIGNOFF FAIL, from the record check alone (``cell_area_um2: 10462, recorded as 10228``, ``setup_slack_ns: -0.036679, recorded as -0.064043``, the recorded figures being those of 2026-12-21), with routing, drc, lvs, slack, clocks and electrical open as listed in signoff/pending; 20 checks passed, ir among them.
+
+Recorded sign-off of this lane
+------------------------------
+
+``signoff run signoff/zfp_lane.toml --record -j 6`` from the working checkout, on copies of this run's lane results and views (the lane's flow is the same at the checkout's commit), 00:29 to 01:38 UTC on 2026-12-23: SIGNOFF OPEN, 21 checks passed (lock among them), open routing, drc, lvs, slack, clocks and electrical, each with its row in signoff/pending; figures written to runs/signoff.csv (cell area 10,462 um2, setup -36.7 ps at SS, hold -21.0 ps at FF, power 58.1 mW).

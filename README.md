@@ -6,7 +6,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 **Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c). The flow has changed since those runs: the lane's repair buffers wires over 100 um, the top's grid has M7 straps every 5.4 um a net (eae7985), and the top's port-skew step buffers early port registers in rounds (0d3ceb5). The lane has since been routed once with its present flow, in the `make signoff` run of commit 64324c5 (675 detailed-route violations after pass 8 against run D's 731, runs/lane_route_present.rst), and the top built to global route on that lane's tree views (no overflow, runs/top_port_skew.rst); no top has been routed with the present flow. That `make signoff` run ended without a top: on the lane's final views the top's fresh global route after its repair failed with 33,740 overflows around lane 3 (runs/lane_route_present.rst, runs/signoff_make.rst). The figures below are still those of the recorded runs, unless a line says otherwise:
 
-- `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. The recorded lane repeats run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
+- `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. Since 2026-12-23 the recorded lane is the one of the present flow (runs/lane_route_present.rst, runs/signoff.csv): 675 detailed-route violations, 82 LVS shorts, 2 DRC markers in the windows drawn, setup -36.7 ps at SS on 1 endpoint after the SLVT-twin ECO, hold -21.0 ps at FF on 93, 209 pins over the slew limit at SS and 9 clock pins over the clock slew limit at TT; the pending rows give these figures. The lane recorded on 2026-12-21, described in the rest of this line, repeated run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
 - `zfp_top`: SIGNOFF OPEN, every miss in `signoff/pending`; 23 checks pass, among them routing (no router violation left), lvs (the lanes traced to their pins) and crossings. Open: hold -48.8 ps at SS on the mapper's address inputs and -47.7 ps at FF on scan paths inside the mapper port (setup met, +5.3 ps); port skew 107.3 ps at SS at `u_map_port.map_rd_valid` against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2%; 22 DRC markers, all inside lanes 2 and 3 in the lane's crowded window; and levels, since the lane's own run ended OPEN.
 - The project's own checks (`make checks`) ran on both final databases: scan shift through all 8 lane and 40 top chains, the scan-input proof, four-state reset, coverage, channels, outline, SLVT share, east latency and lane trace pass; the lane's clock insertion (452.7 ps against 200) fails, and flat timing fails on the misses given under Targets; each check's fault twin fails as it must (runs/final_pass.rst).
 
