@@ -1,9 +1,9 @@
 CI rehearsal of 2026-12-22
 ==========================
 
-``.ci/run`` was run in a fresh clone of commit eaf1102 under /var/cache, with an empty HOME (``HOME=$(mktemp -d)``) and under ``time``, beside the lane's detailed route of the first ``make signoff`` (12 threads). Its exit status was not captured: the log holds no ``make: *** ... Error`` line, and the fault twins' own FAIL lines (``lane_trace: FAIL`` before ``lane_trace: 48 digests match``) are the expected failures of the trace check's bad input. The log itself is not kept. Its last lines::
+``.ci/run`` was run in a fresh clone of commit eaf1102 under /var/cache, with an empty HOME (``HOME=$(mktemp -d)``) and under ``time``, beside the lane's detailed route of the first ``make signoff`` (12 threads). Its exit status was not captured: the log holds no ``make: *** ... Error`` line, and the fault twins' own FAIL lines (``lane_trace: FAIL`` before ``lane_trace: 48 digests match``) are the expected failures of the trace check's bad input. The log itself is not kept. Its last lines, the first of them paraphrased::
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (not applicable in that clone: the command found no limits to compare)
    N/A   placement    a netlist has no taps to judge
    PASS  exceptions   3 of 3 items passed, 32 s
    PASS  constrained  19 of 19 items passed, 32 s
