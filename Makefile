@@ -117,17 +117,23 @@ timed-signoff-run-lane: timed-lane-views timed-lane-outline
 timed-signoff-run-top timed-checks: timed-top-final timed-lane-views
 
 # The steps add up to more than a working session on this machine (the lane's
-# detailed route alone takes over three hours), so SIGNOFF_RESUME=1 goes on
-# with a run that was stopped: on the same commit only, it keeps the step
-# folders and skips every step whose GNU time record shows that it ran to its
-# end with status 0. The record gives each step's start, so a run in several
-# sittings shows as such.
+# detailed route alone takes over two hours), so SIGNOFF_RESUME=1 goes on
+# with a run that was stopped, in the same step folders. A step is kept when
+# its GNU time record shows that it ran to its end with status 0, its stamp
+# (scripts/signoff_stamp.sh: the content of the files it reads and its
+# expanded recipe) is the one written when it ended, and no step whose
+# results it reads has been done again in this sitting; every other step is
+# done again. A later commit therefore keeps the steps whose inputs it left
+# alone. The record gives each step's start and each sitting's commit, so a
+# run in several sittings shows as such.
 SIGNOFF_RESUME ?= 0
 
 signoff:
 	if [ "$(SIGNOFF_RESUME)" = 1 ]; then \
-		test "$$(cat $(SIGNOFF_LOGS)/commit)" = "$$(git rev-parse HEAD)" || \
-			{ echo "signoff: SIGNOFF_RESUME=1 needs the commit of the stopped run, $$(cat $(SIGNOFF_LOGS)/commit 2>/dev/null || echo none)"; exit 1; }; \
+		test -s $(SIGNOFF_LOGS)/commit || { echo "signoff: SIGNOFF_RESUME=1 finds no stopped run in $(SIGNOFF_LOGS)"; exit 1; }; \
+		rm -f $(SIGNOFF_LOGS)/*.redone; \
+		echo "sitting of $$(date -u +%Y-%m-%dT%H:%MZ) on $$(git rev-parse --short HEAD)" >> $(SIGNOFF_LOGS)/resumed; \
+		git status --porcelain --untracked-files=no >> $(SIGNOFF_LOGS)/changes; \
 	else \
 		rm -rf $(SIGNOFF_LOGS); \
 		mkdir -p $(SIGNOFF_LOGS); \
@@ -135,7 +141,7 @@ signoff:
 		git status --porcelain --untracked-files=no > $(SIGNOFF_LOGS)/changes; \
 		date -u +%Y-%m-%dT%H:%MZ > $(SIGNOFF_LOGS)/started; \
 	fi
-	date -u +%Y-%m-%dT%H:%MZ >> $(SIGNOFF_LOGS)/sittings
+	echo "$$(date -u +%Y-%m-%dT%H:%MZ) $$(git rev-parse HEAD)" >> $(SIGNOFF_LOGS)/sittings
 # make -n runs the next line alone, so it makes its own folder. The machine's
 # memory in use is sampled every 30 seconds while the steps run, since steps
 # side by side can hold more together than any one of them.
@@ -168,16 +174,30 @@ timed-%:
 	$(MAKE) --no-print-directory -k $* $(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS)))
 else
 timed-%:
-	@if [ "$(SIGNOFF_RESUME)" = 1 ] && grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time 2>/dev/null; then \
-		echo "signoff: $* ran to its end before, skipped"; \
+	@keep=0; \
+	if [ "$(SIGNOFF_RESUME)" = 1 ] && grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time 2>/dev/null; then \
+		keep=1; why="its inputs are unchanged"; \
+		stamp=$$(scripts/signoff_stamp.sh $* $(SIGNOFF_STEPS)) || { keep=0; why="its stamp could not be taken"; }; \
+		[ $$keep = 0 ] || [ "$$stamp" = "$$(cat $(SIGNOFF_LOGS)/$*.stamp 2>/dev/null)" ] || { keep=0; why="its inputs changed"; }; \
+		for before in $(patsubst timed-%,%,$^); do \
+			[ $$keep = 0 ] || [ ! -e $(SIGNOFF_LOGS)/$$before.redone ] || { keep=0; why="$$before was done again"; }; \
+		done; \
+		[ $$keep = 1 ] || echo "signoff: $* ran to its end before, done again: $$why" | tee -a $(SIGNOFF_LOGS)/resumed; \
+	fi; \
+	if [ $$keep = 1 ]; then \
+		echo "signoff: $* ran to its end before, kept: $$why" | tee -a $(SIGNOFF_LOGS)/resumed; \
 	else \
 		echo "signoff: $* from $$(date +%H:%M)"; \
-		rm -f $(SIGNOFF_LOGS)/$*.time $(SIGNOFF_LOGS)/$*.ended; \
+		touch $(SIGNOFF_LOGS)/$*.redone; \
+		rm -f $(SIGNOFF_LOGS)/$*.time $(SIGNOFF_LOGS)/$*.ended $(SIGNOFF_LOGS)/$*.stamp; \
 		date -u +%Y-%m-%dT%H:%M:%SZ > $(SIGNOFF_LOGS)/$*.started; \
 		/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory -k $* \
 			$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1 || \
 			echo "signoff: $* failed at $$(date +%H:%M), see $(SIGNOFF_LOGS)/$*.log"; \
 		date -u +%Y-%m-%dT%H:%M:%SZ > $(SIGNOFF_LOGS)/$*.ended; \
+		if grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time; then \
+			scripts/signoff_stamp.sh $* $(SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/$*.stamp || rm -f $(SIGNOFF_LOGS)/$*.stamp; \
+		fi; \
 	fi
 endif
 

@@ -95,15 +95,18 @@ def main():
     else:
         outcome = "Every step passed."
 
-    sittings = [line for line in read(os.path.join(logs, "sittings")).splitlines() if line.strip()]
+    # a sitting's line: its start, and since the resume by stamps, its commit
+    sittings = [line.split() for line in read(os.path.join(logs, "sittings")).splitlines() if line.strip()]
     if len(sittings) > 1:
-        sitting = (f" It ran in {len(sittings)} sittings ({', '.join(sittings)}; the later ones with "
-                   "SIGNOFF_RESUME=1).")
+        named = [f"{fields[0]} on {fields[1][:7]}" if len(fields) > 1 else fields[0] for fields in sittings]
+        sitting = (f" It ran in {len(sittings)} sittings ({', '.join(named)}; the later ones with "
+                   "SIGNOFF_RESUME=1, which keeps a finished step while its stamp, the content of what "
+                   "it reads, is unchanged; the list below the table).")
     else:
         sitting = ""
     # Steps ran side by side, so the run's wall time is the span of each
     # sitting, from its start to the end of its last step, added up.
-    starts = sorted(moment(line) for line in sittings if moment(line))
+    starts = sorted(moment(fields[0]) for fields in sittings if moment(fields[0]))
     elapsed = 0.0
     for index, begin in enumerate(starts):
         limit = starts[index + 1] if index + 1 < len(starts) else None
@@ -129,6 +132,10 @@ def main():
     for row in rows + [("all steps, one after another", "", "", "", duration(total), f"{peak:,.0f}")]:
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {cell}".rstrip() for cell in row[1:]]
+    resumed = [line for line in read(os.path.join(logs, "resumed")).splitlines() if line.strip()]
+    if resumed:
+        lines += ["", "What each resumed sitting kept and did again, as make signoff logged it:", "", "::", ""]
+        lines += [f"   {line}" for line in resumed]
     with open(record, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"signoff: record in {record}, {outcome}")
