@@ -15,9 +15,16 @@ namespace eval top {
   variable mac_width 30.0
   variable logic_width 14.0
 
-  # feedback srams, two rows of two facing pairs
+  # feedback srams, two rows of two facing pairs. The channel between a
+  # pair holds both SRAMs' pins and their hold buffers (the fakeram wants
+  # about 50 ps of hold on every input): at 6 um, the box x 105 to 135 um,
+  # y 0 to 30 um around the south mouth of the second pair's channel held
+  # 1,177 cells after the global-route repair, and the top's second fresh
+  # global route overflowed there alone (166, runs/top_lane_clock.rst). The
+  # west region is set by the 3:1 outline, not by the SRAM block, so a wider
+  # channel moves neither the lanes nor the outline.
   variable sram_master fakeram_256x128
-  variable sram_channel 6.0
+  variable sram_channel 12.0
   variable sram_row_gap 4.32
   variable sram_pairs_per_row 2
   variable sram_rows 2

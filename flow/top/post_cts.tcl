@@ -48,6 +48,68 @@ foreach entry $::sram_clocks {
   $buffer setPlacementStatus PLACED
   utl::info FLW 931 "top: [$sram getName] clocked by [$buffer getName] from [$parent getName]"
 }
+
+# Each lane's clock pin whose driver stands farther than
+# TOP_LANE_CLOCK_REACH um away gets a clock buffer of its own at the pin, in
+# the channel north of the lane. In the make signoff of 2026-12-22 the tree's
+# wire repair left lanes 0 and 3 driven by a BUFx24 146 um east of their
+# pins; on global-route parasitics that last wire, loaded by the lane's 69 fF
+# pin, took 313 ps with a slew of 944 ps at FF, against the tree's estimate on
+# M5 at the tree step. The lanes' registers were then clocked late, hold
+# into lane 0 read -128 ps at global route, and the 462 hold buffers of its
+# repair crowded the 4 um channel south of lanes 2 and 3, where the fresh
+# global route overflowed (runs/top_lane_clock.rst).
+set lane_reach [expr {[info exists ::env(TOP_LANE_CLOCK_REACH)] ? $::env(TOP_LANE_CLOCK_REACH) : 20.0}]
+set dbu [$block getDbUnitsPerMicron]
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne $top::lane_master} {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "post_cts: no driver on the clock net [$net getName] of [$lane getName]"
+    }
+    set pin [$iterm getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    lassign [$driver getLocation] driver_x driver_y
+    set reach [expr {(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / double($dbu)}]
+    set name "[$lane getName]/[[$iterm getMTerm] getName]"
+    if {$reach <= $lane_reach} {
+      utl::info FLW 933 "top: $name driven by [$driver getName] [format %.1f $reach] um away"
+      continue
+    }
+    regsub -all {[^A-Za-z0-9]+} $name _ tag
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master clkbuf_pin_$tag]
+    set pin_net [odb::dbNet_create $block clknet_pin_$tag]
+    $pin_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $pin_net
+    [$buffer getFirstInput] connect $net
+    [$buffer getFirstOutput] connect $pin_net
+    # north of the lane when the pin is on its north edge, else south
+    set lane_box [$lane getBBox]
+    if {$pin_y > ([$lane_box yMin] + [$lane_box yMax]) / 2} {
+      set y [expr {[$lane_box yMax] + $dbu}]
+    } else {
+      set y [expr {[$lane_box yMin] - $dbu - [$master getHeight]}]
+    }
+    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 934 "top: $name driven by [$driver getName] [format %.1f $reach] um away; [$buffer getName] placed at the pin"
+  }
+}
 global_connect
 detailed_placement
 
