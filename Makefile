@@ -84,7 +84,7 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_RUN_CORES ?= 6
 
 # the steps whose results each step reads
-timed-lane-synth: timed-lane-clean timed-top-clean
+timed-lane-synth: timed-lane-clean
 timed-lane-floorplan: timed-lane-synth
 timed-lane-place: timed-lane-floorplan
 timed-lane-cts: timed-lane-place
@@ -103,7 +103,7 @@ timed-lane-views timed-lane-outline timed-eco-lane: timed-lane-final
 # load the whole top, wait for the ECO lane.
 timed-eco-lane: timed-top-route
 timed-signoff-run-top timed-checks: timed-eco-lane
-timed-top-synth: timed-lane-views
+timed-top-synth: timed-top-clean timed-lane-views
 timed-top-floorplan: timed-top-synth timed-lane-outline
 timed-top-place: timed-top-floorplan
 timed-top-cts: timed-top-place
@@ -118,14 +118,16 @@ timed-signoff-run-top timed-checks: timed-top-final timed-lane-views
 
 # The steps add up to more than a working session on this machine (the lane's
 # detailed route alone takes over two hours), so SIGNOFF_RESUME=1 goes on
-# with a run that was stopped, in the same step folders. A step is kept when
-# its GNU time record shows that it ran to its end with status 0, its stamp
-# (scripts/signoff_stamp.sh: the content of the files it reads and its
-# expanded recipe) is the one written when it ended, and no step whose
-# results it reads has been done again in this sitting; every other step is
-# done again. A later commit therefore keeps the steps whose inputs it left
-# alone. The record gives each step's start and each sitting's commit, so a
-# run in several sittings shows as such.
+# with a run that was stopped, in the same step folders. Each step that ends
+# with status 0 leaves a stamp (scripts/signoff_stamp.sh: the content of the
+# files it reads and its expanded recipe). A resumed sitting keeps a step
+# whose last run ended with status 0, whose stamp is unchanged, and none of
+# whose earlier steps has been done again on changed inputs or has failed;
+# every other step is done again. A step done again on the inputs of its last
+# passing run makes the same results (the flow repeats exactly at a fixed
+# thread count), so the steps after it are kept. A later commit therefore
+# keeps the steps whose inputs it left alone. The record gives each step's
+# start, each sitting's commit and what each sitting kept.
 SIGNOFF_RESUME ?= 0
 
 signoff:
@@ -175,29 +177,32 @@ timed-%:
 else
 timed-%:
 	@keep=0; \
-	if [ "$(SIGNOFF_RESUME)" = 1 ] && grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time 2>/dev/null; then \
+	if [ "$(SIGNOFF_RESUME)" = 1 ] && [ -e $(SIGNOFF_LOGS)/$*.started ]; then \
 		keep=1; why="its inputs are unchanged"; \
+		grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time 2>/dev/null || { keep=0; why="its last run did not end with status 0"; }; \
 		stamp=$$(scripts/signoff_stamp.sh $* $(SIGNOFF_STEPS)) || { keep=0; why="its stamp could not be taken"; }; \
 		[ $$keep = 0 ] || [ "$$stamp" = "$$(cat $(SIGNOFF_LOGS)/$*.stamp 2>/dev/null)" ] || { keep=0; why="its inputs changed"; }; \
 		for before in $(patsubst timed-%,%,$^); do \
-			[ $$keep = 0 ] || [ ! -e $(SIGNOFF_LOGS)/$$before.redone ] || { keep=0; why="$$before was done again"; }; \
+			[ $$keep = 0 ] || ! grep -qs changed $(SIGNOFF_LOGS)/$$before.redone || { keep=0; why="$$before was done again on changed inputs"; }; \
 		done; \
-		[ $$keep = 1 ] || echo "signoff: $* ran to its end before, done again: $$why" | tee -a $(SIGNOFF_LOGS)/resumed; \
+		echo "signoff: $* ran before, $$([ $$keep = 1 ] && echo kept || echo 'done again'): $$why" | tee -a $(SIGNOFF_LOGS)/resumed; \
 	fi; \
-	if [ $$keep = 1 ]; then \
-		echo "signoff: $* ran to its end before, kept: $$why" | tee -a $(SIGNOFF_LOGS)/resumed; \
-	else \
+	if [ $$keep = 0 ]; then \
 		echo "signoff: $* from $$(date +%H:%M)"; \
-		touch $(SIGNOFF_LOGS)/$*.redone; \
-		rm -f $(SIGNOFF_LOGS)/$*.time $(SIGNOFF_LOGS)/$*.ended $(SIGNOFF_LOGS)/$*.stamp; \
+		rm -f $(SIGNOFF_LOGS)/$*.time $(SIGNOFF_LOGS)/$*.ended $(SIGNOFF_LOGS)/$*.redone; \
 		date -u +%Y-%m-%dT%H:%M:%SZ > $(SIGNOFF_LOGS)/$*.started; \
 		/usr/bin/time -v -o $(SIGNOFF_LOGS)/$*.time $(MAKE) --no-print-directory -k $* \
 			$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1 || \
 			echo "signoff: $* failed at $$(date +%H:%M), see $(SIGNOFF_LOGS)/$*.log"; \
 		date -u +%Y-%m-%dT%H:%M:%SZ > $(SIGNOFF_LOGS)/$*.ended; \
+		result=changed; \
 		if grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time; then \
-			scripts/signoff_stamp.sh $* $(SIGNOFF_STEPS) > $(SIGNOFF_LOGS)/$*.stamp || rm -f $(SIGNOFF_LOGS)/$*.stamp; \
+			stamp=$$(scripts/signoff_stamp.sh $* $(SIGNOFF_STEPS)) || stamp=none; \
+			[ "$$stamp" != "$$(cat $(SIGNOFF_LOGS)/$*.stamp 2>/dev/null)" ] || result=same; \
+			echo "$$stamp" > $(SIGNOFF_LOGS)/$*.stamp; \
 		fi; \
+		echo $$result > $(SIGNOFF_LOGS)/$*.redone; \
+		[ "$(SIGNOFF_RESUME)" != 1 ] || echo "signoff: $* ended, inputs $$result against its last passing run" >> $(SIGNOFF_LOGS)/resumed; \
 	fi
 endif
 
