@@ -118,5 +118,28 @@ width comes from the 3:1 outline (169.6 um against the 148.9 um that the mac
 strip, the wider SRAM block and the logic need), so the lanes and the outline
 do not move; the SRAM block shifts 6 um west.
 
-Not yet run at the time of writing: a top built with both changes. The
-resumed make signoff (runs/signoff_make.rst) builds it from synthesis.
+A top built with both changes
+-----------------------------
+
+The resumed make signoff (runs/signoff_make.rst, sitting of 2026-12-23 on
+8071b13) built the top from synthesis on the same lane views. Figures from
+its logs:
+
+- tree step: BUFx24 placed at ``u_lane0/core_clk`` (driver 147.3 um away)
+  and ``u_lane3/core_clk`` (146.2 um); lanes 1 and 2 driven from 5.7 and
+  4.7 um. Its hold repair placed 2,360 buffers (8,792 in the trial above on
+  the older placement) and stopped at -123.3 ps at FF on
+  ``u_dispatch.tone_data[80]/SI`` (RSZ-0064); setup +7.86 ps. On placement
+  parasitics with the platform's clock wire estimate (not the tree step's
+  M5), that path reads -391.1 ps: the launching register sits behind the
+  product gate at 668 ps and the capturing one behind the beat gate at
+  1,183 ps, the latter after two wire buffers of the tree (wire2339 and
+  wire2340, 156 and 164 ps), so the gated branches of the top's tree stand
+  up to 500 ps apart on that estimate;
+- repair stage on global-route parasitics: before, setup -50.37 ps and hold
+  -114.13 ps (346 endpoints); after, setup +38.02 ps and hold -27.71 ps
+  (RSZ-0064), legalization 91.5 um at most, HPWL +1%;
+- fresh global route: no overflow, 6.59%; setup -8.72 ps, hold -52.26 ps;
+  the second repair (40 wire and slew buffers, 43 hold buffers, RSZ-0064)
+  and a second fresh global route: no overflow, 6.67%; setup -0.01 ps and
+  hold -21.34 ps. The detailed route started from there.

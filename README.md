@@ -58,7 +58,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run on the same commit, skipping the steps that ran to their end; the record then lists each step's start and says how many sittings it took. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked: not a finished run. The routed ECO stage has not run at all (runs/eco_lane.rst).
+`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run in the same folders. Each step that ends with status 0 leaves a stamp (`scripts/signoff_stamp.sh`: the git hashes of the files it may read, as they stand in the working tree, and its recipe as make expands it); a resumed sitting keeps a step whose last run passed and whose stamp is unchanged, unless a step before it was done again on changed inputs or failed, and does every other step again, on any commit (since 2c0360c and 8071b13). The record lists each sitting with its commit and what each resumed sitting kept and did again. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked: not a finished run. The routed ECO stage has not run at all (runs/eco_lane.rst).
 
 ## Open items
 
