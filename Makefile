@@ -195,14 +195,16 @@ timed-%:
 			$(addprefix -o ,$(filter-out $*,$(SIGNOFF_STEPS))) > $(SIGNOFF_LOGS)/$*.log 2>&1 || \
 			echo "signoff: $* failed at $$(date +%H:%M), see $(SIGNOFF_LOGS)/$*.log"; \
 		date -u +%Y-%m-%dT%H:%M:%SZ > $(SIGNOFF_LOGS)/$*.ended; \
-		result=changed; \
+		result=changed; said="failed"; \
 		if grep -q "Exit status: 0$$" $(SIGNOFF_LOGS)/$*.time; then \
 			stamp=$$(scripts/signoff_stamp.sh $* $(SIGNOFF_STEPS)) || stamp=none; \
-			[ "$$stamp" != "$$(cat $(SIGNOFF_LOGS)/$*.stamp 2>/dev/null)" ] || result=same; \
+			said="passed, with no passing run before"; \
+			[ ! -s $(SIGNOFF_LOGS)/$*.stamp ] || said="passed, on inputs other than its last passing run's"; \
+			[ "$$stamp" != "$$(cat $(SIGNOFF_LOGS)/$*.stamp 2>/dev/null)" ] || { result=same; said="passed, on the inputs of its last passing run"; }; \
 			echo "$$stamp" > $(SIGNOFF_LOGS)/$*.stamp; \
 		fi; \
 		echo $$result > $(SIGNOFF_LOGS)/$*.redone; \
-		[ "$(SIGNOFF_RESUME)" != 1 ] || echo "signoff: $* ended, inputs $$result against its last passing run" >> $(SIGNOFF_LOGS)/resumed; \
+		[ "$(SIGNOFF_RESUME)" != 1 ] || echo "signoff: $* ended: $$said" >> $(SIGNOFF_LOGS)/resumed; \
 	fi
 endif
 
