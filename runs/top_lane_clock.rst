@@ -143,3 +143,18 @@ its logs:
   the second repair (40 wire and slew buffers, 43 hold buffers, RSZ-0064)
   and a second fresh global route: no overflow, 6.67%; setup -0.01 ps and
   hold -21.34 ps. The detailed route started from there.
+
+Tried and not taken: the platform's clock wire estimate at the tree step
+------------------------------------------------------------------------
+
+Since the tree step's M5 estimate saw the top's long clock wires as faster
+than global routing later did, the tree step was run once more on the same
+placement (the resumed make signoff's) with ``set_wire_rc -clock -layer M5``
+left out, so that the tree builder and the hold repair after it time clock
+wires with the platform's estimate (a copy of flow/top/pre_cts.tcl given as
+PRE_CTS_TCL, nothing committed). The tree came out worse: port registers'
+mean arrival 1,454.1 ps at SS, spread 1,066.7 to 1,612.8 ps (against
+1,088.8 ps mean and 1,034.8 to 1,154.0 ps in the make signoff of 64324c5),
+setup -87.01 ps and hold -482.80 ps before repair, 2,747 hold endpoints; the
+hold repair stopped at its buffer limit after 13,970 buffers (RSZ-0060), and
+the step failed. The M5 estimate stays.
