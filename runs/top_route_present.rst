@@ -69,3 +69,25 @@ read 11.9 mV on VDD and 8.3 mV on VSS, which is not sign-off's ir check.
 
 Layout picture: runs/zfp_top_route_present.png (klayout, ``make
 top-route-picture``, from this 6_final.gds with the lanes merged).
+
+Own checks on these databases
+-----------------------------
+
+``make clock-tree targets-check`` from the working checkout on copies of the
+clean clone's lane and top results (06:33 to 06:44 UTC; the lane's results
+are those of runs/lane_route_present.rst, the same files as the clone's).
+Not run on them: scan shift, scan-input proof, four-state reset, flat
+timing and the fault twins (make signoff's ``checks`` step waits for the ECO
+lane's route, for memory).
+
+- clock trees, min / mean / max insertion and skew: lane SS 314.6 / 357.5 /
+  413.5 ps, skew 98.8 ps (FF 211.7 / 246.8 / 284.8, 73.1 ps); top core_clk SS
+  726.0 / 972.1 / 1,121.5 ps over 2,071 sinks with the 4 lane pins, skew
+  395.5 ps (FF 556.9 / 644.3 / 742.4, 185.6 ps); mac_clk SS skew 17.3 ps
+  (FF 14.2 ps).
+- targets (TARGETS FAIL, 1 of 12): lane utilization 49.6%, top 27.0%
+  (reported); channels between lanes 8.032 um (pass); top core 3.00:1
+  (pass); SLVT share lane 22.2% (16,230 of 72,954 cells), top 4.2% (1,336 of
+  31,508) (pass); east read latency 8 cycles on 12 reads (pass); lane trace
+  48 digests (pass); lane clock insertion 413.5 ps at the latest register
+  against 200 ps (FAIL, pending); skews reported.
