@@ -17,7 +17,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane, recorded sign-off of 2026-12-23 on the lane of the present flow: setup -36.7 ps at SS on 1 endpoint after the SLVT-twin ECO (-48.8 ps on 5 before), hold -21.0 ps at FF on 93 and -5.2 ps at TT on 3 (runs/lane_route_present.rst); top, sign-off of 2026-12-21 on the earlier lane: setup met, hold -48.8 ps at SS (26 endpoints) and -47.7 ps at FF (8). Flat timing across the hierarchy (flow parasitics, `make flat-timing`): func hold -129.4 ps at slow inside the top and -44.8 ps lane to top, setup -61.4 ps top to lane on scan paths that the flat run cannot cut (hierarchical pins) and -23.0 ps inside lane 0; shift hold -123.2 ps at slow inside the top | runs/lane_route_present.rst, runs/final_pass.rst, runs/signoff.csv |
-| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | rebuilt lane (run D repeated): 452.7 ps latest, 378.2 ps mean, skew 127.2 ps at SS (FF 315.8, 263.7, 94.6 ps); before, 339.6 ps on placement parasitics. Missed after three attempts: the best, an own H-tree with clock gates cloned to clusters of 40 registers (`make lane-cts-trial LANE_CTS_TRUNK=1`, commit 0c2159e), read 233.8 ps latest and 214.7 ps mean on placement parasitics against 328.6 ps for the stock tree on the same placement; it is not in the lane's stage | runs/lane_tree_trials.rst, runs/final_pass.rst, `make clock-tree` |
+| lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | lane of the present flow (runs/top_route_present.rst, `make clock-tree` of 2026-12-23): 413.5 ps latest, 357.5 ps mean, skew 98.8 ps at SS; rebuilt lane (run D repeated): 452.7 ps latest, 378.2 ps mean, skew 127.2 ps at SS (FF 315.8, 263.7, 94.6 ps); before, 339.6 ps on placement parasitics. Missed after three attempts: the best, an own H-tree with clock gates cloned to clusters of 40 registers (`make lane-cts-trial LANE_CTS_TRUNK=1`, commit 0c2159e), read 233.8 ps latest and 214.7 ps mean on placement parasitics against 328.6 ps for the stock tree on the same placement; it is not in the lane's stage | runs/lane_tree_trials.rst, runs/final_pass.rst, `make clock-tree` |
 | MAC stream clock | 600 MHz | worst setup at a `mac_clk` register +445.6 ps at SS (from `mac_rst_n`; +519.8 ps from `m_axis_tready`), routed top, sign-off of 2026-12-21 | runs/final_pass.rst (`timing/func/SS/sta.tsv`) |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
 | tone time per lane | 64 cycles | 57 cycles with three multipliers, asserted between every two tones in the trace builds | `make program`, `make trace` |
@@ -27,7 +27,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | scan | full scan, 100 MHz shift | 7,539 lane flops in 8 chains of 942 or 943, each clock net's flops kept together; shift simulated through every chain on the final netlists (lane 8 chains; top 40 chains, 33,220 flops), and seen to fail on a broken chain | `make scan-check`, `make scan-check-fault` |
 | west I/O | 800 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
 | east I/O | 470 ps input and output delay | constrained; met at placement | constraints/zfp_top_func.sdc |
-| SLVT share | at most 28% of cells | lane 22.8% (16,276 of 71,274, after the ECO's 54 swaps), top 5.2%, final databases | `make targets-check` (runs/final_pass.rst) |
+| SLVT share | at most 28% of cells | lane of the present flow 22.2% (16,230 of 72,954), top routed on it 4.2% (1,336 of 31,508); earlier, lane 22.8% and top 5.2% | `make targets-check` (runs/top_route_present.rst, runs/final_pass.rst) |
 | starting utilization | lane 50%, top 52% | lane 49.5%, top 27.0% (missed, see Open items) | `make lane-place`, `make top-place` checks |
 | channels between lanes | at most 12 um | 8.032 um on the final top | `make targets-check` (runs/final_pass.rst) |
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
