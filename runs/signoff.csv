@@ -13,16 +13,16 @@ zfp_lane,synth_cells,65276
 zfp_lane,timed_endpoints,32418
 zfp_lane,wire_length_um,975438
 zfp_top,bench_sounding_cycles,7433
-zfp_top,cell_area_um2,3191.43
+zfp_top,cell_area_um2,3676.17
 zfp_top,core_area_um2,138920
 zfp_top,die_area_um2,142657
 zfp_top,excepted_endpoints,688
 zfp_top,exceptions,19
-zfp_top,hold_slack_ns,-0.048841
+zfp_top,hold_slack_ns,-0.089396
 zfp_top,max_delays_ns,12.176
 zfp_top,period_ns,1.176
-zfp_top,power_mw,288.25
-zfp_top,setup_slack_ns,0.005305
+zfp_top,power_mw,288.614
+zfp_top,setup_slack_ns,-0.076234
 zfp_top,synth_cells,11869
 zfp_top,timed_endpoints,18580
-zfp_top,wire_length_um,227350
+zfp_top,wire_length_um,244751

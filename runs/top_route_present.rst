@@ -91,3 +91,45 @@ lane's route, for memory).
   31,508) (pass); east read latency 8 cycles on 12 reads (pass); lane trace
   48 digests (pass); lane clock insertion 413.5 ps at the latest register
   against 200 ps (FAIL, pending); skews reported.
+
+Sign-off
+--------
+
+``signoff run signoff/zfp_top.toml --record -j 8`` from the working checkout
+(commit 28034f4's files, with the top's pending rows of slack, clocks and
+electrical rewritten during the run; the checks read them at the end) on
+copies of this run's top results and the lane's results and views, 06:32
+to 07:56 UTC: SIGNOFF OPEN, 23 checks passed (lock, size, design,
+structure, equiv, parasitics, corners, placement, crossings, grid,
+constrained, exceptions, sdc, bench, routing, power 288.6 mW, macros,
+coverage, lvs, rtl, gatesim, mutants, goals); open, each with its row in
+signoff/pending:
+
+- slack: setup -76.2 ps at SS on ``u_dispatch.product_middle[1]`` to
+  ``u_dispatch.tone_data[99]/D`` (15 of 8,814 endpoints); hold -89.4 ps at
+  SS on ``u_dispatch.channel[3][34]`` to ``u_dispatch.select_channel[34]/D``
+  (128 endpoints), -61.7 ps at TT and -49.0 ps at FF on ``map_rd_addr[8]`` to
+  ``u_map_port.pre_rd_addr[8]/D`` (102 and 86), both modes;
+- clocks: port skew 149.2 ps at SS (``u_map_port.map_rd_valid`` late; 13 of
+  403 port registers over), 115.6 ps at TT, 98.1 ps at FF against 58.8 ps;
+  clock slew 130.0 ps at TT at ``u_feedback.pending_data[11]/CLK`` (34 of
+  3,064 pins) against 60 ps;
+- electrical: slew 0.358 ns at SS at ``_13119_/Y`` (4 pins) against 0.32 ns;
+- drc (286 of 1,430 windows): 12 markers, all inside lanes 0, 2 and 3 in the
+  lane's own layout (the lane's own M4.AUX.3 pair at lane coordinates 19.14,
+  109.08 um among them, in lane 3);
+- levels: the lane's own recorded run ended OPEN;
+- ir: the run read the feed points committed for the floorplan before
+  571e0ca, two of whose SRAM straps moved with the wider channels, and
+  stopped on a point on no wire. ``make power-sources`` wrote them again from
+  this top's floorplan database (595 VDD and 600 VSS points), and ``signoff
+  run --only ir`` then passed: VDD 1.972% (13.8 mV at the clock buffer of
+  ``u_feedback.g_ram[0]``, 83.9, 144.5 um) and VSS 1.620% (11.3 mV at
+  ``u_lane3``) against 2%, the first top to meet the limit. The row
+  ``zfp_top:ir`` was removed and ``--only ir --record`` run to renew the ir
+  figures (below).
+
+The figures went to runs/signoff.csv: cell area 3,676.17 um2 (3,191.43 on
+2026-12-21), setup -76.2 ps and hold -89.4 ps (+5.3 and -48.8 ps),
+288.6 mW, wire 244,751 um. Against the top of 2026-12-21 the slack, port
+skew and clock slew are worse and the drop now meets its limit.
