@@ -96,7 +96,7 @@ Sign-off
 --------
 
 ``signoff run signoff/zfp_top.toml --record -j 8`` from the working checkout
-(commit 28034f4's files, with the top's pending rows of slack, clocks and
+(the checkout at commit aaf447f, with the top's pending rows of slack, clocks and
 electrical rewritten during the run; the checks read them at the end) on
 copies of this run's top results and the lane's results and views, 06:32
 to 07:56 UTC: SIGNOFF OPEN, 23 checks passed (lock, size, design,

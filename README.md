@@ -7,7 +7,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 **Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c). The flow has changed since those runs: the lane's repair buffers wires over 100 um, the top's grid has M7 straps every 5.4 um a net (eae7985), and the top's port-skew step buffers early port registers in rounds (0d3ceb5). The lane has since been routed once with its present flow, in the `make signoff` run of commit 64324c5 (675 detailed-route violations after pass 8 against run D's 731, runs/lane_route_present.rst). On that lane's final views the top's fresh global route failed there with 33,740 overflows: the tree's wire repair had left lanes 0 and 3 clocked through 146 um wires (944 ps of slew at FF on global-route parasitics), hold into the lanes missed by up to 128 ps, and the repair's hold buffers filled the rows south of lanes 2 and 3 (runs/top_lane_clock.rst). With a clock buffer at any lane clock pin whose driver is over 20 um away and 12 um channels between the feedback SRAM pairs (571e0ca), the resumed `make signoff` of 2026-12-23 routed the top on that lane with no violation left (runs/top_route_present.rst, picture runs/zfp_top_route_present.png). The figures below are still those of the recorded runs, unless a line says otherwise:
 
 - `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. Since 2026-12-23 the recorded lane is the one of the present flow (runs/lane_route_present.rst, runs/signoff.csv): 675 detailed-route violations, 82 LVS shorts, 2 DRC markers in the windows drawn, setup -36.7 ps at SS on 1 endpoint after the SLVT-twin ECO, hold -21.0 ps at FF on 93, 209 pins over the slew limit at SS and 9 clock pins over the clock slew limit at TT; the pending rows give these figures. The lane recorded on 2026-12-21, described in the rest of this line, repeated run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
-- `zfp_top`: SIGNOFF OPEN, every miss in `signoff/pending`; 23 checks pass, among them routing (no router violation left), lvs (the lanes traced to their pins) and crossings. Open: hold -48.8 ps at SS on the mapper's address inputs and -47.7 ps at FF on scan paths inside the mapper port (setup met, +5.3 ps); port skew 107.3 ps at SS at `u_map_port.map_rd_valid` against 58.8 ps; slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2%; 22 DRC markers, all inside lanes 2 and 3 in the lane's crowded window; and levels, since the lane's own run ended OPEN.
+- `zfp_top`: SIGNOFF OPEN, every miss in `signoff/pending`. Since 2026-12-23 the recorded top is the one routed on the lane of the present flow (runs/top_route_present.rst, runs/signoff.csv): 23 checks pass, among them routing (no router violation left), lvs, crossings, bench and mutants; open: setup -76.2 ps at SS (15 endpoints) and hold -89.4 ps at SS (128), -61.7 ps at TT and -49.0 ps at FF (the mapper's address inputs); port skew 149.2 ps at SS at `u_map_port.map_rd_valid` against 58.8 ps and clock slew 130.0 ps at TT on 34 pins; slew 0.358 ns on 4 pins at SS; 12 DRC markers, all inside lanes 0, 2 and 3 in the lane's own layout; and levels, since the lane's own run ended OPEN. Static drop now meets its limit (VDD 1.972%, VSS 1.620% against 2%, `--only ir --record` with the feed points written again for the floorplan of 571e0ca). The top recorded on 2026-12-21 on the earlier lane had setup met, hold -48.8 ps at SS and port skew 107.3 ps (runs/final_pass.rst); no timing ECO has run on the new top.
 - The project's own checks (`make checks`) ran on both final databases: scan shift through all 8 lane and 40 top chains, the scan-input proof, four-state reset, coverage, channels, outline, SLVT share, east latency and lane trace pass; the lane's clock insertion (452.7 ps against 200) fails, and flat timing fails on the misses given under Targets; each check's fault twin fails as it must (runs/final_pass.rst).
 
 ## Targets
@@ -16,7 +16,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane, recorded sign-off of 2026-12-23 on the lane of the present flow: setup -36.7 ps at SS on 1 endpoint after the SLVT-twin ECO (-48.8 ps on 5 before), hold -21.0 ps at FF on 93 and -5.2 ps at TT on 3 (runs/lane_route_present.rst); top, sign-off of 2026-12-21 on the earlier lane: setup met, hold -48.8 ps at SS (26 endpoints) and -47.7 ps at FF (8). Flat timing across the hierarchy (flow parasitics, `make flat-timing`): func hold -129.4 ps at slow inside the top and -44.8 ps lane to top, setup -61.4 ps top to lane on scan paths that the flat run cannot cut (hierarchical pins) and -23.0 ps inside lane 0; shift hold -123.2 ps at slow inside the top | runs/lane_route_present.rst, runs/final_pass.rst, runs/signoff.csv |
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane, recorded sign-off of 2026-12-23 on the lane of the present flow: setup -36.7 ps at SS on 1 endpoint after the SLVT-twin ECO (-48.8 ps on 5 before), hold -21.0 ps at FF on 93 and -5.2 ps at TT on 3 (runs/lane_route_present.rst); top, recorded sign-off of 2026-12-23 on the present lane: setup -76.2 ps at SS (15 endpoints), hold -89.4 ps at SS (128), -61.7 ps at TT, -49.0 ps at FF (runs/top_route_present.rst); the top of 2026-12-21: setup met, hold -48.8 ps at SS. Flat timing across the hierarchy (flow parasitics, `make flat-timing`): func hold -129.4 ps at slow inside the top and -44.8 ps lane to top, setup -61.4 ps top to lane on scan paths that the flat run cannot cut (hierarchical pins) and -23.0 ps inside lane 0; shift hold -123.2 ps at slow inside the top | runs/lane_route_present.rst, runs/final_pass.rst, runs/signoff.csv |
 | lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | lane of the present flow (runs/top_route_present.rst, `make clock-tree` of 2026-12-23): 413.5 ps latest, 357.5 ps mean, skew 98.8 ps at SS; rebuilt lane (run D repeated): 452.7 ps latest, 378.2 ps mean, skew 127.2 ps at SS (FF 315.8, 263.7, 94.6 ps); before, 339.6 ps on placement parasitics. Missed after three attempts: the best, an own H-tree with clock gates cloned to clusters of 40 registers (`make lane-cts-trial LANE_CTS_TRUNK=1`, commit 0c2159e), read 233.8 ps latest and 214.7 ps mean on placement parasitics against 328.6 ps for the stock tree on the same placement; it is not in the lane's stage | runs/lane_tree_trials.rst, runs/final_pass.rst, `make clock-tree` |
 | MAC stream clock | 600 MHz | worst setup at a `mac_clk` register +445.6 ps at SS (from `mac_rst_n`; +519.8 ps from `m_axis_tready`), routed top, sign-off of 2026-12-21 | runs/final_pass.rst (`timing/func/SS/sta.tsv`) |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
@@ -32,7 +32,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 | channels between lanes | at most 12 um | 8.032 um on the final top | `make targets-check` (runs/final_pass.rst) |
 | outline | about 3:1, long west to east | top core 645.6 x 215.2 um, 3.00:1; lanes 110 x 205 um | `make top-place` check, design plan "Floorplan" |
 | layers | lane M1-M6, top M1-M7 | held in both flows and checked at placement | `make lane-place`, `make top-place` checks |
-| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top VDD 3.16% and VSS 2.60% at the 308 feed points, with the mended grid (137.3% and 24.8% on the earlier grid); the grid of eae7985 (M7 every 5.4 um a net, 603 feed points) laid again on the recorded top database read 1.62% on both rails in sign-off's ir check, but no top built on it has been routed; lane VDD 0.51%, VSS 0.52% (met) | runs/final_pass.rst, runs/top_ir_grid.rst, signoff/pending |
+| static IR drop | 3% per rail (lane 1.0%, top 2.0%) | top routed on 2026-12-23 on the grid of eae7985: VDD 1.972%, VSS 1.620% at 595 and 600 feed points (met, `signoff run --only ir --record`, runs/top_route_present.rst); the top of 2026-12-21 read VDD 3.16% and VSS 2.60%; lane VDD 0.51%, VSS 0.52% (met) | runs/top_route_present.rst, runs/final_pass.rst |
 | cells | lane estimate 27,000 (synthesis ceiling 1.5 x 54,000), top 13,000 (ceiling 26,000) | lane 65,282 synthesized, 63,996 placed, about 69,000 after the tree, 71,274 in the final database of run D and of its rebuild; top 14,223 placed in its earlier run, 24,667 in its rebuilt final database with its hold buffers | synthesis and placement reports, `make targets-check` (runs/final_pass.rst) |
 | coverage | 90% of lines and branches | top 99.07% of lines, 98.83% of branches; lane 100% and 100%; sign-off of 2026-12-21 | runs/final_pass.rst, `make coverage` |
 | mutants | the sign-off's bars | lane 96.7% killed (control 90.0%), top 96.7% (control 95.0%), sign-off of 2026-12-21 | runs/final_pass.rst |
@@ -58,7 +58,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run in the same folders. Each step that ends with status 0 leaves a stamp (`scripts/signoff_stamp.sh`: the git hashes of the files it may read, as they stand in the working tree, and its recipe as make expands it); a resumed sitting keeps a step whose last run passed and whose stamp is unchanged, unless a step before it was done again on changed inputs or failed, and does every other step again, on any commit (since 2c0360c and 8071b13). The record lists each sitting with its commit and what each resumed sitting kept and did again. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked: not a finished run. The routed ECO stage has not run at all (runs/eco_lane.rst).
+`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run in the same folders. Each step that ends with status 0 leaves a stamp (`scripts/signoff_stamp.sh`: the git hashes of the files it may read, as they stand in the working tree, and its recipe as make expands it); a resumed sitting keeps a step whose last run passed and whose stamp is unchanged, unless a step before it was done again on changed inputs or failed, and does every other step again, on any commit (since 2c0360c and 8071b13). The record lists each sitting with its commit and what each resumed sitting kept and did again. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; It was resumed on 2026-12-23 by stamps (see above), which kept the lane's steps and rebuilt the top; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked and what was done to it by hand: not a finished run. The routed ECO stage has not run at all (runs/eco_lane.rst).
 
 ## Open items
 
@@ -66,10 +66,10 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 
 - The lane's route stops after pass 8 of the router with 731 violations (run D, repeated exactly by the rebuild; 675 with the present flow, 228 of them in the crowded window and the rest spread over the register file's ring, runs/lane_route_present.rst); of run D's 731, 491 lie in a window of 10 x 20 um where the register file's ring meets the west SRAM column's pin channel (runs/lane_route.rst, runs/rebuild.rst). Sign-off finds 11 DRC markers and 67 LVS shorts from them. `make lane-route-more` continues the router from the routed wires: its first pass kept 728 of the 731, and its second stopped with DRT-1231 on a pin it had not been asked to touch. A placement that spreads the register file further from the SRAM pins is the other way. The routability mode of global placement turned out to leave the register file a hollow ring (19 to 40% density inside, up to 79% at its edges); without it (173bdbd) the lane's global route read 70 overflows against 86, 5.6% less wire, and setup +5.35 ps and hold -2.00 ps against -23.18 and -26.24 ps, though the crowded window still holds 57 to 58% (runs/lane_routability.rst). Holding the register file to a region read worse in three trials. The first `make signoff` routed that placement in detail, and it ended pass 8 with 9,047 violations against run D's 731 (runs/lane_routability.rst), so the mode is on again, as in run D.
 - The lane's timing: setup -64.0 ps at SS on two clock-gate enables fed from `tone_in_tag` over a long wire, hold -14.4 ps at FF on 65 endpoints (`u_input` to `u_regfile`), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT. All need cells added and so a routed ECO. The two earlier ECO routes blew up because the edit sessions extracted the routed lane and then wrote it: extraction orders every net's wire, and the router reads ordered wires as violations everywhere (runs/route_eco.rst). With that mended, the lane's ECO (391 slew buffers, 144 delay cells, 5 SLVT swaps, timed on sign-off's parasitics) routed without a blow-up but did not converge (5,523 violations after pass 8, against the lane's own 731) and read setup -224.1 ps at SS on the flow's extraction, since a buffer beside the driver of a long register-file net leaves the long wire. It was not taken. The slew nets' loads lie mostly 60 to 160 um from their drivers; `LANE_MAX_WIRE_LENGTH` in the lane's repair on global-route parasitics buffers such wires before routing: at 100 um, on a copy of the lane's tree database, it added 1,997 buffers, left the global-route overflow as it was (86 against 87) and read setup 29 ps better and hold 10 ps worse at global route (runs/route_eco.rst). The lane's configuration now sets it, and the lane routed with it in the second `make signoff` read setup -48.8 ps at SS on 5 endpoints and hold -21.0 ps at FF on 93 on sign-off's parasitics, and -36.2 ps on 1 endpoint after its SLVT-twin ECO (runs/lane_route_present.rst); sign-off had not run on it when this was written.
-- The top (runs/final_pass.rst): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step after the tree does not treat; the ECO's `flow/top/eco_port_skew.tcl` does) against 58.8 ps. The port-skew step now buffers early port registers in rounds: on a top built to global route on the present flow the earliest reads -38.4 ps, but two late `u_dispatch` registers on gated leaves read +78.5 and +84.7 ps; moving them up the tree broke the hold repair, and smaller clock clusters broke the fresh global route, so both were left out (runs/top_port_skew.rst); slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). On the recorded run the worst VDD nodes are clock buffers in the rows of the 8 um channel between lanes 0 and 1 at the south edge (22.1 mV at `clkbuf_leaf_4_core_clk`) and next to lane 0's west side (20.1 mV at `clkbuf_0_core_clk`), where the top's M7 straps stop short of the lanes, and the worst VSS nodes are the lanes' own feed (18.2 mV at each lane), which reaches them only through the top's 0.544 um M7 straps; the grid of eae7985 (M7 straps every 5.4 um a net, no SRAM halo north and south) read 1.62% on both rails when laid again on the recorded database, and a top built with it to global route had no overflow, 9% more wire, and setup -7.51 ps and hold -17.83 ps at global route against +16.46 and -6.78 ps (runs/top_ir_grid.rst); no top on it has been routed. A timing ECO on the routed top (hold, slew and the late port registers) was edited, but its detailed route stopped with DRT-1231 on two register pins under the VDD strap's M2 to M7 via stacks (runs/route_eco.rst); the next try is a fresh global and full detailed route (`ECO_ROUTE_MODE=1`).
+- The top of 2026-12-21 (runs/final_pass.rst; the top routed on 2026-12-23 is given in the status above): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step after the tree does not treat; the ECO's `flow/top/eco_port_skew.tcl` does) against 58.8 ps. The port-skew step now buffers early port registers in rounds: on a top built to global route on the present flow the earliest reads -38.4 ps, but two late `u_dispatch` registers on gated leaves read +78.5 and +84.7 ps; moving them up the tree broke the hold repair, and smaller clock clusters broke the fresh global route, so both were left out (runs/top_port_skew.rst); slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). On the recorded run the worst VDD nodes are clock buffers in the rows of the 8 um channel between lanes 0 and 1 at the south edge (22.1 mV at `clkbuf_leaf_4_core_clk`) and next to lane 0's west side (20.1 mV at `clkbuf_0_core_clk`), where the top's M7 straps stop short of the lanes, and the worst VSS nodes are the lanes' own feed (18.2 mV at each lane), which reaches them only through the top's 0.544 um M7 straps; the grid of eae7985 (M7 straps every 5.4 um a net, no SRAM halo north and south) read 1.62% on both rails when laid again on the recorded database, and a top built with it to global route had no overflow, 9% more wire, and setup -7.51 ps and hold -17.83 ps at global route against +16.46 and -6.78 ps (runs/top_ir_grid.rst); no top on it has been routed. A timing ECO on the routed top (hold, slew and the late port registers) was edited, but its detailed route stopped with DRT-1231 on two register pins under the VDD strap's M2 to M7 via stacks (runs/route_eco.rst); the next try is a fresh global and full detailed route (`ECO_ROUTE_MODE=1`).
 - The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst). Since 571e0ca a lane pin whose driver stands over 20 um away gets a BUFx24 at the pin after the tree (lanes 0 and 3 in both builds since), which took hold at global route before repair from -128.17 to -58.05 ps on the same placement (runs/top_lane_clock.rst); the long wires now end at that buffer's input. A tree of the project's own for the four lane pins would treat the cause; it has not been tried. The top's own gated branches still stand far apart: core_clk skew 395.5 ps at SS over 2,071 sinks on the top routed on 2026-12-23 (`make clock-tree`), 18,395 repair buffers in its final database; the platform's clock wire estimate at the tree step, tried in place of the M5 estimate, made it worse (runs/top_lane_clock.rst).
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Three attempts are recorded and the target stays open: two with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) and a third with an own H-tree of BUFx16f and the 109 clock gates cloned to 330 gates of at most 40 registers, built without the tree builder (`flow/lane/clock_trunk.tcl`, runs/lane_tree_trials.rst): 233.8 ps at the latest register and 214.7 ps mean at SS on placement parasitics, limited by six cell levels of 22 to 33 ps and about 73 ps of wire from the north-edge pin to the lane's far corners. It is a trial target only; a lane stage with it would need its own tree script and a branch of its own for the SRAMs, and has not been routed.
-- `make signoff` has not yet run in full: its steps add up to more than a working session on this machine, even side by side (about 10 hours, estimated). The second run (commit 64324c5) built the lane to GDS and signed it off, then failed in the top's global route (33,740 overflows around lane 3 after a hold repair that could not meet its margin, cause not read); the ECO lane's router was killed out of memory beside the top's route, which edc7424 orders apart (runs/signoff_make.rst, runs/lane_route_present.rst). A run resumes with `make signoff SIGNOFF_RESUME=1` in the same checkout on the same commit, and is lost if its build folder is; the build folder has been lost with the machine twice.
+- `make signoff` has not yet run in full: its steps add up to more than a working session on this machine, even side by side. Its run started on 2026-12-22 from a clean clone of 64324c5 built the lane to GDS and signed it off, then failed in the top's global route; resumed on 2026-12-23 by stamps (8071b13), it kept the lane's steps and rebuilt the top to GDS with no router violation (top-route 2 h 13 min, 21.3 GB), but the ECO lane's router was killed out of memory beside a top sign-off started by hand in the working checkout, and the steps after it and the two sign-offs then running were stopped or failed; the own checks were still running when this was written (runs/signoff_make.rst lists every step, sitting and what was done by hand). The ECO lane's route also printed DRT-1231 (a pin with no access point) before it was killed. The build folder survived from one session to the next this time; a resumed run keeps only what it finds there.
 - `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`; the top's `flow/top/global_route.tcl` now adds a second repair on the fresh global route that the lane's does not have. A shared script in `flow/common` with the level's settings as inputs is not written; the lane's repair now differs from run D's anyway (`LANE_MAX_WIRE_LENGTH`), so the next lane build is the time to merge them.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
