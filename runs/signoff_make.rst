@@ -1,7 +1,7 @@
 make signoff
 ============
 
-``make signoff`` ran on commit 64324c51ea8baaa10bfc18cdd45d03cefc23a3ef in a clean tree, from 2026-12-22T18:19Z. The run had not ended when this record was written: ``checks`` (from 2026-12-23T06:53:25Z) has no time record yet. ``eco-lane`` failed before it; its log is build/signoff_make/eco-lane.log. It ran in 3 sittings (2026-12-22T18:19Z, 2026-12-23T03:37Z on 571e0ca, 2026-12-23T03:38Z on 8071b13; the later ones with SIGNOFF_RESUME=1, which keeps a finished step while its stamp, the content of what it reads, is unchanged; the list below the table). The sittings' spans add up to 8:53:05 of wall time; the steps' own wall times add up to 10:32:02. The machine's memory in use, sampled every 30 s during the steps (1333 samples, anything else running on the machine included), peaked at 48,212 MB. A step's wall time and peak memory are those of GNU time; its peak memory is the resident size of its largest process.
+``make signoff`` ran on commit 64324c51ea8baaa10bfc18cdd45d03cefc23a3ef in a clean tree, from 2026-12-22T18:19Z. The run had not ended when this record was written: ``checks`` (from 2026-12-23T06:53:25Z) has no time record yet. ``eco-lane`` failed before it; its log is build/signoff_make/eco-lane.log. It ran in 3 sittings (2026-12-22T18:19Z, 2026-12-23T03:37Z on 571e0ca, 2026-12-23T03:38Z on 8071b13; the later ones with SIGNOFF_RESUME=1, which keeps a finished step while its stamp, the content of what it reads, is unchanged; the list below the table). The sittings' spans add up to 8:53:05 of wall time; the steps' own wall times add up to 10:32:02. The machine's memory in use, sampled every 30 s during the steps (1341 samples, anything else running on the machine included), peaked at 48,212 MB. A step's wall time and peak memory are those of GNU time; its peak memory is the resident size of its largest process.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +187,11 @@ make signoff
      - 10:32:02
      - 30,616
 
-Done to the run by hand, as noted in its step folder:
+Done to the run from outside it, as noted in its step folder:
 
 - 2026-12-23 about 03:37Z: the first resumed sitting (on 571e0ca) was stopped within a minute, since it did the lane's steps again after top-clean (fixed in 8071b13); the lane's results were untouched, and lane-place's stamp of the first sitting was put back.
 - 2026-12-23 06:32Z: a sign-off of the top (signoff run --record -j 8) was started in the working checkout on copies of this run's top and lane results, beside this run's steps; with it, the machine's memory reached 48 GB at 06:53 and the kernel killed the ECO lane's router (openroad, 29 GB), so eco-lane failed; it had printed DRT-1231 on u_sequencer/cmac_read_select[282]/SE before.
-- 2026-12-23 07:22Z: signoff-run-top, eco-lane-signoff and eco-top-signoff were stopped by hand, to give the cores to that sign-off in the working checkout: signoff-run-top read the power feed points committed for the floorplan before 571e0ca (its ir check found points on no wire), and the ECO sign-offs had no ECO lane to judge.
+- 2026-12-23 07:22Z: signoff-run-top, eco-lane-signoff and eco-top-signoff were stopped from outside the run, to give the cores to that sign-off in the working checkout: signoff-run-top read the power feed points committed for the floorplan before 571e0ca (its ir check found points on no wire), and the ECO sign-offs had no ECO lane to judge.
 
 What each resumed sitting kept and did again, as make signoff logged it:
 

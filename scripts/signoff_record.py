@@ -132,10 +132,10 @@ def main():
     for row in rows + [("all steps, one after another", "", "", "", duration(total), f"{peak:,.0f}")]:
         lines.append(f"   * - {row[0]}")
         lines += [f"     - {cell}".rstrip() for cell in row[1:]]
-    # what was done to the run by hand, written to the step folder's notes
+    # what was done to the run from outside it, written to the step folder's notes
     notes = [line for line in read(os.path.join(logs, "notes")).splitlines() if line.strip()]
     if notes:
-        lines += ["", "Done to the run by hand, as noted in its step folder:", ""]
+        lines += ["", "Done to the run from outside it, as noted in its step folder:", ""]
         lines += [f"- {line}" for line in notes]
     resumed = [line for line in read(os.path.join(logs, "resumed")).splitlines() if line.strip()]
     if resumed:

@@ -58,7 +58,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, `6_final.spef`) by default. `CHECK_STAGE=placed` or `CHECK_STAGE=cts` runs them on `3_place.odb` or `4_cts.odb` instead, with netlists and estimated parasitics written from the database, and `LANE_OUT` and `TOP_OUT` name other result folders. Placed databases have no tree, so their clocks stay ideal, `make clock-tree` reports the delays of the clock nets as placed, and the insertion and skew targets of `make targets-check` fail.
 
-`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run in the same folders. Each step that ends with status 0 leaves a stamp (`scripts/signoff_stamp.sh`: the git hashes of the files it may read, as they stand in the working tree, and its recipe as make expands it); a resumed sitting keeps a step whose last run passed and whose stamp is unchanged, unless a step before it was done again on changed inputs or failed, and does every other step again, on any commit (since 2c0360c and 8071b13). The record lists each sitting with its commit and what each resumed sitting kept and did again. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; It was resumed on 2026-12-23 by stamps (see above), which kept the lane's steps and rebuilt the top; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked and what was done to it by hand: not a finished run. The routed ECO stage has not run at all (runs/eco_lane.rst).
+`make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run in the same folders. Each step that ends with status 0 leaves a stamp (`scripts/signoff_stamp.sh`: the git hashes of the files it may read, as they stand in the working tree, and its recipe as make expands it); a resumed sitting keeps a step whose last run passed and whose stamp is unchanged, unless a step before it was done again on changed inputs or failed, and does every other step again, on any commit (since 2c0360c and 8071b13). The record lists each sitting with its commit and what each resumed sitting kept and did again. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; it was resumed on 2026-12-23 by stamps (see above), which kept the lane's steps and rebuilt the top; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked and what was done to it from outside: not a finished run. The routed ECO stage has started once, in that resumed run, and was killed out of memory (runs/signoff_make.rst, runs/eco_lane.rst).
 
 ## Open items
 
@@ -69,7 +69,7 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - The top of 2026-12-21 (runs/final_pass.rst; the top routed on 2026-12-23 is given in the status above): hold at SS -48.8 ps on the mapper's address inputs (26 endpoints; their input delay counts from a register clocked 146 ps before the capturing registers, the last 25 ps of it the port-skew buffer) and -47.7 ps at FF on 8 scan paths inside the mapper port; port skew 107.3 ps at SS at `u_map_port.map_rd_valid` (late, which the port-skew step after the tree does not treat; the ECO's `flow/top/eco_port_skew.tcl` does) against 58.8 ps. The port-skew step now buffers early port registers in rounds: on a top built to global route on the present flow the earliest reads -38.4 ps, but two late `u_dispatch` registers on gated leaves read +78.5 and +84.7 ps; moving them up the tree broke the hold repair, and smaller clock clusters broke the fresh global route, so both were left out (runs/top_port_skew.rst); slew 0.332 ns on 5 pins at SS; static drop VDD 3.16% and VSS 2.60% against 2% (137.3% and 24.8% on the earlier grid). On the recorded run the worst VDD nodes are clock buffers in the rows of the 8 um channel between lanes 0 and 1 at the south edge (22.1 mV at `clkbuf_leaf_4_core_clk`) and next to lane 0's west side (20.1 mV at `clkbuf_0_core_clk`), where the top's M7 straps stop short of the lanes, and the worst VSS nodes are the lanes' own feed (18.2 mV at each lane), which reaches them only through the top's 0.544 um M7 straps; the grid of eae7985 (M7 straps every 5.4 um a net, no SRAM halo north and south) read 1.62% on both rails when laid again on the recorded database, and a top built with it to global route had no overflow, 9% more wire, and setup -7.51 ps and hold -17.83 ps at global route against +16.46 and -6.78 ps (runs/top_ir_grid.rst); no top on it has been routed. A timing ECO on the routed top (hold, slew and the late port registers) was edited, but its detailed route stopped with DRT-1231 on two register pins under the VDD strap's M2 to M7 via stacks (runs/route_eco.rst); the next try is a fresh global and full detailed route (`ECO_ROUTE_MODE=1`).
 - The top's hold into the lanes: the clock reaches the lane pins (the middle of each lane's north edge) through long wires in the north and south bands, so those arrivals scale less between corners than the top's registers' (runs/rebuild.rst). Since 571e0ca a lane pin whose driver stands over 20 um away gets a BUFx24 at the pin after the tree (lanes 0 and 3 in both builds since), which took hold at global route before repair from -128.17 to -58.05 ps on the same placement (runs/top_lane_clock.rst); the long wires now end at that buffer's input. A tree of the project's own for the four lane pins would treat the cause; it has not been tried. The top's own gated branches still stand far apart: core_clk skew 395.5 ps at SS over 2,071 sinks on the top routed on 2026-12-23 (`make clock-tree`), 18,395 repair buffers in its final database; the platform's clock wire estimate at the tree step, tried in place of the M5 estimate, made it worse (runs/top_lane_clock.rst).
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Three attempts are recorded and the target stays open: two with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) and a third with an own H-tree of BUFx16f and the 109 clock gates cloned to 330 gates of at most 40 registers, built without the tree builder (`flow/lane/clock_trunk.tcl`, runs/lane_tree_trials.rst): 233.8 ps at the latest register and 214.7 ps mean at SS on placement parasitics, limited by six cell levels of 22 to 33 ps and about 73 ps of wire from the north-edge pin to the lane's far corners. It is a trial target only; a lane stage with it would need its own tree script and a branch of its own for the SRAMs, and has not been routed.
-- `make signoff` has not yet run in full: its steps add up to more than a working session on this machine, even side by side. Its run started on 2026-12-22 from a clean clone of 64324c5 built the lane to GDS and signed it off, then failed in the top's global route; resumed on 2026-12-23 by stamps (8071b13), it kept the lane's steps and rebuilt the top to GDS with no router violation (top-route 2 h 13 min, 21.3 GB), but the ECO lane's router was killed out of memory beside a top sign-off started by hand in the working checkout, and the steps after it and the two sign-offs then running were stopped or failed; the own checks were still running when this was written (runs/signoff_make.rst lists every step, sitting and what was done by hand). The ECO lane's route also printed DRT-1231 (a pin with no access point) before it was killed. The build folder survived from one session to the next this time; a resumed run keeps only what it finds there.
+- `make signoff` has not yet run in full: its steps add up to more than a working session on this machine, even side by side. Its run started on 2026-12-22 from a clean clone of 64324c5 built the lane to GDS and signed it off, then failed in the top's global route; resumed on 2026-12-23 by stamps (8071b13), it kept the lane's steps and rebuilt the top to GDS with no router violation (top-route 2 h 13 min, 21.3 GB), but the ECO lane's router was killed out of memory beside a top sign-off started outside make signoff in the working checkout, and the steps after it and the two sign-offs then running were stopped or failed; the own checks were still running when this was written (runs/signoff_make.rst lists every step, sitting and what was done to the run from outside). The ECO lane's route also printed DRT-1231 (a pin with no access point) before it was killed. The build folder survived from one session to the next this time; a resumed run keeps only what it finds there.
 - `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`; the top's `flow/top/global_route.tcl` now adds a second repair on the fresh global route that the lane's does not have. A shared script in `flow/common` with the level's settings as inputs is not written; the lane's repair now differs from run D's anyway (`LANE_MAX_WIRE_LENGTH`), so the next lane build is the time to merge them.
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
