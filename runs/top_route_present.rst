@@ -97,7 +97,7 @@ Sign-off
 
 ``signoff run signoff/zfp_top.toml --record -j 8`` from the working checkout
 (the checkout at commit aaf447f, with the top's pending rows of slack, clocks and
-electrical rewritten during the run; the checks read them at the end) on
+electrical rewritten while it ran, under the same keys) on
 copies of this run's top results and the lane's results and views, 06:32
 to 07:56 UTC: SIGNOFF OPEN, 23 checks passed (lock, size, design,
 structure, equiv, parasitics, corners, placement, crossings, grid,
@@ -121,7 +121,8 @@ signoff/pending:
 - levels: the lane's own recorded run ended OPEN;
 - ir: the run read the feed points committed for the floorplan before
   571e0ca, two of whose SRAM straps moved with the wider channels, and
-  stopped on a point on no wire. ``make power-sources`` wrote them again from
+  stopped on a point on no wire (``make signoff`` does not write the feed
+  points again; they are committed, generated from a floorplan database). ``make power-sources`` wrote them again from
   this top's floorplan database (595 VDD and 600 VSS points), and ``signoff
   run --only ir`` then passed: VDD 1.972% (13.8 mV at the clock buffer of
   ``u_feedback.g_ram[0]``, 83.9, 144.5 um) and VSS 1.620% (11.3 mV at

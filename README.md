@@ -71,6 +71,7 @@ Every item that fails stands in `signoff/pending` with its figure. The main ones
 - The lane's clock tree reaches its latest register 452.7 ps after the pin at SS on the routed lane (339.6 ps on placement parasitics), against the plan's 200 ps. Three attempts are recorded and the target stays open: two with the stock builder (runs/lane_clock_tree.rst, runs/lane_tree_trials.rst) and a third with an own H-tree of BUFx16f and the 109 clock gates cloned to 330 gates of at most 40 registers, built without the tree builder (`flow/lane/clock_trunk.tcl`, runs/lane_tree_trials.rst): 233.8 ps at the latest register and 214.7 ps mean at SS on placement parasitics, limited by six cell levels of 22 to 33 ps and about 73 ps of wire from the north-edge pin to the lane's far corners. It is a trial target only; a lane stage with it would need its own tree script and a branch of its own for the SRAMs, and has not been routed.
 - `make signoff` has not yet run in full: its steps add up to more than a working session on this machine, even side by side. Its run started on 2026-12-22 from a clean clone of 64324c5 built the lane to GDS and signed it off, then failed in the top's global route; resumed on 2026-12-23 by stamps (8071b13), it kept the lane's steps and rebuilt the top to GDS with no router violation (top-route 2 h 13 min, 21.3 GB), but the ECO lane's router was killed out of memory beside a top sign-off started outside make signoff in the working checkout, and the steps after it and the two sign-offs then running were stopped or failed; the own checks were still running when this was written (runs/signoff_make.rst lists every step, sitting and what was done to the run from outside). The ECO lane's route also printed DRT-1231 (a pin with no access point) before it was killed. The build folder survived from one session to the next this time; a resumed run keeps only what it finds there.
 - `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`; the top's `flow/top/global_route.tcl` now adds a second repair on the fresh global route that the lane's does not have. A shared script in `flow/common` with the level's settings as inputs is not written; the lane's repair now differs from run D's anyway (`LANE_MAX_WIRE_LENGTH`), so the next lane build is the time to merge them.
+- The static-IR feed points (`signoff/zfp_top.sources.toml`, `signoff/zfp_lane.sources.toml`) are generated from the floorplan databases by `make power-sources` and committed; `make signoff` does not write them again, so a floorplan change needs that target and a commit first. The wider SRAM channels of 571e0ca moved two SRAM straps, and the top's sign-off on feed points of the earlier floorplan stopped on a point on no wire (runs/top_route_present.rst).
 - The top's utilization is 27.0% against the starting 52%, because the 3:1 outline around lanes of this size leaves the top region sparse (design review R14).
 - The lane is 2.4 times the planned cell count (65,282 against the estimate of 27,000), mostly in the register file's read ports and the three multiply-accumulate units, within the sign-off's synthesis ceiling of 81,000. It forced the outline change R11.
 - The pivot clamp ECO runs as a script on the frozen lane's placed and tree databases (runs/eco_lane.rst: 91 cells added, none moved, pivot path +665.1 ps after the clamp), but not on a routed lane. It adds two flops, not the one that was planned.
