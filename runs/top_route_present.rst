@@ -127,8 +127,11 @@ signoff/pending:
   run --only ir`` then passed: VDD 1.972% (13.8 mV at the clock buffer of
   ``u_feedback.g_ram[0]``, 83.9, 144.5 um) and VSS 1.620% (11.3 mV at
   ``u_lane3``) against 2%, the first top to meet the limit. The row
-  ``zfp_top:ir`` was removed and ``--only ir --record`` run to renew the ir
-  figures (below).
+  ``zfp_top:ir`` was removed and ``--only ir --record -j 4`` run (07:57 to
+  08:10): ir PASS with the same figures, and the run ended SIGNOFF FAIL on its
+  record step alone ("the checks that ran gave no figure": runs/signoff.csv
+  keeps no ir figure), so the file is unchanged by it. A full run with the
+  row removed has not been made.
 
 The figures went to runs/signoff.csv: cell area 3,676.17 um2 (3,191.43 on
 2026-12-21), setup -76.2 ps and hold -89.4 ps (+5.3 and -48.8 ps),
