@@ -384,3 +384,30 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - top_port_skew
+   * - top on the lane's final views with lane clock pin buffers, trial on the placement of the make signoff of 64324c5
+     - 0ef10ca (flow of 2c0360c plus the pin buffers)
+     - global route
+     - -118.74 (first fresh global route)
+     - -49.09 (first fresh global route)
+     - 0 at the first fresh route; 166 at the second, at one SRAM channel's mouth
+     -
+     -
+     - top_lane_clock
+   * - top tree step with the platform's clock wire estimate (not taken)
+     - 0ef10ca (flow of 8071b13, PRE_CTS_TCL copy)
+     - tree step, failed (RSZ-0060)
+     - -87.01 (before repair)
+     - -482.80 (before repair)
+     -
+     -
+     -
+     - top_lane_clock
+   * - top of the resumed make signoff on the present lane (8071b13), recorded sign-off of 2026-12-23
+     - 0ef10ca
+     - GDS, sign-off
+     - -76.2 / 15 endpoints (sign-off)
+     - -49.0 (sign-off; -89.4 at SS)
+     - 0 global-route overflow (6.67%); 0 detailed-route violations after pass 7
+     - 12 markers in 286 windows, inside the lanes
+     - 3,676 (sign-off cell area)
+     - top_route_present, top_lane_clock
