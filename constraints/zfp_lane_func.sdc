@@ -2,15 +2,22 @@ create_clock -name core_clk -period 1176 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# scan shift stays off in functional operation
-# Port buffering and design repair skip a port held by case analysis, which
-# left scan_en unbuffered on every scan flop. The flow sets SCAN_EN_FREE, and
-# scan_en is then buffered but not timed, since it changes only in test and
-# the shift SDC times it at 10 ns.
-if {[info exists ::env(SCAN_EN_FREE)]} {
-  set_false_path -from [get_ports scan_en]
-} else {
-  set_case_analysis 0 [get_ports scan_en]
+# scan_en
+# Sign-off's functional mode holds scan_en at 0, so its input delays (scan,
+# south edge) do not apply there; the shift mode times it as a switching
+# input at the shift period. Port buffering and design repair skip a port
+# held by case analysis, so the flow (SCAN_EN_FREE) leaves scan_en free:
+# only its setup is cut, since the functional period does not bind it, and
+# its hold, whose figure is that of the shift mode (same minimum input delay),
+# is repaired. A timing view (LANE_TIMING_VIEW) times scan_en in full, so
+# that the view carries its setup and hold arcs into the top's shift mode;
+# the top's functional mode holds the pin at 0.
+if {![info exists ::env(LANE_TIMING_VIEW)]} {
+  if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # on-chip variation

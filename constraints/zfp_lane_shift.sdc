@@ -2,8 +2,9 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# every scan flop shifts
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held: it switches between shift and capture like any other
+# port, so its paths to the scan flops' SE pins and the clock gates' test
+# enables are timed at the shift period, setup and hold (ports, below).
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

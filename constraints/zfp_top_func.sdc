@@ -3,15 +3,22 @@ create_clock -name mac_clk -period 1666 [get_ports mac_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk mac_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk mac_clk}]
 
-# scan shift stays off in functional operation
-# Port buffering and design repair skip a port held by case analysis, which
-# left scan_en unbuffered on every scan flop. The flow sets SCAN_EN_FREE, and
-# scan_en is then buffered but not timed, since it changes only in test and
-# the shift SDC times it at 10 ns.
-if {[info exists ::env(SCAN_EN_FREE)]} {
-  set_false_path -from [get_ports scan_en]
-} else {
-  set_case_analysis 0 [get_ports scan_en]
+# scan_en
+# Sign-off's functional mode holds scan_en at 0, so its input delays (scan,
+# south edge) do not apply there; the shift mode times it as a switching
+# input at the shift period. Port buffering and design repair skip a port
+# held by case analysis, so the flow (SCAN_EN_FREE) leaves scan_en free:
+# only its setup is cut, since the functional period does not bind it, and
+# its hold, whose figure is that of the shift mode (same minimum input delay),
+# is repaired, into the lanes' scan_en pins too. The block's timing view
+# (TOP_TIMING_VIEW) times scan_en in full, so that the view carries its setup
+# and hold arcs for an integrator's shift mode.
+if {![info exists ::env(TOP_TIMING_VIEW)]} {
+  if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_false_path -setup -from [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # on-chip variation
@@ -25,7 +32,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with TOP_TIMING_VIEW set and no
+# drivers, because write_timing_model would count the driver's delay into
+# every arc.
+if {![info exists ::env(TOP_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_load 4 [get_ports {map_rd_data* map_rd_valid scan_out*}]
 
@@ -83,7 +95,10 @@ set_output_delay {*}$core_outside -min 0 $core_scan_out
 # stopped at -65.5 ps on u_lane3/scan_in[3] with setup -83.9 ps on the same
 # path, and filled the channel beside lane 3 with hold buffers).
 set lane_scan_in [get_pins u_lane*/scan_in*]
-if {[info exists ::env(SCAN_EN_FREE)]} {
+if {[info exists ::env(TOP_TIMING_VIEW)]} {
+  # the block's timing view: scan_en is free there (see scan_en), so these
+  # paths are real and the view keeps their arcs for the shift mode
+} elseif {[info exists ::env(SCAN_EN_FREE)]} {
   # flow: setup at the core clock cut, hold kept for repair
   set_false_path -setup -from [get_ports scan_in*] -to $lane_scan_in
 } else {

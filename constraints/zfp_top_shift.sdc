@@ -3,8 +3,10 @@ create_clock -name mac_clk -period 10000 [get_ports mac_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk mac_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk mac_clk}]
 
-# every scan flop shifts
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held: it switches between shift and capture like any other
+# port, so its paths to the scan flops' SE pins, the clock gates' test
+# enables and the lanes' scan_en pins are timed at the shift period, setup
+# and hold (ports, below).
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -17,7 +19,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with TOP_TIMING_VIEW set and no
+# drivers, because write_timing_model would count the driver's delay into
+# every arc.
+if {![info exists ::env(TOP_TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast}]
 set_load 4 [get_ports {map_rd_data* map_rd_valid scan_out*}]
 
@@ -36,7 +43,7 @@ set mac_inputs [get_ports [concat s_axis_tdata* s_axis_tvalid s_axis_tlast m_axi
   [lmap chain $mac_chains {format {scan_in[%d]} $chain}]]]
 set mac_outputs [get_ports [concat s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast \
   [lmap chain $mac_chains {format {scan_out[%d]} $chain}]]]
-set core_inputs [get_ports [concat map_rd_en map_rd_addr* core_rst_n \
+set core_inputs [get_ports [concat map_rd_en map_rd_addr* core_rst_n scan_en \
   [lmap chain $core_chains {format {scan_in[%d]} $chain}]]]
 set core_outputs [get_ports [concat map_rd_data* map_rd_valid \
   [lmap chain $core_chains {format {scan_out[%d]} $chain}]]]

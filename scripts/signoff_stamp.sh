@@ -13,9 +13,12 @@
 # (runs/, doc/, README.md), CI's own script, make signoff's record writer and
 # this script. The root Makefile is left out too, since the expanded recipe
 # stands for it. Build steps also leave out what only later steps read:
-#   lane steps    flow/top/, eco/, tb/, tests/, signoff/pending
-#   top steps     eco/, tb/, tests/, signoff/pending
-#   eco builds    tb/, tests/, signoff/pending
+#   lane steps    flow/top/, flow/handoff/, eco/, tb/, tests/, signoff/pending,
+#                 the top's SDCs and sign-off configurations
+#   top steps     flow/handoff/, eco/, tb/, tests/, signoff/pending
+#   eco builds    flow/handoff/, tb/, tests/, signoff/pending
+# flow/handoff/ holds the hand-off steps' scripts, which read the final
+# databases and write views beside them.
 # The sign-off runs and the own checks read everything else.
 set -euo pipefail
 step=$1
@@ -26,11 +29,12 @@ common=(':!runs' ':!doc' ':!README.md' ':!.ci' ':!Makefile' ':!.gitignore'
   ':!scripts/signoff_record.py' ':!scripts/signoff_stamp.sh')
 case $step in
   lane-*)
-    skip=(':!flow/top' ':!eco' ':!tb' ':!tests' ':!signoff/pending') ;;
+    skip=(':!flow/top' ':!flow/handoff' ':!eco' ':!tb' ':!tests' ':!signoff/pending'
+      ':!constraints/zfp_top_*' ':!signoff/zfp_top*') ;;
   top-*)
-    skip=(':!eco' ':!tb' ':!tests' ':!signoff/pending') ;;
+    skip=(':!flow/handoff' ':!eco' ':!tb' ':!tests' ':!signoff/pending') ;;
   eco-lane|eco-lane-views|eco-top)
-    skip=(':!tb' ':!tests' ':!signoff/pending') ;;
+    skip=(':!flow/handoff' ':!tb' ':!tests' ':!signoff/pending') ;;
   *)
     skip=() ;;
 esac
