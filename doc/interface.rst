@@ -272,20 +272,25 @@ Lane registers
    * - ``r``
      - Name
      - Access
+     - Reset
      - Function
    * - 0
      - ``LANE_STATUS``
      - R, W1C
+     - 0 (bits 5:4 read the lane number)
      - bit 0 busy (R: a tone is held or in flight), bit 1 saturated (W1C: a multiply-accumulate result was saturated), bit 2 reserved (reads 0), bit 3 rsqrt_range (W1C: a reciprocal square root input was 0 or negative), bits 5:4 ``lane_id`` (R)
    * - 1
      - ``TONE_COUNT``
      - R, write clears
+     - 0
      - bits 15:0, tones written by this lane
    * - 2
      - ``LAST_TONE``
      - R
+     - 0
      - bits 8:0 tone number of the last precoder written, bits 15:12 its sounding number
    * - others
+     -
      -
      -
      - read 0, writes ignored
@@ -297,7 +302,7 @@ A write of 1 to ``CTRL`` bit 0 while idle starts a sounding: ``NOISE`` is taken,
 
 A sounding is solved from the feedback store as it stood when its start command executed. Every feedback beat ahead of the start command on ``s_axis`` is written before the sounding reads its tone, and no beat behind the start command reaches the sounding. A feedback beat for tone ``t`` that arrives while the running sounding has not yet read tone ``t`` waits in the receive FIFO until that read, and is then written. Tones are read in order, so the beat waits only until the sounding has passed ``t``, and every waiting beat is written before the sounding completes. The next sounding uses the new words. Packets behind a waiting beat wait as well, because packets are taken in stream order. ``s_axis_tready`` then falls once the receive FIFO is full, and the responses to configuration packets behind the beat are delayed by the same time.
 
-A command's response word shows only that command's own effect. A start written in the cycle in which a sounding completes counts as a start while busy. If a sounding completes while the done packet of the previous one is still waiting, only the newer done packet is sent.
+A command's response word shows only that command's own effect. A write to ``LANE_STATUS`` or ``TONE_COUNT`` answers with the register at the end of its cycle, so a lane event of that cycle (a sticky bit set again, a precoder written) is kept and shows in the response. A sounding completes in the cycle after its last precoder write, and busy, ``SOUNDING_COUNT`` and ``SOUNDING_CYCLES`` change at the end of that cycle. A start written in the cycle in which a sounding completes counts as a start while busy. If a sounding completes while the done packet of the previous one is still waiting, only the newer done packet is sent.
 
 The length of a sounding depends neither on the channel data and ``NOISE`` nor on traffic on either stream, so every sounding gives the same ``SOUNDING_CYCLES``.
 
@@ -346,11 +351,13 @@ Requests that meet
 Resets
 ------
 
+An output that changes at the Nth edge has its new value from that edge on, and a response word that becomes valid at the 3rd ``mac_clk`` edge counts as presented by it.
+
 Each reset is asserted asynchronously at its port and must be held for at least 4 cycles of each running clock. ``core_rst_n`` is synchronized over two edges of ``core_clk``. The top's core registers are reset from the 3rd rising edge after ``core_rst_n`` falls to the 2nd after it rises. The lanes and the mapper port get the synchronized reset through two more registers, so they are reset from the 5th rising edge after ``core_rst_n`` falls to the 4th after it rises.
 
 A ``map_rd_en`` sampled at the 4th rising edge of ``core_clk`` before ``core_rst_n`` falls or earlier, or at the 5th rising edge after it rises or later, is served. One sampled in between gets no ``map_rd_valid``, and ``map_rd_data`` stays 0. Those sampled up to the 4th rising edge after the fall are still in flight when the reset reaches the read path at the 5th, and they are dropped. The later ones are ignored. ``mac_rst_n`` does not affect the mapper port.
 
-Each reset is also synchronized over two edges of ``mac_clk`` for the stream side. ``s_axis_tready`` is low from the 3rd ``mac_clk`` edge after either reset falls. It rises again no earlier than the 3rd and no later than the 10th ``mac_clk`` edge after the later reset's release, when both domains are out of reset.
+Each reset is also synchronized over two edges of ``mac_clk`` for the stream side. ``s_axis_tready`` is low from the 3rd ``mac_clk`` edge after either reset falls. It rises again no earlier than the 3rd and no later than the 10th ``mac_clk`` edge after the later reset's release, when both domains are out of reset, with both clocks at their rated frequencies.
 
 .. list-table::
    :header-rows: 1
@@ -368,4 +375,4 @@ A response word already presented on ``m_axis`` stays presented across a core re
 
 The first beat after a reset ends may be presented in the first cycle: it transfers once ``s_axis_tready`` rises.
 
-The minimum pulse length lets each reset cross into the other domain before it ends. A shorter pulse that covers a rising edge of both clocks has the same effect, but it can end before it has crossed, and a beat or response word that transfers before the 3rd ``mac_clk`` edge after the fall is then lost together with its packet. A pulse that covers a rising edge of one clock only is acted on by that clock's domain as described above. The other domain takes it as the other reset: the stream side takes a pulse that it missed as a ``core_rst_n``, and the core side takes one that it missed as a ``mac_rst_n``. After any shorter pulse both FIFOs are emptied and ``s_axis_tready`` rises again within 16 ``mac_clk`` cycles of the fall.
+The minimum pulse length lets each reset cross into the other domain before it ends. A shorter pulse that covers a rising edge of both clocks has the same effect, but it can end before it has crossed, and a beat or response word that transfers before the 3rd ``mac_clk`` edge after the fall is then lost together with its packet. A pulse that covers a rising edge of one clock only is acted on by that clock's domain as described above. The other domain takes it as the other reset: the stream side takes a pulse that it missed as a ``core_rst_n``, and the core side takes one that it missed as a ``mac_rst_n``. After any shorter pulse both FIFOs are emptied and ``s_axis_tready`` rises again within 16 ``mac_clk`` cycles of the fall, with both clocks at their rated frequencies.

@@ -406,13 +406,13 @@ A tone's longest dependent chain runs through the four pivots and then through u
 
 The tone time at a given ``M`` is the shortest frame for which the scheduler finds a valid program. It is at least the larger of ``168/M`` and a third of the latency, and the latency is at least 137 cycles, so no frame is shorter than 46 cycles.
 
-A sounding ends with the last precoder write of lane 3. That lane loads its first tone about 23 cycles after the start command and its 128th tone ``127T`` cycles later. The store's SRAM write comes one cycle after its read, so a tone's precoder is written ``L`` cycles after its load cycle:
+A sounding ends with the last precoder write of lane 3. That lane loads its first tone 27 cycles after the start command and its 128th tone ``127T`` cycles later. The store's SRAM write comes one cycle after its read, so a tone's precoder is written ``L`` cycles after its load cycle:
 
 ::
 
-   sounding cycles <= 23 + 127 T + L = 23 + 128 T + (L - T)
-                   <= 23 + 130 T                          (L <= 3T)
-                    = 23 + 8,320 = 8,343                  (T = 64)
+   sounding cycles  = 27 + 127 T + L = 27 + 128 T + (L - T)
+                   <= 27 + 130 T                          (L <= 3T)
+                    = 27 + 8,320 = 8,347                  (T = 64)
 
 This meets the specification's 8,400 cycles at ``M`` = 3 with ``T`` at most 64. At ``M`` = 2 the frame is at least 84 cycles and 128 of them alone take 10,752 cycles, so two multipliers per lane cannot meet the specification. The workload run of the testbench prints the measured figure as ``FIGURE sounding_cycles N``, which sign-off reads as ``bench_sounding_cycles``.
 
@@ -423,22 +423,22 @@ This meets the specification's 8,400 cycles at ``M`` = 3 with ``T`` at most 64. 
      - Tone time ``T``
      - Latency ``L``
      - Operations
-     - Sounding bound ``23 + 127T + L``
+     - Sounding cycles ``27 + 127T + L``
    * - 2
      - 84
      - 242
      - 177
-     - 10,933
+     - 10,937 (measured with ``LANE_MULTIPLIERS`` = 2)
    * - 3
      - 57
      - 167
      - 177
-     - 7,429
+     - 7,433 (measured)
    * - 4
      - 51
      - 153
      - 177
-     - 6,653
+     - 6,657 (derived, not measured)
 
 Operations count the 168 multiply-accumulates, 8 reciprocal square roots and the store of one tone. The scheduler found no valid program one cycle shorter at ``M`` = 3 or 4, though it does not prove that none exists. ``LANE_MULTIPLIERS`` is 3: two multipliers miss the sounding limit, and three give a tone every 57 cycles.
 
@@ -699,31 +699,35 @@ Lanes strap on M5 and M6 and the top on M6 and M7. The top's vertical M7 straps 
 
 For the static drop the SoC's M8 straps are taken as horizontal lines above the top's core, VDD at 20 + 40k um and VSS at 40 + 40k um from the core's lower edge (k = 0, 1, 2 and so on, up to the core's upper edge). The top is fed at every point where such a line crosses an M7 strap of its net inside the core. A lane is fed at every crossing of a top M7 strap with one of its M6 straps of the same net, where each strap spans the other's whole width. The lane is signed off with the points of ``u_lane0``, the westmost lane. The other lanes see the same M6 rows under M7 straps shifted by the lane spacing modulo the M7 pitch, so their number of points can differ by one strap. Feed points are given in each level's own die coordinates, and ``make power-sources`` writes them from the two floorplan databases.
 
-.. list-table:: Power estimate at TT
+.. list-table:: Power at TT, from the recorded sign-offs of 2026-12-23 with the testbench's workload
    :header-rows: 1
 
    * - Part
      - Logic (mW)
-     - SRAM (mW)
+     - SRAM (mW, estimate)
      - Total (mW)
-   * - one lane
-     - 8
+   * - one lane (lane sign-off, runs/lane_route_present.rst)
+     - 46.1
      - 6 x 2 = 12
-     - 20
-   * - four lanes
-     - 32
+     - 58.1
+   * - four lanes (derived)
+     - 184.6
      - 48
-     - 80
-   * - top
-     - 5
+     - 232.6
+   * - top's own (derived: block - four lanes)
+     - about 24
      - 8 x 4 = 32
-     - 37
-   * - block
-     - 37
+     - about 56
+   * - block, ``zfp_top`` with its four lanes (top sign-off, runs/top_route_present.rst)
+     - 208.6
      - 80
-     - 117, about 120
+     - 288.6, about 412 mA at 0.70 V
+   * - three blocks (derived)
+     -
+     -
+     - about 866
 
-The SRAM figures are 2 mW per ``fakeregfile_128x64`` and 4 mW per ``fakeram_256x128``. They rest on typical-only SRAM models, so the SRAM power and the drop computed from it are estimates. The activity for logic power comes from the testbench's workload run.
+The top's recorded figure covers the whole block, since sign-off counts each lane instance at the lane's own run's power. The SRAM figures are 2 mW per ``fakeregfile_128x64`` and 4 mW per ``fakeram_256x128``. They rest on typical-only SRAM models, so the SRAM power and the drop computed from it are estimates. The activity for logic power comes from the testbench's workload run.
 
 Scan and test
 -------------
