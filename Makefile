@@ -12,6 +12,7 @@ include flow/lane/lane.mk
 include flow/top/top.mk
 -include scripts/checks.mk
 -include eco/eco.mk
+include flow/handoff/handoff.mk
 
 # function sign-off of both levels
 bench: bench-top bench-lane
@@ -72,11 +73,11 @@ clean:
 # sign-offs after the top's. A step that fails is recorded and the steps
 # after it still run, so that every check runs even after one has failed;
 # the run's status is then 1.
-ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top eco-lane-signoff eco-top-signoff
+ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top handoff-eco-top eco-lane-signoff eco-top-signoff
 SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route-final \
 	lane-eco-parasitics lane-route-eco-swap lane-final \
-	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final $(ECO_SIGNOFF_TARGETS) \
-	signoff-run-lane signoff-run-top checks
+	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final handoff-top $(ECO_SIGNOFF_TARGETS) \
+	signoff-run-lane signoff-run-top checks scan-en-timing
 SIGNOFF_LOGS = build/signoff_make
 SIGNOFF_RECORD = runs/signoff_make.rst
 SIGNOFF_JOBS ?= 4
@@ -102,7 +103,7 @@ timed-lane-views timed-lane-outline timed-eco-lane: timed-lane-final
 # waits for the top's route, and the top's sign-off and the checks, which
 # load the whole top, wait for the ECO lane.
 timed-eco-lane: timed-top-route
-timed-signoff-run-top timed-checks: timed-eco-lane
+timed-signoff-run-top timed-checks timed-handoff-top: timed-eco-lane
 timed-top-synth: timed-top-clean timed-lane-views
 timed-top-floorplan: timed-top-synth timed-lane-outline
 timed-top-place: timed-top-floorplan
@@ -113,6 +114,9 @@ timed-eco-lane-views: timed-eco-lane
 timed-eco-lane-signoff: timed-eco-lane-views
 timed-eco-top: timed-top-final timed-eco-lane-views
 timed-eco-top-signoff: timed-eco-top
+timed-handoff-top: timed-top-final timed-lane-views
+timed-handoff-eco-top: timed-eco-top timed-eco-lane-views
+timed-scan-en-timing: timed-top-final timed-lane-views timed-eco-top timed-eco-lane-views
 timed-signoff-run-lane: timed-lane-views timed-lane-outline
 timed-signoff-run-top timed-checks: timed-top-final timed-lane-views
 

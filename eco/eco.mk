@@ -149,7 +149,8 @@ ECO_TOP_FROZEN ?= $(TOP_RESULTS)
 eco-top:
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_TOP_FROZEN)/1_2_yosys.v $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.def \
-		$(ECO_TOP_FROZEN)/6_final.v $(ECO_TOP_FROZEN)/6_final.sdc $(ECO_TOP_RESULTS)/
+		$(ECO_TOP_FROZEN)/6_final.v $(ECO_TOP_FROZEN)/6_final.sdc $(ECO_TOP_FROZEN)/6_final.spef \
+		$(ECO_TOP_FROZEN)/scan_chains_core.txt $(ECO_TOP_FROZEN)/scan_chains_mac.txt $(ECO_TOP_RESULTS)/
 	$(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 		WORK_HOME=$(ECO_TOP) DONT_USE_CELLS='$(TOP_DONT_USE)' LANE_VIEWS=$(ECO_LANE)/views \
 		LANE_GDS=$(ECO_LANE_RESULTS)/6_final.gds do-gds

@@ -60,9 +60,9 @@ reason = "the functional SDC cuts scan_in to the lanes' scan_in pins (constraint
 # lane register responses
 [[crossing]]
 scheme = "static"
-from = ["u_lane*.reg_rsp_data"]
-to = ["u_control.response_data"]
-reason = "bits 31:16 of each lane's register response are constant zero inside the lane, so its timing view has no arc for them"
+from = ["u_lane*.reg_rsp_data[16]", "u_lane*.reg_rsp_data[17]", "u_lane*.reg_rsp_data[18]", "u_lane*.reg_rsp_data[19]", "u_lane*.reg_rsp_data[20]", "u_lane*.reg_rsp_data[21]", "u_lane*.reg_rsp_data[22]", "u_lane*.reg_rsp_data[23]", "u_lane*.reg_rsp_data[24]", "u_lane*.reg_rsp_data[25]", "u_lane*.reg_rsp_data[26]", "u_lane*.reg_rsp_data[27]", "u_lane*.reg_rsp_data[28]", "u_lane*.reg_rsp_data[29]", "u_lane*.reg_rsp_data[30]", "u_lane*.reg_rsp_data[31]"]
+to = ["u_control.response_data[16]", "u_control.response_data[17]", "u_control.response_data[18]", "u_control.response_data[19]", "u_control.response_data[20]", "u_control.response_data[21]", "u_control.response_data[22]", "u_control.response_data[23]", "u_control.response_data[24]", "u_control.response_data[25]", "u_control.response_data[26]", "u_control.response_data[27]", "u_control.response_data[28]", "u_control.response_data[29]", "u_control.response_data[30]", "u_control.response_data[31]"]
+reason = "bits 31:16 of each lane's register response are constant zero inside the lane, so its timing view has no arc for them; bits 15:0 carry register data on core_clk and are timed"
 
 # unread stream bits
 [[allow]]
