@@ -46,8 +46,8 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 [[crossing]]
 scheme = "reset"
 from = ["mac_rst_n", "core_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset ports, each sampled by a zfp_reset_sync in both domains"
+modes = ["func", "shift"]
+reason = "asynchronous reset ports, each sampled by a zfp_reset_sync in both domains; in the shift mode scan_en switches, so capture cycles see the same crossings"
 
 # lane scan inputs in the functional mode
 [[crossing]]

@@ -19,13 +19,19 @@ read_db $::env(HANDOFF_ODB)
 
 # The SDC picks its reference registers from the clock arrivals as it is
 # read, so the parasitics come first.
+# A database before routing (a trial) is timed on placement estimates.
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(HANDOFF_VIEWS)/${design}_$view_corner.spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+set stage [file rootname [file tail $::env(HANDOFF_ODB)]]
+if {[string match 6_* $stage] || [string match 5_[23]* $stage]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(HANDOFF_VIEWS)/${design}_$view_corner.spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
 
 set ::env(TOP_TIMING_VIEW) 1
 unset -nocomplain ::env(SCAN_EN_FREE)

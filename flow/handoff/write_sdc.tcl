@@ -13,15 +13,21 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(HANDOFF_ODB)
 
+# A database before routing (a trial) is timed on placement estimates.
 source $::env(PLATFORM_DIR)/setRC.tcl
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file rootname $::env(HANDOFF_OUT)].spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+set stage [file rootname [file tail $::env(HANDOFF_ODB)]]
+if {[string match 6_* $stage] || [string match 5_[23]* $stage]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file rootname $::env(HANDOFF_OUT)].spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+} else {
+  estimate_parasitics -placement
 }
-file delete $spef
 
 unset -nocomplain ::env(SCAN_EN_FREE) ::env(TOP_TIMING_VIEW) ::env(LANE_TIMING_VIEW)
 set ::clock_tree_built 1

@@ -149,6 +149,12 @@ if {$skew_buffers} {
   }
 }
 
+# scan_en's hold is met at the root of its tree, see flow/top/scan_en_delay.tcl
+source [file join [file dirname [info script]] scan_en_delay.tcl]
+scan_en_delay::insert $block
+global_connect
+estimate_parasitics -placement
+
 # Hold repair may use more buffers than the default fifth of the design.
 # The gated branches of the tree reach their registers up to 150 ps apart,
 # and every path between two of them takes a few buffers.
