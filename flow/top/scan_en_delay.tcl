@@ -9,7 +9,13 @@
 # buffers goes between the port's input buffer and the tree, one stage at a
 # time, until the worst scan_en hold slack at any corner is at least
 # SCAN_EN_HOLD_MARGIN (ps), or for SCAN_EN_DELAY_STAGES stages at most.
-# Hold repair then sees what is left.
+# Hold repair then sees what is left. The margin is wide because the tree
+# step estimates clock wires on M5 (flow/top/pre_cts.tcl): on a trial
+# database the chain left +26.8 ps on that estimate and -145.9 ps at FF on
+# the platform's clock wire estimate at u_dispatch.channel[1][9]/SE, whose
+# clock arrives 425 ps after the mean there; routed wires lie between the
+# two. A longer chain costs only shift-mode setup slack, of which the same
+# trial kept 955 ps at SS.
 namespace eval scan_en_delay {
   proc worst_hold {} {
     set worst ""
@@ -44,7 +50,7 @@ namespace eval scan_en_delay {
   }
 
   proc insert {block} {
-    set margin [expr {[info exists ::env(SCAN_EN_HOLD_MARGIN)] ? $::env(SCAN_EN_HOLD_MARGIN) : 20.0}]
+    set margin [expr {[info exists ::env(SCAN_EN_HOLD_MARGIN)] ? $::env(SCAN_EN_HOLD_MARGIN) : 100.0}]
     set limit [expr {[info exists ::env(SCAN_EN_DELAY_STAGES)] ? $::env(SCAN_EN_DELAY_STAGES) : 60}]
     lassign [trunk $block] net anchor
     if {$anchor ne ""} {
