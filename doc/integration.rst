@@ -114,9 +114,11 @@ Both revisions are delivered: the base (``zfp_top`` with ``zfp_lane``) and the E
    * - SPEF
      - parasitics of the block and of the lane, one per corner
    * - SDC
-     - constraints of the block, one per mode (``func`` and ``shift``)
+     - constraints of the block, one per mode (``func`` and ``shift``), in plain SDC: each port delay is a number that counts from the clock pin of a named register, the one nearest the tree's mean arrival
    * - scan chains
      - flop order of the 40 chains
+
+``make handoff-top`` and ``make handoff-eco-top`` write the block's LEF, its Liberty at SS and FF and its SDC of each mode from the final database of each revision, and check that every view above is there and that each SDC loads in a plain STA session; ``make signoff`` runs both.
 
 Estimates
 ---------

@@ -753,7 +753,7 @@ Every functional flop is replaced by an ASAP7 scan flop after synthesis by a scr
      - 40
      - ``scan_in[39:0]``, ``scan_out[39:0]``
 
-A chain never mixes clocks, so the MAC-domain flops have chains of their own. A chain never ends on the first stage of a synchronizer, to avoid sending a value captured from an asynchronous input straight to a scan output. Shift runs at 100 MHz in mode ``shift``, with both clocks at 10 ns and ``scan_en`` = 1. Because ``scan_en`` is also the test enable of every clock gate, gated flops shift as well. The flow writes the flop order of every chain, and a shift simulation through every chain is run on the final netlists.
+A chain never mixes clocks, so the MAC-domain flops have chains of their own. A chain never ends on the first stage of a synchronizer, to avoid sending a value captured from an asynchronous input straight to a scan output. Shift runs at 100 MHz in mode ``shift``, with both clocks at 10 ns and ``scan_en`` = 1. The mode times ``scan_en`` as an input that switches between shift and capture, at 40% of the period like every other port, to every SE pin and clock gate test enable. Because ``scan_en`` is also the test enable of every clock gate, gated flops shift as well. The flow writes the flop order of every chain, and a shift simulation through every chain is run on the final netlists.
 
 RTL freeze
 ----------

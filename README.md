@@ -52,6 +52,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 | `make signoff` | both levels removed and rebuilt from the sources to GDS, the lane's views and the outline file that the top's floorplan reads (`build/lane/outline.txt`) from its final database, `signoff run` on each level, and `make checks`. A step starts once the steps whose results it reads have ended, and steps that do not read one another run side by side, four at a time (`SIGNOFF_JOBS`), except that the two detailed routes after the lane's (the top's and the ECO lane's) run one after the other for memory. The wall time, end and peak memory of each step, the span of the run and the machine's memory in use (sampled every 30 s) go into runs/signoff_make.rst, with the commit it ran on. |
 | `make lane-route-eco-swap` | the lane's setup ECO on its routed database by SLVT twins alone (same footprint and pins: no placement or route change), timed on sign-off's parasitics (`make lane-eco-parasitics` writes them); `make lane-final` then makes its final stage and GDS |
 | `make signoff-record` | the record of a `make signoff` run that is still going or was stopped, written to runs/signoff_make.rst from its step folder (`SIGNOFF_LOGS`, by default build/signoff_make) |
+| `make handoff-top`, `make handoff-eco-top` | the block's hand-off views of each revision from its final database: its timing model at SS and FF (one corner a session) and abstract LEF, and the SDC of each mode written as plain SDC with the port delays as numbers (`build/top/views`, `build/eco/top/views`); then `flow/handoff/check_handoff.py`, which fails unless every view that the integration notes list is there and each SDC loads in a plain `sta` session |
+| `make scan-en-timing` | in the shift mode, every pin that `scan_en` drives (scan-flop SE pins, clock-gate test enables, the lanes' `scan_en` pins) ends a timed setup and hold path from the port, on both levels of both revisions (`tests/scan_en/scan_en_timing.tcl`; `SCAN_EN_STAGE` names an earlier database) |
 | `make power-sources` | the static-IR feed points of both levels (`signoff/zfp_lane.sources.toml`, `signoff/zfp_top.sources.toml`), written from the floorplan databases |
 
 `.ci/run` installs what is missing and calls `make -j4 ci`.
