@@ -44,7 +44,7 @@ Before 37fcc10 both shift SDCs held ``scan_en`` at 1 by case analysis, the funct
      - +46.3 / -145.9 ps at ``u_dispatch.channel[1][9]/SE``
      - PASS (the check counts timed paths; slack is sign-off's to judge)
 
-The lane's view written from that tree database (``zfp_lane_fast.lib``) now has a hold and a setup arc on ``scan_en`` against ``core_clk``: hold 179.8 / 187.9 ps (rise / fall), setup 1,844.7 / 1,894.0 ps. The setup figure is far above the scan inputs' (-131.9 ps); its worst path ends at a clock gate's test enable, and the view was written at the functional period, so the top's shift mode reads it with that pessimism. Why the model's figure is that large was not read further.
+The lane's view written from that tree database (``zfp_lane_fast.lib``) now has a hold and a setup arc on ``scan_en`` against ``core_clk``: hold 179.8 / 187.9 ps (rise / fall), setup 1,844.7 / 1,894.0 ps. The setup figure is far above the scan inputs' (-131.9 ps) because the placement's design repair buffered the ``scan_en`` net, whose setup the flow does not time, as a chain: the worst shift path in the lane runs from the port through three hold buffers, the port buffer and 30 ``BUFx5``/``BUFx6f`` stages of about 125 ps each (``place13142`` to ``place13181``) to ``g_cmac[2].u_cmac/u_product_gate/u_icg/SE``, arriving 3.8 ns after the input delay at SS, and still meets setup at the 10 ns shift period with 1,899.7 ps. The chain comes from the lane's placement, unchanged by these mends; a buffer tree for ``scan_en`` would take most of it away, and has not been tried.
 
 At the top, hold from ``scan_en`` read -195.2 ps on the trial's tree database before repair. Endpoint by endpoint, hold repair would have buffered thousands of SE pins, so ``flow/top/scan_en_delay.tcl`` (in the tree step, before hold repair) puts BUFx2 stages between the port's input buffer and the ``scan_en`` tree until the worst ``scan_en`` hold is at least the margin: 23 stages for 20 ps (+26.8 ps), 32 stages for the 100 ps kept since 1a47c40 (+108.5 ps). Both figures are on the tree step's M5 clock wire estimate; on the platform's estimate the same 23-stage database reads -145.9 ps at FF at ``u_dispatch.channel[1][9]/SE``, whose clock arrives 425 ps after the mean there, hence the wider margin. The trial's hold repair after the chain found 2,769 endpoints and stopped at its buffer limit (``RSZ-0060``, 13,950 buffers), as it had done without the chain (2,969 endpoints, 13,937 buffers): the worst are the mapper port's registers (-317.3 ps at ``u_map_port.map_rd_valid/SI``), clocked late against the lanes' tree views of the trial. That trial says nothing of the routed lane's views, and no top has been built on them since the mend.
 
