@@ -62,6 +62,8 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 
 `make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, and the sign-off of both ECO configurations) after the base levels. Its steps add up to about 16 hours on this machine when run one after another (the lane's detailed route alone took 3 h 17 min, the top's 1 h 45 min, each level's sign-off one to one and a half hours, the own checks nearly three); since commit 64324c5 the steps that do not read one another run side by side, which should bring the span to about 10 hours (an estimate from the step times above, not a measured run), still more than a working session, so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run in the same folders. Each step that ends with status 0 leaves a stamp (`scripts/signoff_stamp.sh`: the git hashes of the files it may read, as they stand in the working tree, and its recipe as make expands it); a resumed sitting keeps a step whose last run passed and whose stamp is unchanged, unless a step before it was done again on changed inputs or failed, and does every other step again, on any commit (since 2c0360c and 8071b13). The record lists each sitting with its commit and what each resumed sitting kept and did again. A failing step is recorded and leaves the later ones to run. The first full run (commit eaf1102, 2026-12-22 from 11:49 UTC) placed the lane without the routability mode, which left 9,047 detailed-route violations, so the mode was put back and that run was stopped. The second started at 18:19 UTC the same day from a clean clone of commit 64324c5, the first with steps side by side; it was resumed on 2026-12-23 by stamps (see above), which kept the lane's steps and rebuilt the top; runs/signoff_make.rst is its record as it stood when this README was last written, with the running steps marked and what was done to it from outside: not a finished run. The routed ECO stage has started once, in that resumed run, and was killed out of memory (runs/signoff_make.rst, runs/eco_lane.rst).
 
+Scripts of earlier ECOs and trials stay in the tree outside `make signoff` and CI, each behind its own target; none has run on the layout of the rebuild started on 2026-12-23 at 20:52 UTC, and each is named with the commit that last changed it: the top's timing ECO on its routed database (`make top-route-eco`: `flow/top/eco_port_skew.tcl` 49dc832, `flow/common/routed_eco.tcl` aa9c9a5, `flow/common/eco_timing.tcl` 0019a00; runs/route_eco.rst), the top's grid laid again on a routed top (`make top-pdn-eco`, `flow/top/pdn_eco.tcl` 071345b; runs/top_ir_grid.rst), more router passes on the routed lane (`make lane-route-more`, `flow/lane/route_more.tcl` c803d3a; runs/lane_route.rst), the lane's tree trials (`make lane-cts-trial`, `flow/lane/cts_trial.tcl` and `clock_trunk.tcl` 0c2159e; runs/lane_tree_trials.rst), the frozen top timed with other lane views (`make eco-top-check`, `eco/top_check.tcl` d4306e7; runs/eco_lane.rst), the trial clamp on the placed lane (`make eco-trial-clamp`, `eco/trial_clamp.tcl` 89e66e3; runs/r3_trial_clamp.rst) and the feedback SRAM pin-access trial (`make top-r7-column`, `make top-r7-row`, `flow/top/r7_trial.tcl` 6727602; runs/r7_feedback_sram_pin_access.rst).
+
 ## Open items
 
 Every item that fails stands in `signoff/pending` with its figure. The main ones:
