@@ -1,16 +1,16 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -276,7 +276,7 @@
-    * - 0
+@@ -278,7 +278,7 @@
       - ``LANE_STATUS``
       - R, W1C
+      - 0 (bits 5:4 read the lane number)
 -     - bit 0 busy (R: a tone is held or in flight), bit 1 saturated (W1C: a multiply-accumulate result was saturated), bit 2 reserved (reads 0), bit 3 rsqrt_range (W1C: a reciprocal square root input was 0 or negative), bits 5:4 ``lane_id`` (R)
 +     - bit 0 busy (R: a tone is held or in flight), bit 1 saturated (W1C: a multiply-accumulate result was saturated), bit 2 clamped (W1C: a Cholesky pivot below the floor was replaced by the floor), bit 3 rsqrt_range (W1C: a norm input of the reciprocal square root was 0 or negative), bits 5:4 ``lane_id`` (R)
     * - 1
       - ``TONE_COUNT``
       - R, write clears
-@@ -290,6 +290,8 @@
+@@ -295,6 +295,8 @@
       -
       - read 0, writes ignored
  
