@@ -157,9 +157,14 @@ estimate_parasitics -placement
 
 # Hold repair may use more buffers than the default fifth of the design.
 # The gated branches of the tree reach their registers up to 150 ps apart,
-# and every path between two of them takes a few buffers.
+# and every path between two of them takes a few buffers. On the lane built
+# with scan_en's hold repaired (make signoff of 37fcc10), the mapper port's
+# output registers are clocked about 720 ps after the lanes' clock pins at
+# SS, and the repair found 2,599 endpoints under hold (worst -306.9 ps at
+# u_map_port.map_rd_data[86]/D, from u_lane3): at 60% it stopped at 13,980
+# buffers (RSZ-0060), at 100% it ended with 18,002 and hold +6.5 ps.
 repair_timing_helper -setup
-repair_timing_helper -hold -max_buffer_percent 60
+repair_timing_helper -hold -max_buffer_percent [expr {[info exists ::env(TOP_HOLD_BUFFER_PERCENT)] ? $::env(TOP_HOLD_BUFFER_PERCENT) : 100}]
 global_connect
 # a wider reach where the default finds no site (flow/top/legalize.tcl)
 source [file join [file dirname [info script]] legalize.tcl]
