@@ -1,7 +1,7 @@
 make signoff
 ============
 
-``make signoff`` ran on commit 64324c51ea8baaa10bfc18cdd45d03cefc23a3ef in a clean tree, from 2026-12-22T18:19Z. The run had not ended when this record was written: ``checks`` (from 2026-12-23T06:53:25Z) has no time record yet. ``eco-lane`` failed before it; its log is build/signoff_make/eco-lane.log. It ran in 3 sittings (2026-12-22T18:19Z, 2026-12-23T03:37Z on 571e0ca, 2026-12-23T03:38Z on 8071b13; the later ones with SIGNOFF_RESUME=1, which keeps a finished step while its stamp, the content of what it reads, is unchanged; the list below the table). The sittings' spans add up to 8:53:05 of wall time; the steps' own wall times add up to 10:32:02. The machine's memory in use, sampled every 30 s during the steps (1341 samples, anything else running on the machine included), peaked at 48,212 MB. A step's wall time and peak memory are those of GNU time; its peak memory is the resident size of its largest process.
+``make signoff`` ran on commit 37fcc103021a492d499a8cee241f19d1cc25ade9 in a clean tree, from 2026-12-23T20:52Z. The run stopped at ``top-cts``, whose log is build/signoff_make/top-cts.log. It ran in 2 sittings (2026-12-23T20:52Z on 37fcc10, 2026-12-23T23:32Z on a68a351; the later ones with SIGNOFF_RESUME=1, which keeps a finished step while its stamp, the content of what it reads, is unchanged; the list below the table). The sittings' spans add up to 3:23:17 of wall time; the steps' own wall times add up to 4:30:53. The machine's memory in use, sampled every 30 s during the steps (405 samples, anything else running on the machine included), peaked at 32,789 MB. A step's wall time and peak memory are those of GNU time; its peak memory is the resident size of its largest process.
 
 .. list-table::
    :header-rows: 1
@@ -14,204 +14,212 @@ make signoff
      - Peak memory (MB)
    * - lane-clean
      - passed
-     - 2026-12-22T18:19:33Z
-     - 2026-12-22T18:19:33Z
+     - 2026-12-23T20:52:29Z
+     - 2026-12-23T20:52:29Z
      - 0:00:00
      - 3
    * - top-clean
      - passed
-     - 2026-12-23T03:37:16Z
-     - 2026-12-23T03:37:17Z
+     - 2026-12-23T23:32:01Z
+     - 2026-12-23T23:32:01Z
      - 0:00:00
      - 3
    * - lane-synth
      - passed
-     - 2026-12-23T03:37:17Z
-     - 2026-12-23T03:37:17Z
-     - 0:00:01
-     - 171
+     - 2026-12-23T20:52:29Z
+     - 2026-12-23T20:55:46Z
+     - 0:03:17
+     - 643
    * - lane-floorplan
      - passed
-     - 2026-12-23T03:37:18Z
-     - 2026-12-23T03:37:18Z
-     - 0:00:01
-     - 172
+     - 2026-12-23T20:55:46Z
+     - 2026-12-23T20:56:46Z
+     - 0:01:00
+     - 891
    * - lane-place
      - passed
-     - 2026-12-23T03:38:43Z
-     - 2026-12-23T03:45:05Z
-     - 0:06:22
-     - 2,087
+     - 2026-12-23T20:56:46Z
+     - 2026-12-23T21:07:00Z
+     - 0:10:15
+     - 2,091
    * - lane-cts
      - passed
-     - 2026-12-22T18:47:03Z
-     - 2026-12-22T18:55:25Z
-     - 0:08:22
-     - 1,615
+     - 2026-12-23T21:07:01Z
+     - 2026-12-23T21:10:30Z
+     - 0:03:30
+     - 1,618
    * - lane-grt
      - passed
-     - 2026-12-22T18:55:25Z
-     - 2026-12-22T20:17:59Z
-     - 1:22:33
-     - 3,255
+     - 2026-12-23T21:10:30Z
+     - 2026-12-23T21:51:02Z
+     - 0:40:32
+     - 3,254
    * - lane-route
      - passed
-     - 2026-12-22T20:17:59Z
-     - 2026-12-22T22:52:16Z
-     - 2:34:16
-     - 30,616
+     - 2026-12-23T21:51:02Z
+     - 2026-12-23T23:13:10Z
+     - 1:22:07
+     - 30,856
    * - lane-route-final
      - passed
-     - 2026-12-22T22:52:16Z
-     - 2026-12-22T22:58:39Z
-     - 0:06:24
-     - 3,172
+     - 2026-12-23T23:13:10Z
+     - 2026-12-23T23:17:34Z
+     - 0:04:23
+     - 3,179
    * - lane-eco-parasitics
      - passed
-     - 2026-12-22T22:58:39Z
-     - 2026-12-22T23:06:03Z
-     - 0:07:24
-     - 2,172
+     - 2026-12-23T23:17:34Z
+     - 2026-12-23T23:22:56Z
+     - 0:05:22
+     - 2,180
    * - lane-route-eco-swap
      - passed
-     - 2026-12-22T23:06:03Z
-     - 2026-12-22T23:11:25Z
-     - 0:05:21
-     - 3,390
+     - 2026-12-23T23:22:56Z
+     - 2026-12-23T23:26:55Z
+     - 0:03:59
+     - 3,401
    * - lane-final
      - passed
-     - 2026-12-22T23:11:25Z
-     - 2026-12-22T23:18:21Z
-     - 0:06:56
-     - 3,166
+     - 2026-12-23T23:26:55Z
+     - 2026-12-23T23:31:33Z
+     - 0:04:37
+     - 3,172
    * - lane-views
      - passed
-     - 2026-12-22T23:18:21Z
-     - 2026-12-22T23:27:07Z
-     - 0:08:46
-     - 1,967
+     - 2026-12-23T23:32:02Z
+     - 2026-12-23T23:37:36Z
+     - 0:05:35
+     - 1,968
    * - lane-outline
      - passed
-     - 2026-12-22T23:18:21Z
-     - 2026-12-22T23:18:24Z
-     - 0:00:03
+     - 2026-12-23T23:31:33Z
+     - 2026-12-23T23:31:34Z
+     - 0:00:01
      - 345
    * - top-synth
      - passed
-     - 2026-12-23T03:45:06Z
-     - 2026-12-23T03:46:12Z
-     - 0:01:06
-     - 515
+     - 2026-12-23T23:37:36Z
+     - 2026-12-23T23:38:03Z
+     - 0:00:27
+     - 514
    * - top-floorplan
      - passed
-     - 2026-12-23T03:46:12Z
-     - 2026-12-23T03:47:56Z
-     - 0:01:44
-     - 572
+     - 2026-12-23T23:38:03Z
+     - 2026-12-23T23:38:47Z
+     - 0:00:44
+     - 573
    * - top-place
      - passed
-     - 2026-12-23T03:47:56Z
-     - 2026-12-23T03:55:56Z
-     - 0:08:00
+     - 2026-12-23T23:38:47Z
+     - 2026-12-23T23:41:28Z
+     - 0:02:41
      - 1,546
    * - top-cts
-     - passed
-     - 2026-12-23T03:55:56Z
-     - 2026-12-23T04:04:42Z
-     - 0:08:46
-     - 1,092
+     - failed (2)
+     - 2026-12-23T23:41:29Z
+     - 2026-12-23T23:45:21Z
+     - 0:03:52
+     - 1,067
    * - top-route
-     - passed
-     - 2026-12-23T04:04:43Z
-     - 2026-12-23T06:17:57Z
-     - 2:13:14
-     - 21,267
+     - failed (2)
+     - 2026-12-23T23:45:21Z
+     - 2026-12-23T23:45:21Z
+     - 0:00:00
+     - 2
    * - top-final
-     - passed
-     - 2026-12-23T06:17:57Z
-     - 2026-12-23T06:24:00Z
-     - 0:06:04
-     - 2,239
+     - failed (2)
+     - 2026-12-23T23:45:21Z
+     - 2026-12-23T23:45:33Z
+     - 0:00:12
+     - 479
+   * - handoff-top
+     - failed (2)
+     - 2026-12-23T23:45:33Z
+     - 2026-12-23T23:45:39Z
+     - 0:00:06
+     - 286
    * - eco-lane
      - failed (2)
-     - 2026-12-23T06:17:57Z
-     - 2026-12-23T06:53:25Z
-     - 0:35:28
-     - 28,309
+     - 2026-12-23T23:45:21Z
+     - 2026-12-23T23:45:21Z
+     - 0:00:00
+     - 7
    * - eco-lane-views
      - failed (2)
-     - 2026-12-23T06:53:25Z
-     - 2026-12-23T06:53:37Z
-     - 0:00:11
-     - 277
+     - 2026-12-23T23:45:21Z
+     - 2026-12-23T23:45:26Z
+     - 0:00:05
+     - 276
    * - eco-top
      - failed (2)
-     - 2026-12-23T06:58:22Z
-     - 2026-12-23T06:58:43Z
-     - 0:00:21
-     - 537
+     - 2026-12-23T23:45:33Z
+     - 2026-12-23T23:45:33Z
+     - 0:00:00
+     - 3
+   * - handoff-eco-top
+     - failed (2)
+     - 2026-12-24T00:02:07Z
+     - 2026-12-24T00:02:11Z
+     - 0:00:04
+     - 277
    * - eco-lane-signoff
      - failed (2)
-     - 2026-12-23T06:58:25Z
-     - 2026-12-23T07:22:40Z
-     - 0:24:15
-     - 1,351
+     - 2026-12-23T23:45:26Z
+     - 2026-12-23T23:55:33Z
+     - 0:10:08
+     - 1,182
    * - eco-top-signoff
      - failed (2)
-     - 2026-12-23T06:58:56Z
-     - 2026-12-23T07:22:36Z
-     - 0:23:41
-     - 9,503
+     - 2026-12-24T00:02:11Z
+     - 2026-12-24T00:11:20Z
+     - 0:09:09
+     - 2,168
    * - signoff-run-lane
-     - passed
-     - 2026-12-23T03:45:06Z
-     - 2026-12-23T04:58:38Z
-     - 1:13:32
-     - 11,257
+     - failed (2)
+     - 2026-12-23T23:37:36Z
+     - 2026-12-24T00:09:31Z
+     - 0:31:55
+     - 11,248
    * - signoff-run-top
      - failed (2)
-     - 2026-12-23T06:53:25Z
-     - 2026-12-23T07:22:37Z
-     - 0:29:11
-     - 9,503
+     - 2026-12-23T23:45:33Z
+     - 2026-12-23T23:59:37Z
+     - 0:14:04
+     - 2,557
    * - checks
-     - no time record (running, or stopped with the run)
-     - 2026-12-23T06:53:25Z
-     -
-     -
-     -
+     - failed (2)
+     - 2026-12-23T23:45:39Z
+     - 2026-12-24T00:02:20Z
+     - 0:16:41
+     - 1,967
+   * - scan-en-timing
+     - failed (2)
+     - 2026-12-23T23:59:37Z
+     - 2026-12-24T00:15:43Z
+     - 0:16:06
+     - 2,708
    * - all steps, one after another
      -
      -
      -
-     - 10:32:02
-     - 30,616
+     - 4:30:53
+     - 30,856
 
 Done to the run from outside it, as noted in its step folder:
 
-- 2026-12-23 about 03:37Z: the first resumed sitting (on 571e0ca) was stopped within a minute, since it did the lane's steps again after top-clean (fixed in 8071b13); the lane's results were untouched, and lane-place's stamp of the first sitting was put back.
-- 2026-12-23 06:32Z: a sign-off of the top (signoff run --record -j 8) was started in the working checkout on copies of this run's top and lane results, beside this run's steps; with it, the machine's memory reached 48 GB at 06:53 and the kernel killed the ECO lane's router (openroad, 29 GB), so eco-lane failed; it had printed DRT-1231 on u_sequencer/cmac_read_select[282]/SE before.
-- 2026-12-23 07:22Z: signoff-run-top, eco-lane-signoff and eco-top-signoff were stopped from outside the run, to give the cores to that sign-off in the working checkout: signoff-run-top read the power feed points committed for the floorplan before 571e0ca (its ir check found points on no wire), and the ECO sign-offs had no ECO lane to judge.
+- 2026-12-23 23:32Z: the sitting of 37fcc10 was stopped from outside the run once lane-final had ended and been stamped, and resumed (SIGNOFF_RESUME=1) on a68a351, whose top flow delays scan_en at the root of its tree and which adds the hand-off and scan_en steps; lane-views, which had started after lane-final, was stopped with it and run again; lane-outline had ended and was kept.
 
 What each resumed sitting kept and did again, as make signoff logged it:
 
 ::
 
-   stamps of the first sitting's finished steps written on 2026-12-23 at about 03:20Z on its commit 64324c5 by scripts/signoff_stamp.sh of 2c0360c, since that commit wrote none
-   sitting of 2026-12-23T03:37Z on 571e0ca
-   signoff: top-clean ran to its end before, done again: its inputs changed
-   signoff: lane-clean ran to its end before, kept: its inputs are unchanged
-   signoff: lane-synth ran to its end before, done again: top-clean was done again
-   signoff: lane-floorplan ran to its end before, done again: lane-synth was done again
-   signoff: lane-place ran to its end before, done again: lane-floorplan was done again
-   lane-place's stamp of the first sitting put back (the stopped sitting of 03:37Z had removed it with its time record)
-   sitting of 2026-12-23T03:38Z on 8071b13
+   sitting of 2026-12-23T23:32Z on a68a351
    signoff: lane-clean ran before, kept: its inputs are unchanged
-   signoff: top-clean ran before, kept: its inputs are unchanged
+   signoff: top-clean ran before, done again: its inputs changed
    signoff: lane-synth ran before, kept: its inputs are unchanged
+   signoff: top-clean ended: passed, on inputs other than its last passing run's
    signoff: lane-floorplan ran before, kept: its inputs are unchanged
-   signoff: lane-place ran before, done again: its last run did not end with status 0
-   signoff: lane-place ended, inputs same against its last passing run
+   signoff: lane-place ran before, kept: its inputs are unchanged
    signoff: lane-cts ran before, kept: its inputs are unchanged
    signoff: lane-grt ran before, kept: its inputs are unchanged
    signoff: lane-route ran before, kept: its inputs are unchanged
@@ -219,32 +227,23 @@ What each resumed sitting kept and did again, as make signoff logged it:
    signoff: lane-eco-parasitics ran before, kept: its inputs are unchanged
    signoff: lane-route-eco-swap ran before, kept: its inputs are unchanged
    signoff: lane-final ran before, kept: its inputs are unchanged
+   signoff: lane-views ran before, done again: its last run did not end with status 0
    signoff: lane-outline ran before, kept: its inputs are unchanged
-   signoff: lane-views ran before, kept: its inputs are unchanged
-   signoff: signoff-run-lane ran before, done again: its last run did not end with status 0
-   signoff: top-synth ran before, done again: its inputs changed
-   signoff: top-synth ended, inputs changed against its last passing run
-   signoff: top-floorplan ran before, done again: its inputs changed
-   signoff: top-floorplan ended, inputs changed against its last passing run
-   signoff: top-place ran before, done again: its inputs changed
-   signoff: top-place ended, inputs changed against its last passing run
-   signoff: top-cts ran before, done again: its inputs changed
-   signoff: top-cts ended, inputs changed against its last passing run
-   signoff: top-route ran before, done again: its last run did not end with status 0
-   signoff: signoff-run-lane ended, inputs changed against its last passing run
-   signoff: top-route ended, inputs changed against its last passing run
-   signoff: top-final ran before, done again: its last run did not end with status 0
-   signoff: eco-lane ran before, done again: its last run did not end with status 0
-   signoff: top-final ended, inputs changed against its last passing run
-   signoff: eco-lane ended, inputs changed against its last passing run
-   signoff: signoff-run-top ran before, done again: its last run did not end with status 0
-   signoff: eco-lane-views ran before, done again: its last run did not end with status 0
-   signoff: checks ran before, done again: its last run did not end with status 0
-   signoff: eco-lane-views ended, inputs changed against its last passing run
-   signoff: eco-top ran before, done again: its last run did not end with status 0
-   signoff: eco-lane-signoff ran before, done again: its last run did not end with status 0
-   signoff: eco-top ended, inputs changed against its last passing run
-   signoff: eco-top-signoff ran before, done again: its last run did not end with status 0
-   signoff: eco-top-signoff ended, inputs changed against its last passing run
-   signoff: signoff-run-top ended, inputs changed against its last passing run
-   signoff: eco-lane-signoff ended, inputs changed against its last passing run
+   signoff: lane-views ended: passed, with no passing run before
+   signoff: top-synth ended: passed, with no passing run before
+   signoff: top-floorplan ended: passed, with no passing run before
+   signoff: top-place ended: passed, with no passing run before
+   signoff: top-cts ended: failed
+   signoff: top-route ended: failed
+   signoff: eco-lane ended: failed
+   signoff: eco-lane-views ended: failed
+   signoff: top-final ended: failed
+   signoff: eco-top ended: failed
+   signoff: handoff-top ended: failed
+   signoff: eco-lane-signoff ended: failed
+   signoff: signoff-run-top ended: failed
+   signoff: handoff-eco-top ended: failed
+   signoff: checks ended: failed
+   signoff: signoff-run-lane ended: failed
+   signoff: eco-top-signoff ended: failed
+   signoff: scan-en-timing ended: failed
