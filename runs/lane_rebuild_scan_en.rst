@@ -13,7 +13,7 @@ Steps of the run (wall time, peak resident memory): synthesis 3 min 17 s, floorp
 - SLVT-twin ECO: no setup endpoint under the margin, 45 hold endpoints under it, which a swap-only round does not treat.
 - ``make scan-en-timing-lane`` on a copy of the final database (extracted): 7,648 of 7,648 pins that ``scan_en`` drives end timed setup and hold paths; shift setup +1,366.6 ps at SS at ``g_cmac[2].u_cmac/u_product_gate/u_icg/SE`` (behind the 30-stage chain, runs/scan_en_handoff.rst), hold +136.4 ps at SS and +64.5 ps at FF. Before the mend the flow did not see these hold paths at all.
 
-The lane's sign-off inside ``make signoff`` (``signoff-run-lane``, sitting on a68a351, without --record): SIGNOFF FAIL, 20 passed; failed only ``record``, whose figures belong to the lane before (setup slack +0.0087 against -0.0367 ns, timed endpoints 40,066 against 32,418, since the shift mode now times ``scan_en``, exceptions 1 against 2); open, each with its row in signoff/pending: routing (714 router violations), drc (7 markers in the 47 windows drawn: 4 M4.S.2, 2 M5.S.2, 1 V4.S.1-2-3), lvs (81 shorts), slack (setup met, +8.7 ps at SS; hold -24.7 ps at FF on 45 endpoints, -19.9 ps at TT on 29, -10.1 ps at SS on 12, both modes; shift setup +1.367 ns), clocks (clock slew 121.5 ps at TT at ``g_cmac[2].u_cmac/operand_destination[4]/CLK``, 7 of 7,539 pins; mean arrival 363.7 ps at SS, skew 98.4 ps, port skew 57.9 ps), electrical (241 pins over the slew limit at SS, worst 0.575 ns at ``u_regfile/_42815_/A2``). Power 58.1 mW, cell area 10,468 um2, wire 976,128 um, static drop passed. The recorded run from the working checkout follows below.
+The lane's sign-off inside ``make signoff`` (``signoff-run-lane``, sitting on a68a351, without --record): SIGNOFF FAIL, 20 passed; failed only ``record``, whose figures belong to the lane before (setup slack +0.0087 against -0.0367 ns, timed endpoints 40,066 against 32,418, since the shift mode now times ``scan_en``, exceptions 1 against 2); open, each with its row in signoff/pending: routing (714 router violations), drc (7 markers in the 47 windows drawn: 4 M4.S.2, 2 M5.S.2, 1 V4.S.1-2-3), lvs (81 shorts), slack (setup met, +8.7 ps at SS; hold -24.7 ps at FF on 45 endpoints, -19.9 ps at TT on 29, -10.1 ps at SS on 12, both modes; shift setup +1.367 ns), clocks (clock slew 121.5 ps at TT at ``g_cmac[2].u_cmac/operand_destination[4]/CLK``, 7 of 7,539 pins; mean arrival 363.7 ps at SS, skew 98.4 ps, port skew 57.9 ps), electrical (241 pins over the slew limit at SS, worst 0.575 ns at ``u_regfile/_42815_/A2``). Power 58.1 mW, cell area 10,468 um2, wire 976,128 um, static drop passed. ``signoff run signoff/zfp_lane.toml --record -j 6`` from the working checkout at 01141d6 (whose lane inputs equal 37fcc10's), on copies of this run's lane results and views, 00:17 to 01:05 UTC on 2026-12-24: SIGNOFF OPEN, 21 checks passed (lock among them), open routing, drc, lvs, slack, clocks and electrical with the same figures, each with its row in signoff/pending; 13 figures written to runs/signoff.csv.
 
 Picture of the routed lane from its GDS (``flow/common/route_picture.py``): runs/zfp_lane_route_rebuild.png.
 

@@ -1,17 +1,17 @@
 name,figure,value
 zfp_lane,bench_sounding_cycles,7433
-zfp_lane,cell_area_um2,10461.9
+zfp_lane,cell_area_um2,10468
 zfp_lane,core_area_um2,22394.2
 zfp_lane,die_area_um2,22550
 zfp_lane,excepted_endpoints,0
-zfp_lane,exceptions,2
-zfp_lane,hold_slack_ns,-0.020955
+zfp_lane,exceptions,1
+zfp_lane,hold_slack_ns,-0.024725
 zfp_lane,period_ns,1.176
-zfp_lane,power_mw,58.139
-zfp_lane,setup_slack_ns,-0.036679
+zfp_lane,power_mw,58.1433
+zfp_lane,setup_slack_ns,0.008693
 zfp_lane,synth_cells,65276
-zfp_lane,timed_endpoints,32418
-zfp_lane,wire_length_um,975438
+zfp_lane,timed_endpoints,40066
+zfp_lane,wire_length_um,976128
 zfp_top,bench_sounding_cycles,7433
 zfp_top,cell_area_um2,3676.17
 zfp_top,core_area_um2,138920
