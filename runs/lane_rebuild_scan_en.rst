@@ -23,3 +23,5 @@ Top tree step
 The top's tree step (``top-cts``) in the second sitting stopped with ``RSZ-0060`` at 13,980 hold buffers: 2,599 endpoints were under hold before repair, worst -306.9 ps at ``u_map_port.map_rd_data[86]/D`` from ``u_lane3/pre_out_data[86]``. The lane's clock pin is reached at 472.8 ps at SS and the lane's view gives 371.2 ps to the output, while the mapper port's output registers are clocked at 1,193.5 ps (mean of the top's registers 1,076.7 ps at SS, 722.0 ps at FF). By block, on placement parasitics after the ``scan_en`` chain (31 stages, +101.3 ps on the M5 estimate): 549 ``u_dispatch`` D endpoints and 69 SI, 394 ``u_map_port``, 198 ``u_stream_tx``, 139 ``u_feedback``, 101 ``u_stream_rx``, 21 ``u_control`` and the 32 lane scan outputs. Every later step of that sitting failed for want of the tree database, and the ECO lane's step failed earlier, at ``make eco-tree``, since the pivot clamp patch no longer applied to the interface document (mended in 93eba5a).
 
 On a copy of that placed top with the lane's routed views, in the working checkout (``build/top_real``), ``-max_buffer_percent 100`` let the repair end: 18,002 hold buffers, setup -2.73 ps and hold +6.53 ps on placement parasitics (48c356e makes 100 the default). The same copy's global route (``make top-grt``): repair on global-route parasitics from setup -43.48 ps and hold -29.33 ps to +10.30 and +0.87 ps (550 endpoints under hold, 111 buffers), a first fresh route with setup -14.75 ps, the second repair (18 endpoints under hold, 17 buffers, RSZ-0064 on the rest), and a final fresh route with no overflow at 7.07% of the resources, 307,984 um, setup +5.23 ps and hold +2.16 ps.
+
+The same copy's detailed route (``make top-route``, 6 threads, from 00:30 UTC) left 7,907 violations after its first pass, 607 after the eighth, 30 after about the sixteenth and 4 from the 29th to the 33rd, which it had reached at 02:08 UTC; the router had not ended when this was written, and the run, outside ``make signoff``, stops with the session. No final database, hand-off views or sign-off of the new top exist yet.
