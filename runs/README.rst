@@ -411,3 +411,39 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 12 markers in 286 windows, inside the lanes
      - 3,676 (sign-off cell area)
      - top_route_present, top_lane_clock
+   * - lane rebuilt with scan_en timed (make signoff of 37fcc10), recorded sign-off of 2026-12-24
+     - 0ef10ca
+     - GDS, sign-off
+     - +8.7 (sign-off)
+     - -24.7 (sign-off)
+     - 92 global-route overflows (59.49%); 714 detailed-route violations after pass 8
+     - 7 markers in 47 windows
+     - 10,468 (sign-off cell area)
+     - lane_rebuild_scan_en
+   * - top tree step of that make signoff (a68a351)
+     - 0ef10ca
+     - tree step, failed (RSZ-0060 at 13,980 hold buffers)
+     - -73.25 (before repair)
+     - -306.92 (before repair, SS)
+     - 
+     - 
+     - 
+     - lane_rebuild_scan_en
+   * - copy of that placed top with the 100% hold-buffer limit (48c356e), working checkout
+     - 0ef10ca
+     - detailed route, stopped by the session's end at pass 33 (4 violations)
+     - +5.23 (fresh global route)
+     - +2.16 (fresh global route)
+     - 0 global-route overflow (7.07%)
+     - 
+     - 
+     - lane_rebuild_scan_en
+   * - trial lane and top on the lane's tree views (scan_en checks, crossings, hand-off scripts)
+     - 0ef10ca
+     - lane tree, top placement and tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan_en_handoff

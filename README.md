@@ -6,7 +6,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 **Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels have been rebuilt from the committed flow, routed and streamed to GDS, and signed off in both modes at SS, TT and FF with `--record` (runs/final_pass.rst, runs/signoff.csv; figures below are from those runs, made with the flow of commit 2235064, the lane ECO of 69b2112 and the top's sign-off configuration of 5a20075; the recorded runs and their records are in commit 5334c8c). Since then the lane (make signoff of 64324c5, recorded 2026-12-23) and the top (resumed make signoff on 8071b13, recorded 2026-12-23, runs/top_route_present.rst) have been rebuilt and recorded again; the status lines and targets rows name which run each figure comes from. The flow has changed since the 2026-12-21 runs: the lane's repair buffers wires over 100 um, the top's grid has M7 straps every 5.4 um a net (eae7985), and the top's port-skew step buffers early port registers in rounds (0d3ceb5). The lane has since been routed once with its present flow, in the `make signoff` run of commit 64324c5 (675 detailed-route violations after pass 8 against run D's 731, runs/lane_route_present.rst). On that lane's final views the top's fresh global route failed there with 33,740 overflows: the tree's wire repair had left lanes 0 and 3 clocked through 146 um wires (944 ps of slew at FF on global-route parasitics), hold into the lanes missed by up to 128 ps, and the repair's hold buffers filled the rows south of lanes 2 and 3 (runs/top_lane_clock.rst). With a clock buffer at any lane clock pin whose driver is over 20 um away and 12 um channels between the feedback SRAM pairs (571e0ca), the resumed `make signoff` of 2026-12-23 routed the top on that lane with no violation left (runs/top_route_present.rst, picture runs/zfp_top_route_present.png). The figures below are still those of the recorded runs, unless a line says otherwise:
 
-**Rebuild of 2026-12-23 evening.** The build folder of earlier sessions was gone, so every database named in the status lines below the next one no longer exists. The constraints have changed since those runs: the shift mode times `scan_en` as a switching input at both levels and the flow repairs its hold (37fcc10), the lane response crossing names bits 31:16 only (b71e386), the reset crossing also covers the shift mode and the top delays `scan_en` at the root of its tree (fd9b02f, 1a47c40), and the tree step's hold repair may use up to 100% buffers (48c356e). `make signoff` started again from a clean clone of 37fcc10 (runs/signoff_make.rst, runs/lane_rebuild_scan_en.rst): the lane was rebuilt to GDS and recorded (below); the top's tree step of that run stopped on its buffer limit, the run's later steps failed with it, and a copy of its placed top in the working checkout, with the limit of 48c356e, routed globally with no overflow (setup +5.23 ps, hold +2.16 ps on global-route parasitics) and was still in detailed routing when this was written (4 violations left at its 33rd pass at 02:08 UTC on 2026-12-24, against 7,907 after the first); that route is outside `make signoff` and ends with the session, so the top has no final database yet. The hand-off views and `make scan-en-timing` have run only on trial databases (runs/scan_en_handoff.rst). The top's and the ECO revision's lines below are of the databases of earlier sessions.
+**Rebuild of 2026-12-23 evening.** The build folder of earlier sessions was gone, so every database named in the status lines below the next one no longer exists. The constraints have changed since those runs: the shift mode times `scan_en` as a switching input at both levels and the flow repairs its hold (37fcc10), the lane response crossing names bits 31:16 only (b71e386), the reset crossing also covers the shift mode and the top delays `scan_en` at the root of its tree (fd9b02f, 1a47c40), and the tree step's hold repair may use up to 100% buffers (48c356e). `make signoff` started again from a clean clone of 37fcc10 (runs/signoff_make.rst, runs/lane_rebuild_scan_en.rst): the lane was rebuilt to GDS and recorded (below); the top's tree step of that run stopped on its buffer limit, the run's later steps failed with it, and a copy of its placed top in the working checkout, with the limit of 48c356e, routed globally with no overflow (setup +5.23 ps, hold +2.16 ps on global-route parasitics) and was still in detailed routing when this was written (4 violations left at its 33rd pass at 02:08 UTC on 2026-12-24, against 7,907 after the first); that route is outside `make signoff` and ends with the session, so the top has no final database yet. The hand-off views and `make scan-en-timing` have run only on trial databases and on a copy of the rebuilt lane (runs/scan_en_handoff.rst, runs/lane_rebuild_scan_en.rst). The rebuilt lane's picture is runs/zfp_lane_route_rebuild.png; the top picture above and runs/zfp_lane_route_present.png show the layouts of earlier sessions, and the Targets table and own-check rows below still give their figures. The top's and the ECO revision's lines below are of the databases of earlier sessions.
 
 - `zfp_lane` (rebuilt 2026-12-23, recorded 2026-12-24, runs/lane_rebuild_scan_en.rst, runs/signoff.csv): SIGNOFF OPEN, 21 checks pass (lock among them); open: routing (714 router violations after pass 8), drc (7 markers in the windows drawn), lvs (81 shorts), slack (setup met, +8.7 ps at SS; hold -24.7 ps at FF on 45 endpoints), clocks (clock slew 121.5 ps at TT on 7 pins) and electrical (241 pins over the slew limit at SS); every `scan_en` pin timed in shift (hold +64.5 ps at FF). The next line is the lane recorded before the rebuild.
 - `zfp_lane`: SIGNOFF OPEN, every miss in `signoff/pending`. Since 2026-12-23 the recorded lane is the one of the present flow (runs/lane_route_present.rst, runs/signoff.csv): 675 detailed-route violations, 82 LVS shorts, 2 DRC markers in the windows drawn, setup -36.7 ps at SS on 1 endpoint after the SLVT-twin ECO, hold -21.0 ps at FF on 93, 209 pins over the slew limit at SS and 9 clock pins over the clock slew limit at TT; the pending rows give these figures. The lane recorded on 2026-12-21, described in the rest of this line, repeated run D's route exactly (731 detailed-route violations after pass 8, whence 11 DRC markers and 67 LVS shorts in one crowded window). A setup ECO by SLVT twins alone, timed on sign-off's own parasitics (`make lane-route-eco-swap`; 54 cells, no cell moved, no wire changed), took setup at SS from -118.4 ps on 126 endpoints to -64.0 ps on 2. Hold -14.4 ps at FF (65 endpoints), 1,342 pins over the slew limit at SS and 11 clock pins over the clock slew limit at TT stay: they need cells added, and so a route ECO. The route ECO now runs (the blow-ups came from the edit sessions' extraction, runs/route_eco.rst), but on the lane it did not converge and read worse timing, so it was not taken.
