@@ -425,9 +425,9 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - tree step, failed (RSZ-0060 at 13,980 hold buffers)
      - -73.25 (before repair)
      - -306.92 (before repair, SS)
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - lane_rebuild_scan_en
    * - copy of that placed top with the 100% hold-buffer limit (48c356e), working checkout
      - 0ef10ca
@@ -435,15 +435,15 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - +5.23 (fresh global route)
      - +2.16 (fresh global route)
      - 0 global-route overflow (7.07%)
-     - 
-     - 
+     -
+     -
      - lane_rebuild_scan_en
    * - trial lane and top on the lane's tree views (scan_en checks, crossings, hand-off scripts)
      - 0ef10ca
      - lane tree, top placement and tree
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - scan_en_handoff
