@@ -97,13 +97,15 @@ timed-lane-route-eco-swap: timed-lane-eco-parasitics
 timed-lane-final: timed-lane-route-eco-swap
 timed-lane-views timed-lane-outline timed-eco-lane: timed-lane-final
 # Memory, not data: the ECO lane's detailed route (about 30 GB) and the
-# top's (about 18 GB) do not fit side by side in 47 GB. In the run of
+# top's (about 21 GB) do not fit side by side in 47 GB. In the run of
 # 64324c5 the kernel killed the ECO lane's router at 27 GB while the top's
-# route and the lane's sign-off ran, with 47.6 GB in use. So the ECO lane
-# waits for the top's route, and the top's sign-off and the checks, which
-# load the whole top, wait for the ECO lane.
-timed-eco-lane: timed-top-route
-timed-signoff-run-top timed-checks timed-handoff-top: timed-eco-lane
+# route and the lane's sign-off ran, with 47.6 GB in use. So the top's
+# route and the lane's sign-off (about 11 GB) wait for the ECO lane, which
+# runs beside the top's synthesis, placement and tree (under 2 GB each).
+# The ECO lane goes first since the top's route is the longest step after
+# it: the ECO top, its hand-off and the ECO sign-offs then wait only for
+# the top's final stage.
+timed-top-route timed-signoff-run-lane: timed-eco-lane
 timed-top-synth: timed-top-clean timed-lane-views
 timed-top-floorplan: timed-top-synth timed-lane-outline
 timed-top-place: timed-top-floorplan
