@@ -76,7 +76,7 @@ clean:
 ECO_SIGNOFF_TARGETS = eco-lane eco-lane-views eco-top handoff-eco-top eco-lane-signoff eco-top-signoff
 SIGNOFF_STEPS = lane-clean top-clean lane-synth lane-floorplan lane-place lane-cts lane-grt lane-route lane-route-final \
 	lane-eco-parasitics lane-route-eco-swap lane-final \
-	lane-views lane-outline top-synth top-floorplan top-place top-cts top-route top-final handoff-top $(ECO_SIGNOFF_TARGETS) \
+	lane-views lane-outline top-synth top-floorplan top-place top-cts top-grt top-route top-final handoff-top $(ECO_SIGNOFF_TARGETS) \
 	signoff-run-lane signoff-run-top checks scan-en-timing
 SIGNOFF_LOGS = build/signoff_make
 SIGNOFF_RECORD = runs/signoff_make.rst
@@ -101,16 +101,17 @@ timed-lane-views timed-lane-outline timed-eco-lane: timed-lane-final
 # 64324c5 the kernel killed the ECO lane's router at 27 GB while the top's
 # route and the lane's sign-off ran, with 47.6 GB in use. So the top's
 # route and the lane's sign-off (about 11 GB) wait for the ECO lane, which
-# runs beside the top's synthesis, placement and tree (under 2 GB each).
-# The ECO lane goes first since the top's route is the longest step after
-# it: the ECO top, its hand-off and the ECO sign-offs then wait only for
-# the top's final stage.
+# runs beside the top's synthesis, placement, tree and global route (about
+# 3 GB at most). The ECO lane goes first since the top's detailed route is
+# the longest step after it: the ECO top, its hand-off and the ECO
+# sign-offs then wait only for the top's final stage.
 timed-top-route timed-signoff-run-lane: timed-eco-lane
 timed-top-synth: timed-top-clean timed-lane-views
 timed-top-floorplan: timed-top-synth timed-lane-outline
 timed-top-place: timed-top-floorplan
 timed-top-cts: timed-top-place
-timed-top-route: timed-top-cts
+timed-top-grt: timed-top-cts
+timed-top-route: timed-top-grt
 timed-top-final: timed-top-route
 timed-eco-lane-views: timed-eco-lane
 timed-eco-lane-signoff: timed-eco-lane-views

@@ -119,10 +119,17 @@ eco-lane-early: eco-synth
 	$(MAKE) --no-print-directory eco-start ECO_STAGE=$(ECO_EARLY)
 	$(ECO_RUN) FLOW_VARIANT=$(ECO_EARLY) RUN_LOG_NAME_STEM=eco_$(ECO_EARLY) ECO_START=$(ECO_START)/$(ECO_EARLY).odb
 
-# the routed lane: ECO round, then the flow's final report and GDS
+# the routed lane: ECO round, then the flow's final report and GDS. Its
+# detailed route runs on 12 threads and stops after LANE_DRT_PASSES passes,
+# as the lane's own route does: on 4 threads with no pass limit, each of the
+# first passes took 15 to 16 minutes (the make signoff run of 188d0ca), and
+# the router may take up to 64 of them.
+ECO_ROUTE_CORES ?= 12
+eco-lane: ECO_CORES = $(ECO_ROUTE_CORES)
+eco-lane: ECO_DRT_ARGS = DETAILED_ROUTE_ARGS='-droute_end_iter $(LANE_DRT_PASSES)'
 eco-lane: eco-synth
 	$(MAKE) --no-print-directory eco-start ECO_STAGE=6_final
-	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_route ECO_START=$(ECO_START)/6_final.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=eco_route ECO_START=$(ECO_START)/6_final.odb $(ECO_DRT_ARGS)
 	cp $(ECO_START)/6_final.sdc $(ECO_LANE_RESULTS)/6_1_fill.sdc
 	$(ECO_ORFS) WORK_HOME=$(ECO_LANE) do-6_report do-gds
 

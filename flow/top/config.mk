@@ -76,6 +76,18 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW)/pre_detail_place.tcl
 # the tree builder would put them on the lanes' macro tree, and get a clock
 # buffer each afterwards. Timing repair runs in POST_CTS_TCL once the port
 # delays follow the built tree.
+# The tree builder is kept from balancing the register tree against the
+# lanes' own insertion (the min and max clock tree path of their timing
+# views, 222 and 371 ps at SS). With that balancing it put chains of up to
+# 26 BUFx24 delay buffers on the register tree and overshot behind the
+# clock gates: registers were clocked from 104 ps to 1,428 ps at SS (mean
+# 843 ps), hold repair on the tree database added about 19,000 buffers and
+# left -132 ps. Without it, on the same placement, registers are clocked
+# from 105 to 555 ps (mean 384 ps), the lane pins at 287 to 358 ps, and
+# repair met setup (+52.5 ps) and hold (+14.1 ps) with 4,642 hold buffers
+# (runs/top_tree_insertion.rst). The lanes' insertion stays in their views'
+# arcs, so the paths into and out of the lanes are timed and repaired with it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
