@@ -40,7 +40,7 @@ Before design work began, the plan was reviewed by reviewers who had no part in 
    * - R6. Balancing the lane clock pins against top registers breaks hold at the boundary.
      - With each lane pin balanced like a top flop, every lane register is late by the lane's insertion delay, about 200 ps at SS and 100 ps at FF. Dispatch into lane 0's ``tone_in`` and the last spine stage into ``reg_req`` then miss hold by about 86 ps at FF, and mending this at the top takes about 900 hold cells.
      - medium
-     - The lane's insertion is held to at most 200 ps at SS, and the top's tree treats each lane clock pin as a sink carrying that delay from the lane's timing view.
+     - The lane's insertion is held to at most 200 ps at SS, and the top's tree treats each lane clock pin as a sink carrying that delay from the lane's timing view. The design does not do this now: the tree builder's balancing overshot behind the top's clock gates and cost about 19,000 hold buffers, so the top's tree balances the lane pins as plain sinks and hold repair mends the boundary (4,642 hold buffers at the tree step, runs/top_tree_insertion.rst).
      - the flat timing script at FF, reporting top-to-lane and lane-to-lane paths separately
    * - R7. The outline misses 3:1 with lanes of 68 x 168 um.
      - The lanes and the spine set the core height at 176 um, which gives 2.3:1 at the target utilizations. At 3:1 (core about 461 x 154 um) the west region is about 112 x 154 um, and no R0 or MY arrangement of eight 16.72 x 84 um SRAMs fits it.

@@ -591,7 +591,7 @@ Register-file entry groups, pipeline groups and SRAM interfaces are gated throug
 Clock trees
 ~~~~~~~~~~~
 
-Each lane's clock pin is at the middle of its north edge next to the spine. The lane's own tree is held to at most 200 ps of insertion delay at SS. The top's tree treats each lane clock pin as a sink that carries the insertion delay from the lane's timing view, so lane registers and top registers are clocked together. Balanced as a plain sink, the pin would make every lane register late by the lane's insertion (about 100 ps at FF), and the paths from dispatch into lane 0's ``tone_in`` and from the last spine stage into ``reg_req`` would miss hold by about 86 ps. Paths between the top and the lanes and from lane to lane are checked at FF in the flat timing run.
+Each lane's clock pin is at the middle of its north edge next to the spine. The lane's own tree is held to at most 200 ps of insertion delay at SS. The top's tree balances each lane clock pin as a plain sink (``clock_tree_synthesis -no_insertion_delay``), so every lane register is late against the top's registers by the lane's insertion, which the lane's timing view carries in its arcs; the hold misses this leaves on the paths into the lanes (design review R6) are mended by the top's hold repair after the tree. The tree builder's balancing against the views' clock tree path, the first choice of this plan, put chains of delay buffers on the top's register tree and overshot behind its clock gates, which cost about 19,000 hold buffers on the rebuilt lane's views against 4,642 without it (runs/top_tree_insertion.rst). Paths between the top and the lanes and from lane to lane are checked at FF in the flat timing run.
 
 Insertion is counted from the clock's edge at the port, through the SDC's port driver, to each register clock pin, midway between the early and late arrival so that the 5% derates cancel. The lane's limit of 200 ps applies to its latest register. Skew is the latest minus the earliest register of a clock, and the plan sets no limit on it. SRAM clock pins are listed apart and are not counted in either figure. At the top each lane clock pin counts as one sink, whose registers span the pin's arrival plus the shortest to the pin's arrival plus the longest clock tree path of the lane's timing view.
 
