@@ -106,6 +106,11 @@ timed-lane-views timed-lane-outline timed-eco-lane: timed-lane-final
 # the longest step after it: the ECO top, its hand-off and the ECO
 # sign-offs then wait only for the top's final stage.
 timed-top-route timed-signoff-run-lane: timed-eco-lane
+# The ECO lane's sign-off loads the whole lane, as the lane's does (about
+# 11 GB each). In the sitting of 2eee5fc both ran beside the top's detailed
+# route (18 GB) and the kernel killed the router with 43 GB in use, so the
+# two lane sign-offs run one after the other.
+timed-eco-lane-signoff: timed-signoff-run-lane
 timed-top-synth: timed-top-clean timed-lane-views
 timed-top-floorplan: timed-top-synth timed-lane-outline
 timed-top-place: timed-top-floorplan
