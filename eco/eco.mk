@@ -6,25 +6,30 @@ FIRST_RELEASE = 5653b23
 
 .PHONY: eco-tree eco-release eco-bench eco-trace-script eco-trace eco-trace-fault eco-trace-write eco-digest-compare eco-trial-clamp
 
-# patched copies, each with the cases of its own patched model
+# patched copies, each with the cases of its own patched model. Each is
+# made under a temporary name and moved into place only once the patch has
+# applied and its cases are written, because the targets that use a copy
+# take an existing one as it stands: a patch that fails leaves no copy.
 eco-tree:
-	rm -rf $(ECO_TREE)
-	mkdir -p $(ECO_TREE)
-	git archive HEAD | tar -x -C $(ECO_TREE)
-	patch -d $(ECO_TREE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
-	$(MAKE) --no-print-directory -C $(ECO_TREE) cases
+	rm -rf $(ECO_TREE) $(ECO_TREE).partial
+	mkdir -p $(ECO_TREE).partial
+	git archive HEAD | tar -x -C $(ECO_TREE).partial
+	patch -d $(ECO_TREE).partial -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(MAKE) --no-print-directory -C $(ECO_TREE).partial cases
+	mv $(ECO_TREE).partial $(ECO_TREE)
 
 # The release takes today's bench and case generator, so that runs added since
 # are traced on it too. Neither had changed when the release digests were written.
 BENCH_SOURCES = design.json tb tests/trace/zfp_lane_spacing.sv model/zfp_cases.py model/zfp_model.py
 
 eco-release:
-	rm -rf $(ECO_RELEASE)
-	mkdir -p $(ECO_RELEASE)
-	git archive $(FIRST_RELEASE) | tar -x -C $(ECO_RELEASE)
-	git archive HEAD $(BENCH_SOURCES) | tar -x -C $(ECO_RELEASE)
-	patch -d $(ECO_RELEASE) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
-	$(MAKE) --no-print-directory -C $(ECO_RELEASE) cases
+	rm -rf $(ECO_RELEASE) $(ECO_RELEASE).partial
+	mkdir -p $(ECO_RELEASE).partial
+	git archive $(FIRST_RELEASE) | tar -x -C $(ECO_RELEASE).partial
+	git archive HEAD $(BENCH_SOURCES) | tar -x -C $(ECO_RELEASE).partial
+	patch -d $(ECO_RELEASE).partial -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
+	$(MAKE) --no-print-directory -C $(ECO_RELEASE).partial cases
+	mv $(ECO_RELEASE).partial $(ECO_RELEASE)
 
 # function sign-off of the ECO revision
 eco-bench: eco-tree
