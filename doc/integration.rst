@@ -67,19 +67,19 @@ Power
 
 The SoC feeds the block from horizontal M8 VDD and VSS straps at a pitch of 40 um or less, which cross the top's vertical M7 straps. The block's static drop budget is 3% of each rail at the nominal 0.70 V, measured from those crossings: 2.0% in the top's grid and 1.0% inside each lane. Drop in the SoC's grid above M8 is outside the block's budget.
 
-.. list-table:: Power at TT, from the recorded sign-offs of 2026-12-23 with the testbench's workload
+.. list-table:: Power at TT, from the recorded sign-offs of 2026-12-24 with the testbench's workload
    :header-rows: 1
 
    * - Part
      - Power (mW)
-   * - one lane (``zfp_lane``; lane sign-off, runs/lane_route_present.rst)
+   * - one lane (``zfp_lane``; lane sign-off, runs/lane_rebuild_scan_en.rst)
      - 58.1, of which 12 in its six SRAMs (estimate)
-   * - the top's own logic and SRAMs (derived: 288.6 - 4 x 58.1)
-     - about 56, of which 32 in its eight SRAMs (estimate)
-   * - one block (``zfp_top`` with its four lanes; top sign-off, runs/top_route_present.rst)
-     - 288.6 (about 412 mA at 0.70 V)
+   * - the top's own logic and SRAMs (derived: 287.3 - 4 x 58.1)
+     - about 55, of which 32 in its eight SRAMs (estimate)
+   * - one block (``zfp_top`` with its four lanes; top sign-off, runs/top_rebuild.rst)
+     - 287.3 (about 410 mA at 0.70 V)
    * - three blocks (derived)
-     - about 866 (about 1.24 A at 0.70 V)
+     - about 862 (about 1.23 A at 0.70 V)
 
 The top's figure covers the whole block: sign-off counts each lane instance at the lane's own run's power. The SRAM shares rest on typical-only SRAM models and are estimates.
 

@@ -699,14 +699,14 @@ Lanes strap on M5 and M6 and the top on M6 and M7. The top's vertical M7 straps 
 
 For the static drop the SoC's M8 straps are taken as horizontal lines above the top's core, VDD at 20 + 40k um and VSS at 40 + 40k um from the core's lower edge (k = 0, 1, 2 and so on, up to the core's upper edge). The top is fed at every point where such a line crosses an M7 strap of its net inside the core. A lane is fed at every crossing of a top M7 strap with one of its M6 straps of the same net, where each strap spans the other's whole width. The lane is signed off with the points of ``u_lane0``, the westmost lane. The other lanes see the same M6 rows under M7 straps shifted by the lane spacing modulo the M7 pitch, so their number of points can differ by one strap. Feed points are given in each level's own die coordinates, and ``make power-sources`` writes them from the two floorplan databases.
 
-.. list-table:: Power at TT, from the recorded sign-offs of 2026-12-23 with the testbench's workload
+.. list-table:: Power at TT, from the recorded sign-offs of 2026-12-24 with the testbench's workload
    :header-rows: 1
 
    * - Part
      - Logic (mW)
      - SRAM (mW, estimate)
      - Total (mW)
-   * - one lane (lane sign-off, runs/lane_route_present.rst)
+   * - one lane (lane sign-off, runs/lane_rebuild_scan_en.rst)
      - 46.1
      - 6 x 2 = 12
      - 58.1
@@ -715,17 +715,17 @@ For the static drop the SoC's M8 straps are taken as horizontal lines above the 
      - 48
      - 232.6
    * - top's own (derived: block - four lanes)
-     - about 24
+     - about 23
      - 8 x 4 = 32
-     - about 56
-   * - block, ``zfp_top`` with its four lanes (top sign-off, runs/top_route_present.rst)
-     - 208.6
+     - about 55
+   * - block, ``zfp_top`` with its four lanes (top sign-off, runs/top_rebuild.rst)
+     - 207.3
      - 80
-     - 288.6, about 412 mA at 0.70 V
+     - 287.3, about 410 mA at 0.70 V
    * - three blocks (derived)
      -
      -
-     - about 866
+     - about 862
 
 The top's recorded figure covers the whole block, since sign-off counts each lane instance at the lane's own run's power. The SRAM figures are 2 mW per ``fakeregfile_128x64`` and 4 mW per ``fakeram_256x128``. They rest on typical-only SRAM models, so the SRAM power and the drop computed from it are estimates. The activity for logic power comes from the testbench's workload run.
 

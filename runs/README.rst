@@ -447,3 +447,39 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - scan_en_handoff
+   * - top tree trials on the placed top of the 188d0ca sitting: stock tree, -delay_buffer_derate 0.5, -no_insertion_delay
+     - 0ef10ca
+     - tree step
+     - -12.74 stock, +52.51 without the balancing (after repair, SS)
+     - -132.49 stock, +14.09 without (after repair, estimate)
+     -
+     -
+     -
+     - top_tree_insertion
+   * - top of make signoff, sittings of 2eee5fc and 7291407, tree without the lanes' insertion balancing
+     - 0ef10ca
+     - final, GDS merged
+     - +105.4 (sign-off, SS)
+     - -1.2 (sign-off)
+     - 0 global-route overflow; 0 router violations after pass 6
+     - 2 markers in 286 windows (the lane's own)
+     - 2,769.7 (sign-off cell area)
+     - top_rebuild
+   * - ECO lane of make signoff, sitting of 2eee5fc (12 threads, 8 passes, one DRT-1231 restart)
+     - 0ef10ca + pivot clamp
+     - final, GDS
+     - -85.6 (sign-off, SS)
+     - -24.9 (sign-off)
+     - 1,951 router violations after pass 8
+     - 12 markers in 47 windows
+     -
+     - eco_route_rebuild
+   * - ECO top of make signoff (base top with the ECO lane's GDS and views)
+     - 0ef10ca + pivot clamp
+     - final, GDS merged
+     - see eco_route_rebuild
+     - see eco_route_rebuild
+     -
+     -
+     -
+     - eco_route_rebuild

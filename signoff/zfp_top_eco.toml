@@ -70,3 +70,11 @@ hold = { scan_en = 0 }
 ports = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]"]
 stage = "layout"
 reason = "the top's own chains are stitched after global placement"
+
+# lane scan inputs in the functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_lane*.scan_in"]
+modes = ["func"]
+reason = "the functional SDC cuts scan_in to the lanes' scan_in pins (constraints/zfp_top_func.sdc, lane scan inputs): with scan_en held at 0 they reach only SI pins of scan flops whose mux takes D, so nothing crosses into core_clk; proof on the ECO lane's netlist by make scan-in-proof LANE_OUT=build/eco/lane/results/asap7/zfp_lane/base, which fails on a netlist where a scan input reaches a D pin (make scan-in-proof-fault)"
