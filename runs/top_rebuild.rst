@@ -43,4 +43,4 @@ Three placements of the top on the same inputs (the copy built in the working ch
 Sign-off
 --------
 
-Given in runs/signoff.csv and the README, from the recorded run on this database.
+``signoff-run-top`` in the sitting of 7291407: SIGNOFF FAIL, 23 passed, failed only record (its figures differ from the top recorded before: setup +0.105 against -0.076 ns, hold -0.0012 against -0.089 ns, cell area 2,769.7 against 3,676.2 um2, exceptions 18 against 19). Recorded: ``signoff run signoff/zfp_top.toml --record -j 6`` from the working checkout at 7291407 with the pending rows of 184456b, 06:41 to 07:26 UTC: SIGNOFF OPEN, 24 passed (lock among them), open drc (2 M4.S.2 at (412.51, 96.16) um, lane 2's own marker), slack (hold -1.2 ps at FF from ``scan_in[7]``), clocks (port skew 93.4 ps at SS, clock slew 121.7 ps at TT on 33 pins), electrical (slew 0.345 ns at SS on 4 pins; ``scan_in[0]`` meets logic with no buffer) and levels; power 287.3 mW, routing, lvs, ir and crossings passed.
