@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 export TMPDIR := /tmp
 
-.PHONY: all ci bench bench-top bench-lane mutants early top-early trace trace-fault clean \
+.PHONY: all ci bench bench-top bench-lane mutants early top-early trace trace-fault rules-check clean \
 	signoff signoff-record signoff-run-lane signoff-run-top lane-outline
 
 all: ci
@@ -35,6 +35,20 @@ trace:
 trace-fault:
 	! python3 scripts/lane_trace.py check tests/trace/base.digests --corrupt
 
+# The own spacing deck (rules/short_edge_spacing.drc, one of sign-off's own
+# decks at every level) must mark each gap of a drawn bad case that the
+# flow's deck drops, the legal gap there excepted, and nothing in the kit's
+# own cells.
+rules-check:
+	mkdir -p build/rules
+	python3 tests/rules/cases.py build/rules
+	klayout -b -r rules/short_edge_spacing.drc -rd input=$(CURDIR)/build/rules/bad.gds -rd top_cell=BAD \
+		-rd report=$(CURDIR)/build/rules/bad.lyrdb
+	python3 scripts/lyrdb_count.py build/rules/bad.lyrdb M2.S.1=1 M3.S.1=1
+	klayout -b -r rules/short_edge_spacing.drc -rd input=$(CURDIR)/build/rules/cells.gds -rd top_cell=CELLS \
+		-rd report=$(CURDIR)/build/rules/cells.lyrdb
+	python3 scripts/lyrdb_count.py build/rules/cells.lyrdb
+
 # constraints and taps of each level before routing
 early: lane-early top-early
 
@@ -54,7 +68,7 @@ top-early: top-synth
 # lane's placement (which the early checks wait for) and the mutants, come
 # first.
 ci: LANE_STAGE = 3_place
-ci: lane-place mutants model-check bench coverage trace trace-fault early
+ci: lane-place mutants model-check bench coverage trace trace-fault rules-check early
 
 clean:
 	rm -rf build/*

@@ -19,6 +19,12 @@ synth = "build/lane/results/asap7/zfp_lane/base/1_2_yosys.v"
 odb = "build/lane/results/asap7/zfp_lane/base/$stage.odb"
 gds = "build/lane/results/asap7/zfp_lane/base/6_final.gds"
 
+# The flow's deck drops a gap under 18 nm on M1 to M3 when one of its edges
+# is short; this own deck measures every such gap over the whole layout
+# (rules/short_edge_spacing.drc).
+[decks]
+own = ["rules/short_edge_spacing.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfp_lane_func.sdc"]

@@ -29,6 +29,12 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_regs.request_clear_clamped$_DFF_P_", "u_regs.sticky_clamped$_SDFF_PN0_", "hold14245", "u_regs._358_", "u_rsqrt._3171_", "u_rsqrt._3172_", "u_rsqrt._3173_", "u_rsqrt._3175_", "u_rsqrt._3176_", "u_rsqrt._3177_", "u_rsqrt._3178_", "u_rsqrt._3179_", "u_rsqrt._3180_", "u_rsqrt._3183_", "u_rsqrt._3184_", "u_rsqrt._3185_", "u_rsqrt._3186_", "u_rsqrt._3187_", "u_rsqrt._3188_", "u_rsqrt._3189_", "u_rsqrt._3200_", "u_rsqrt._3201_", "u_rsqrt._3202_", "u_rsqrt._3203_", "u_rsqrt._3204_", "u_rsqrt._3205_", "u_rsqrt._3206_", "u_rsqrt._3207_", "u_rsqrt._3208_", "u_rsqrt._3209_", "u_rsqrt._3210_", "u_rsqrt._3211_", "u_rsqrt._3212_", "u_rsqrt._3213_", "u_rsqrt._3214_", "u_rsqrt._3215_", "u_rsqrt._3216_", "u_rsqrt._3777_", "u_rsqrt._3778_", "u_rsqrt._3785_", "u_rsqrt._3786_", "u_rsqrt._3788_"]
 reason = "the pivot clamp is a functional ECO on the routed lane"
 
+# The flow's deck drops a gap under 18 nm on M1 to M3 when one of its edges
+# is short; this own deck measures every such gap over the whole layout
+# (rules/short_edge_spacing.drc).
+[decks]
+own = ["rules/short_edge_spacing.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfp_lane_func.sdc"]

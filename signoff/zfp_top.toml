@@ -10,6 +10,12 @@ synth = "build/top/results/asap7/zfp_top/base/1_2_yosys.v"
 odb = "build/top/results/asap7/zfp_top/base/$stage.odb"
 gds = "build/top/results/asap7/zfp_top/base/6_final.gds"
 
+# The flow's deck drops a gap under 18 nm on M1 to M3 when one of its edges
+# is short; this own deck measures every such gap over the whole layout
+# (rules/short_edge_spacing.drc).
+[decks]
+own = ["rules/short_edge_spacing.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zfp_top_func.sdc"]
