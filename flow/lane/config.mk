@@ -61,13 +61,6 @@ export PLACE_DENSITY = 0.54
 # flow/lane/macros.tcl
 export LANE_PIN_BAND_DENSITY ?= 0.40
 export PRE_GLOBAL_PLACE_TCL = $(LANE_FLOW)/pre_global_place.tcl
-# One empty site on each side of every cell in detailed placement. With the
-# cells abutted, the router's last passes left their violations on the pins
-# of the register file's densest windows, mostly end-of-line keep-outs,
-# shorts and spacing on M2 and M3 (runs/lane_route_present.rst). The pad
-# keeps the cells' edge pins apart; the flow's tree stage and the lane's own
-# repair (flow/lane/grt_repair.tcl) legalize with it too.
-export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/post_detail_place.tcl
 

@@ -29,8 +29,6 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(LANE_HOLD_BUFF
   utl::warn FLW 936 "grt_repair: hold repair stopped: $message"
 }
 global_connect
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -global_routing
