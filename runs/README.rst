@@ -483,3 +483,12 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      -
      -
      - eco_route_rebuild
+   * - lane with one empty site beside every cell in detailed placement (fd5c6c9, working checkout, 2026-12-25), reverted
+     - 0ef10ca
+     - GDS, sign-off without --record
+     - +24.6 (sign-off)
+     - -41.2 (sign-off)
+     - 106 global-route overflows (60.22%); 924 detailed-route violations after pass 8
+     - 16 markers in 47 windows; own deck 211 (whole lane)
+     - 10,378 (sign-off cell area)
+     - short_edge_spacing
