@@ -492,3 +492,12 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 16 markers in 47 windows; own deck 211 (whole lane)
      - 10,378 (sign-off cell area)
      - short_edge_spacing
+   * - top on that padded lane (working checkout at fd5c6c9, 2026-12-25), trial
+     - 0ef10ca
+     - final, GDS merged, sign-off without --record
+     - +114.3 (sign-off, SS)
+     - -59.5 (sign-off)
+     - 0 global-route overflow (5.89%); 0 router violations
+     - 6 M5.S.2 and 3 V4.S.1-2-3 in 286 windows, inside lanes 2 and 3; own deck the lane's 211, none in the top's shapes
+     - 2,809.9 (sign-off cell area)
+     - short_edge_spacing

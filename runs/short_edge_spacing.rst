@@ -35,6 +35,18 @@ Every own marker lies where the router left a violation (below), so the fault is
 
 The top was built on that lane in the same checkout (``make top-place``, ``top-cts``, ``top-grt``, ``top-route``, ``top-final``, 15:21 to 16:27 UTC; its detailed route ended with no violation). The own deck on its GDS (``klayout -b -r rules/short_edge_spacing.drc`` with top_cell=zfp_top, 6 min 35 s): the same 211 markers, all in the cell ``zfp_lane`` (so at 844 places of the top, 211 in each lane), and none in the top's own shapes or where the top's wires meet a lane's. Its sign-off, ``signoff run signoff/zfp_top.toml -j 8 --out build/signoff/top_pad`` (no --record), 16:27 to 17:20 UTC: SIGNOFF FAIL, 24 passed; failed only record (hold -59.5 ps against the recorded -1.2 ps); open drc, slack (hold -59.5 ps at FF in shift from ``scan_in[29]`` to ``u_lane2/scan_in[5]``, 38 endpoints), clocks (port skew 93.4 ps at SS, clock slew 65.5 ps at TT on 17 pins), electrical (slew 0.496 ns at SS on 10 pins; ``scan_in[0]`` and ``scan_in[3]`` unbuffered) and levels; routing and lvs pass. drc: the own deck's 2, 20 and 189 markers, all in ``zfp_lane``; in the flow deck's 286 of 1,430 windows 6 M5.S.2 and 3 V4.S.1-2-3 markers, at (530.12, 110.72), (460.96, 97.62) and (578.99, 97.62) um among others, that is lane 3 at (4.28, 106.50) and lanes 2 and 3 at (53.15, 93.40) um, where the lane's router left violations. This top is a trial on the reverted lane; its other figures are not taken.
 
+The tools' own lines (``5_2_route.log`` of the lane and of the top, and the last line of each sign-off)::
+
+   lane  [INFO DRT-0199]   Number of violations = 924.
+   lane  Total wire length = 987183 um.
+   lane  [INFO DRT-0267] cpu time = 15:40:57, elapsed time = 01:32:19, memory = 22242.32 (MB), peak = 31116.25 (MB)
+   top   [INFO DRT-0199]   Number of violations = 0.
+   top   [INFO DRT-0267] cpu time = 03:45:32, elapsed time = 00:41:08, memory = 16178.26 (MB), peak = 18081.47 (MB)
+   SIGNOFF OPEN zfp_lane (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF FAIL zfp_top (not signed off): 24 passed; failed: record; open: drc, slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+The own deck's counts above were read with ``python3 scripts/lyrdb_count.py --list``. No picture of the trial's layout was committed: it is reverted, and the pictures in runs/ stay those of the recorded layouts, which the flow builds again.
+
 The pad made the route worse, and fd5c6c9 is reverted (9f32ebb): the flow again builds the recorded lane. A likely reason, not checked, is that the pad adds no track where the router fails, whose demand is the same register-file wires, while the spread lengthens them.
 
 The flow's deck over the whole lane (``klayout -zz -r asap7.lydrc`` on the GDS, threads(8) in the deck) was started once at 15:15 UTC and stopped at 16:04: it had spent over 20 minutes on one front-end rule (line 186, gate and active) on a single thread at 9.8 GB. A whole-die run of it does not fit a session, which is why sign-off draws windows; the router's own report (``routing`` in sign-off, the whole die) and the own deck (the whole die) stand for it.

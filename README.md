@@ -10,7 +10,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 - `zfp_top`: SIGNOFF OPEN, 24 checks pass (lock among them), recorded. Open: slack (setup met at every corner, +105.4 ps at SS; hold -1.2 ps at FF on one scan input path), clocks (port skew 93.4 ps at SS against 58.8 ps, 3 of 403 port registers; clock slew 121.7 ps at TT on 33 pins), electrical (slew 0.345 ns at SS on 4 pins; `scan_in[0]` reaches a scan flop with no port buffer), drc (2 markers, the lane's own marker in lane 2) and levels (the lane is OPEN). Routing (no router violation), lvs, ir, crossings, bench, coverage and mutants pass. The run's own `signoff-run-top` failed only its record check (its figures differ from the top recorded before) with the same open items. The top's tree no longer balances the lane pins against the lanes' insertion (runs/top_tree_insertion.rst): 4,758 hold buffers at the tree step where the stock balancing needed about 19,000 and left -132 ps.
 - `zfp_lane_eco`: SIGNOFF OPEN, 21 checks pass, recorded (from the patched copy, where the lock check has no lock to compare and is not applicable). Open: routing (963 rule violations and 313 shorts; the router left 1,951 after a DRT-1231 restart), drc (12 markers), lvs (102 shorts), slack (setup -85.6 ps at SS on the clamp's new register read; hold -24.9 ps at FF as in the lane), clocks (as in the lane) and electrical (slew 1.26 ns at SS at an ECO cell, 338 pins over). frozen, bench, coverage, mutants, equiv and crossings pass. In the run's own `eco-lane-signoff`, frozen failed on one removed hold buffer missing from the except list, which `make eco-frozen-except` writes from the ECO's report; the recorded run has the list written again.
 - `zfp_top_eco`: SIGNOFF OPEN, 22 checks pass, recorded. Open as the base top: slack, clocks, electrical; drc (besides the lane's own markers, 1,855 M4.AUX.3, 17,084 M4.S.1 and 33,296 M4.W.3 markers at lane edges that the base top does not have, cause not found, with the same gds/cells difference as lvs) and levels (the ECO lane is OPEN); and lvs, whose gds/cells item reads that `zfp_lane` is not drawn as in its library, cause not found (signoff/pending). The run's own `eco-top-signoff` also failed crossings, since the ECO configuration lacked the base's entry for the lanes' scan inputs; the entry is added, with the scan-input proof run on the ECO lane's netlist, and the recorded run passes crossings.
-- Spacing at short edges: the lane's and the top's GDS break the kit's M1 to M3 spacing (gaps under 18 nm), M4 and V5 rules wherever the lane's detailed route was left with violations, and the top's markers of this kind lie inside its lanes (runs/short_edge_spacing.rst). The flow's deck drops a gap that touches a short edge, and sign-off draws a sample of its windows on dies this large, so the recorded sign-offs above do not show them. Each level's sign-off now also runs the own deck `rules/short_edge_spacing.drc` (every gap under 18 nm on M1 to M3, the whole layout); the recorded runs predate it. On a lane built with padded cells (a trial, reverted, since its router left 924 violations against 714) it found 2 M1, 20 M2 and 189 M3 gaps, every one at a router violation; on the recorded lane it has not run, since that build was gone. They stay open under each level's drc in `signoff/pending` until the lane's route is clean.
+- Spacing at short edges: the lane's and the top's GDS break the kit's M1 to M3 spacing (gaps under 18 nm), M4 and V5 rules wherever the lane's detailed route was left with violations, and the top's markers of this kind lie inside its lanes (runs/short_edge_spacing.rst). The flow's deck drops a gap that touches a short edge, and sign-off draws a sample of its windows on dies this large, so the recorded sign-offs above do not show them. Each level's sign-off now also runs the own deck `rules/short_edge_spacing.drc` (every gap under 18 nm on M1 to M3, the whole layout); the recorded runs predate it. On a lane built with padded cells (a trial, reverted, since its router left 924 violations against 714) it found 2 M1, 20 M2 and 189 M3 gaps, every one at a router violation; on the recorded lane it has not run, since that build was gone. They stay open under each level's drc in `signoff/pending` until the lane's route is clean. That trial lane and a top built on it (2026-12-25, runs/short_edge_spacing.rst) are the newest runs, but no figure in this README or in Targets comes from them.
 - Hand-off views: `make handoff-top` in the run wrote the block's LEF and timing views at SS and FF from the final database and the SDC of each mode, and `check_handoff.py` passed (both SDCs load in plain `sta`: 2 clocks, 368 input and 920 output delay lines each). `make handoff-eco-top` did the same for the ECO revision and passed too. These are the first hand-off views written from final databases.
 - `make scan-en-timing` in the run: every pin that `scan_en` drives ends a timed setup and hold path from the port in the shift mode, on both levels of both revisions (lane 7,648 pins, ECO lane 7,650, top 3,093 and ECO top 3,093); worst shift hold +64.4 ps at FF in the lane and +105.4 ps at FF at the top, setup over 1.1 ns everywhere: PASS.
 - The project's own checks (`make checks` in the run): scan shift through all 8 lane and 40 top chains, the scan-input proof, four-state reset, coverage, channels, outline, SLVT share, east latency and lane trace pass; the lane's clock insertion (421.6 ps against 200) fails, and flat timing fails on the hold misses given under Targets; each check's fault twin fails as it must. The step's status is 2 for those two failures.
@@ -88,4 +88,4 @@ Every check that fails stands in `signoff/pending` with its figure. The main ope
 - `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
 - The static-IR feed points (`signoff/zfp_top.sources.toml`, `signoff/zfp_lane.sources.toml`) are generated from the floorplan databases by `make power-sources` and committed; `make signoff` does not write them again, so a floorplan change needs that target and a commit first. The lane's feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
 - `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`, and the choice between placement estimates and extraction by database name is written four times (`flow/lane/write_views.tcl`, `flow/handoff/block_views.tcl`, `flow/handoff/write_sdc.tcl`, `tests/scan_en/scan_en_timing.tcl`); shared procedures in `flow/common` are left for the next lane layout run, since `flow/common` is in the lane steps' stamps.
-- CI: the last CI run on record passed in 1,319 s, over its 20-minute aim; `make rules-check` took 6.5 s alone here.
+- CI: the last CI run on record passed in 1,319 s, over its 20-minute aim; `make rules-check` took 6.5 s alone (working checkout at ef0660c, 2026-12-25); CI has not run since it was added.
