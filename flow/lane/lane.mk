@@ -75,15 +75,21 @@ lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 # flow's route target would route globally again whenever
 # flow/lane/pre_global_route.tcl is newer than the database, so its later
 # steps are called one by one.
-# The router is stopped after LANE_DRT_PASSES passes: on the earlier
-# placement its passes took 29, 32, 30, 27, 17, 13, 12 and 11 minutes on 12
-# threads and 14 passes left 449 violations after four and a half hours
-# (runs/lane_route.rst), more than a session can hold beside the rest of the
-# flow. What the last pass leaves goes to sign-off's drc and is listed there.
-# Antenna repair reroutes once at most, for the same reason.
+# The lane's own route stops after LANE_ROUTE_PASSES passes (the router
+# itself stops at the first pass that leaves no violation). Stopped after 8,
+# the route of the present placement still lost a fifth to a third of its
+# violations with each pass, in 3 to 5 minutes a pass on 12 threads, and
+# left 714 of them (runs/short_edge_spacing.rst); they break the kit's
+# spacing rules in the GDS. On an earlier placement 14 passes ran four and a
+# half hours (runs/lane_route.rst).
+# LANE_DRT_PASSES bounds the routes that start from a routed lane (more
+# passes, the timing ECO's route and the ECO lane's route).
+# What the last pass leaves goes to sign-off's drc and is listed there.
+# Antenna repair reroutes once at most.
+LANE_ROUTE_PASSES ?= 32
 LANE_DRT_PASSES ?= 8
 lane-route: lane-grt
-	$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_PASSES) MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
+	$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_ROUTE_PASSES) MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
 		do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # more passes of the router on the routed lane, from its wires, then fill
@@ -92,7 +98,7 @@ lane-route: lane-grt
 LANE_DRT_MORE_PASSES ?= 64
 lane-route-more:
 	$(LANE_ORFS) NUM_CORES=12 run RUN_SCRIPT=$(CURDIR)/flow/lane/route_more.tcl RUN_LOG_NAME_STEM=5_2_route_more \
-		LANE_DRT_MORE_PASSES=$(LANE_DRT_MORE_PASSES) LANE_DRT_DONE_PASSES=$(LANE_DRT_PASSES)
+		LANE_DRT_MORE_PASSES=$(LANE_DRT_MORE_PASSES) LANE_DRT_DONE_PASSES=$(LANE_ROUTE_PASSES)
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # timing ECO on the routed lane, see flow/common/route_eco.mk

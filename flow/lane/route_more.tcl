@@ -1,5 +1,5 @@
 # More passes of the detailed router on a routed lane that still has
-# violations (LANE_DRT_PASSES stops the flow's route early, see
+# violations (LANE_ROUTE_PASSES stops the flow's route, see
 # flow/lane/lane.mk). The router starts from the wires in the database and
 # the guides stored with them, and works on what is left. The result
 # replaces 5_2_route.odb; the database it started from is kept as
