@@ -125,10 +125,11 @@ eco-lane-early: eco-synth
 	$(ECO_RUN) FLOW_VARIANT=$(ECO_EARLY) RUN_LOG_NAME_STEM=eco_$(ECO_EARLY) ECO_START=$(ECO_START)/$(ECO_EARLY).odb
 
 # the routed lane: ECO round, then the flow's final report and GDS. Its
-# detailed route runs on 12 threads and stops after LANE_DRT_PASSES passes,
-# as the lane's own route does: on 4 threads with no pass limit, each of the
-# first passes took 15 to 16 minutes (the make signoff run of 188d0ca), and
-# the router may take up to 64 of them.
+# detailed route runs on 12 threads and stops after LANE_DRT_PASSES (8)
+# passes: on 4 threads with no pass limit, each of the first passes took 15
+# to 16 minutes (the make signoff run of 188d0ca), and the router may take
+# up to 64 of them. Since 1375f86 the lane's own route runs to pass 32
+# (LANE_ROUTE_PASSES); the ECO lane has not been built on such a lane.
 ECO_ROUTE_CORES ?= 12
 eco-lane: ECO_CORES = $(ECO_ROUTE_CORES)
 eco-lane: ECO_DRT_ARGS = DETAILED_ROUTE_ARGS='-droute_end_iter $(LANE_DRT_PASSES)'

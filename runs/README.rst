@@ -501,3 +501,21 @@ Each row is one run of a level's flow. Slack is at the corner named, with the 5%
      - 6 M5.S.2 and 3 V4.S.1-2-3 in 286 windows, inside lanes 2 and 3; own deck the lane's 211, none in the top's shapes
      - 2,809.9 (sign-off cell area)
      - short_edge_spacing
+   * - lane routed to pass 32 (1375f86, working checkout, 2026-12-25)
+     - 0ef10ca
+     - GDS, sign-off recorded
+     - +7.0 (sign-off)
+     - -26.5 (sign-off)
+     - 92 global-route overflows (59.49%); 6 detailed-route violations after pass 32 (714 after pass 8)
+     - 0 markers in 47 windows; own deck 8 M3.S.1 (whole lane)
+     - 10,468 (sign-off cell area)
+     - lane_route_passes
+   * - top on that lane (working checkout at 76257f9, 2026-12-25)
+     - 0ef10ca
+     - final, GDS merged, sign-off's drc alone (--seed 1)
+     -
+     -
+     - 0 router violations
+     - own deck the lane's 8 M3.S.1 in the cell zfp_lane, none in the top's shapes
+     -
+     - lane_route_passes

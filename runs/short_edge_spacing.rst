@@ -47,11 +47,11 @@ The tools' own lines (``5_2_route.log`` of the lane and of the top, and the last
 
 The own deck's counts above were read with ``python3 scripts/lyrdb_count.py --list``. No picture of the trial's layout was committed: it is reverted, and the pictures in runs/ stay those of the recorded layouts, which the flow builds again.
 
-The pad made the route worse, and fd5c6c9 is reverted (9f32ebb): the flow again builds the recorded lane. A likely reason, not checked, is that the pad adds no track where the router fails, whose demand is the same register-file wires, while the spread lengthens them.
+The pad made the route worse, and fd5c6c9 is reverted (9f32ebb): the flow again places the lane as before the trial (its route now runs to pass 32, runs/lane_route_passes.rst). A likely reason, not checked, is that the pad adds no track where the router fails, whose demand is the same register-file wires, while the spread lengthens them.
 
 The flow's deck over the whole lane (``klayout -zz -r asap7.lydrc`` on the GDS, threads(8) in the deck) was started once at 15:15 UTC and stopped at 16:04: it had spent over 20 minutes on one front-end rule (line 186, gate and active) on a single thread at 9.8 GB. A whole-die run of it does not fit a session, which is why sign-off draws windows; the router's own report (``routing`` in sign-off, the whole die) and the own deck (the whole die) stand for it.
 
 What stays open
 ---------------
 
-The lane's GDS breaks the kit's spacing rules wherever its detailed route is left with violations, and the top's GDS breaks them inside each lane. Attempts at a route without violations so far: a partial placement blockage over the SRAM pin band (runs/lane_route.rst, 731 left), global placement without the routability mode (runs/lane_routability.rst, 9,047 left), more router passes on the routed wires (``make lane-route-more``, 728 of 731 kept, then DRT-1231; 449 after 14 passes in runs/lane_route.rst), and the padding above (924 left). The recorded lane keeps 714 router violations and 81 shorts; the own deck's count on it was not measured in this session, since its build was gone; on the padded lane it found 211 gaps, all at router violations.
+Attempts at a route without violations: a partial placement blockage over the SRAM pin band (runs/lane_route.rst, 731 left), global placement without the routability mode (runs/lane_routability.rst, 9,047 left), more router passes on the routed wires (``make lane-route-more``, 728 of 731 kept, then DRT-1231; 449 after 14 passes in runs/lane_route.rst), the padding above (924 left), the lane's route run to pass 32 (1375f86, 6 left) and a route of those six nets alone (a trial, 6 kept); the last two are in runs/lane_route_passes.rst. The lane that the flow now builds keeps 6 router violations, all on M3 beside supply via stacks, and the own deck marks 8 M3.S.1 gaps there; the top built on it shows the same 8 in the cell ``zfp_lane``, so in each lane, and none in the top's own shapes. They stay open under each level's drc in signoff/pending.

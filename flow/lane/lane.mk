@@ -20,7 +20,7 @@ LANE_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 LANE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef)
 
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-eco lane-route-eco-edit lane-route-eco-route lane-route-eco-swap lane-eco-parasitics lane-route-final lane-final lane-gds-names lane-report lane-picture \
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-cts lane-cts-trial lane-grt lane-route lane-route-more lane-route-repair lane-route-eco lane-route-eco-edit lane-route-eco-route lane-route-eco-swap lane-eco-parasitics lane-route-final lane-final lane-gds-names lane-report lane-picture \
 	lane-views lane-early lane-signoff lane-clean lane-route-picture
 
 lane-synth:
@@ -101,6 +101,19 @@ lane-route-more:
 		LANE_DRT_MORE_PASSES=$(LANE_DRT_MORE_PASSES) LANE_DRT_DONE_PASSES=$(LANE_ROUTE_PASSES)
 	$(LANE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# The nets of the violations that the lane's route left, routed again alone
+# on its routed database (flow/lane/route_repair.tcl), written beside it as
+# 5_2_route_repaired.odb with its report; not a step of the flow. On the
+# route of 1375f86 (6 violations, all M3 beside the supply's via stacks) its
+# passes read 238, 42, 24, 16, 16, 6 and 6, and it was stopped in pass 7
+# (runs/lane_route_passes.rst).
+LANE_REPAIR_PASSES ?= 16
+lane-route-repair:
+	$(LANE_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(CURDIR)/flow/lane/route_repair.tcl RUN_LOG_NAME_STEM=5_2_route_repair \
+		LANE_ROOT_DIR=$(CURDIR) LANE_REPAIR_IN=5_2_route.odb LANE_REPAIR_REPORT=$(LANE_REPORTS)/5_route_drc.rpt \
+		LANE_REPAIR_OUT=$(LANE_RESULTS)/5_2_route_repaired.odb LANE_REPAIR_DRC=$(LANE_REPORTS)/5_route_drc_repaired.rpt \
+		LANE_REPAIR_PASSES=$(LANE_REPAIR_PASSES)
+
 # timing ECO on the routed lane, see flow/common/route_eco.mk
 lane-route-eco: lane-route-eco-edit lane-route-eco-route
 
@@ -108,9 +121,8 @@ lane-route-eco-edit:
 	$(call ROUTE_ECO_EDIT,$(LANE_ORFS) NUM_CORES=4,$(LANE_RESULTS),$(LANE_REPORTS),lane,$(LANE_ECO_SPEF))
 
 # nets routed again from scratch in the incremental route (DRT-1231); the
-# router stops after as many passes as the lane's own route, since the
-# violations that route left in the crowded window are still there and
-# would keep it going to its 64th pass
+# router stops after LANE_DRT_PASSES passes, since violations that no
+# pass clears would keep it going to its 64th pass
 lane-route-eco-route: ECO_REROUTE_FILE = $(CURDIR)/flow/lane/reroute_pins.txt
 lane-route-eco-route:
 	$(call ROUTE_ECO_ROUTE,$(LANE_ORFS) NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=$(LANE_DRT_PASSES),$(LANE_RESULTS),$(LANE_REPORTS),lane)

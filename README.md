@@ -4,13 +4,13 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 
 ![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7 (the top of the make signoff run of 2026-12-24, runs/top_rebuild.rst)](runs/zfp_top_route_rebuild.png)
 
-**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). Both levels and the ECO revision were built from the committed files in one `make signoff` run, started on 2026-12-23 at 20:52 UTC from a clean clone of 37fcc10 and resumed by stamps on a68a351, 188d0ca, 2eee5fc and 7291407 (runs/signoff_make.rst, which lists what each sitting kept, did again, and what was done to the run from outside). The lane comes from the first sittings (runs/lane_rebuild_scan_en.rst, picture runs/zfp_lane_route_rebuild.png), the top from the sittings of 2eee5fc and 7291407 (runs/top_rebuild.rst), the ECO revision from the same sittings (runs/eco_route_rebuild.rst). Recorded sign-offs are in runs/signoff.csv: the lane at 2280dab, the top, the ECO lane and the ECO top from the working checkout at 7291407 and 48489ba, with the sign-off configurations and pending rows of the commit that records them. Every miss has its row in `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). The lane was built again from synthesis in the working checkout at 1375f86 on 2026-12-25, its detailed route now run to pass 32 (runs/lane_route_passes.rst, picture runs/zfp_lane_route_passes.png), and its sign-off is recorded from that build. The top was built on that lane in the same checkout the same evening, and only sign-off's drc has run on it (below). The top's and the ECO revision's recorded sign-offs are those of one `make signoff` run, started on 2026-12-23 at 20:52 UTC from a clean clone of 37fcc10 and resumed by stamps on a68a351, 188d0ca, 2eee5fc and 7291407 (runs/signoff_make.rst, which lists what each sitting kept, did again, and what was done to the run from outside), built on the lane of that run, whose route stopped after pass 8 (runs/lane_rebuild_scan_en.rst, picture runs/zfp_lane_route_rebuild.png): the top from the sittings of 2eee5fc and 7291407 (runs/top_rebuild.rst), the ECO revision from the same sittings (runs/eco_route_rebuild.rst). Recorded sign-offs are in runs/signoff.csv: the lane from the working checkout at 76257f9 (2026-12-25), the top, the ECO lane and the ECO top from the working checkout at 7291407 and 48489ba, with the sign-off configurations and pending rows of the commit that records them. Every miss has its row in `signoff/pending`.
 
-- `zfp_lane`: SIGNOFF OPEN, 21 checks pass (lock among them), recorded; the same verdict in the run's own `signoff-run-lane`. Open: routing (714 router violations left after pass 8), drc (7 markers in the 47 windows drawn), lvs (81 shorts), slack (setup met, +8.7 ps at SS; hold -24.7 ps at FF on 45 endpoints), clocks (clock slew 121.5 ps at TT on 7 pins) and electrical (241 pins over the slew limit at SS). Every `scan_en` pin is timed in shift (hold +64.5 ps at FF).
+- `zfp_lane`: SIGNOFF OPEN, 21 checks pass (lock among them), recorded (2026-12-25, the lane of 1375f86). Open: routing (6 router violations left after pass 32, all on M3 beside supply via stacks, 2 of them shorts to VSS; the lane before had 714 after pass 8), drc (the own deck's 8 M3 gaps at those places; no marker in the flow deck's 47 windows), lvs (1 short), slack (setup met, +7.0 ps at SS; hold -26.5 ps at FF on 48 endpoints), clocks (clock slew 121.5 ps at TT on 7 pins) and electrical (239 pins over the slew limit at SS). Every `scan_en` pin is timed in shift (hold +64.5 ps at FF; `make scan-en-timing` of the make signoff run, on the lane before, not run again on this one).
 - `zfp_top`: SIGNOFF OPEN, 24 checks pass (lock among them), recorded. Open: slack (setup met at every corner, +105.4 ps at SS; hold -1.2 ps at FF on one scan input path), clocks (port skew 93.4 ps at SS against 58.8 ps, 3 of 403 port registers; clock slew 121.7 ps at TT on 33 pins), electrical (slew 0.345 ns at SS on 4 pins; `scan_in[0]` reaches a scan flop with no port buffer), drc (2 markers, the lane's own marker in lane 2) and levels (the lane is OPEN). Routing (no router violation), lvs, ir, crossings, bench, coverage and mutants pass. The run's own `signoff-run-top` failed only its record check (its figures differ from the top recorded before) with the same open items. The top's tree no longer balances the lane pins against the lanes' insertion (runs/top_tree_insertion.rst): 4,758 hold buffers at the tree step where the stock balancing needed about 19,000 and left -132 ps.
 - `zfp_lane_eco`: SIGNOFF OPEN, 21 checks pass, recorded (from the patched copy, where the lock check has no lock to compare and is not applicable). Open: routing (963 rule violations and 313 shorts; the router left 1,951 after a DRT-1231 restart), drc (12 markers), lvs (102 shorts), slack (setup -85.6 ps at SS on the clamp's new register read; hold -24.9 ps at FF as in the lane), clocks (as in the lane) and electrical (slew 1.26 ns at SS at an ECO cell, 338 pins over). frozen, bench, coverage, mutants, equiv and crossings pass. In the run's own `eco-lane-signoff`, frozen failed on one removed hold buffer missing from the except list, which `make eco-frozen-except` writes from the ECO's report; the recorded run has the list written again.
 - `zfp_top_eco`: SIGNOFF OPEN, 22 checks pass, recorded. Open as the base top: slack, clocks, electrical; drc (besides the lane's own markers, 1,855 M4.AUX.3, 17,084 M4.S.1 and 33,296 M4.W.3 markers at lane edges that the base top does not have, cause not found, with the same gds/cells difference as lvs) and levels (the ECO lane is OPEN); and lvs, whose gds/cells item reads that `zfp_lane` is not drawn as in its library, cause not found (signoff/pending). The run's own `eco-top-signoff` also failed crossings, since the ECO configuration lacked the base's entry for the lanes' scan inputs; the entry is added, with the scan-input proof run on the ECO lane's netlist, and the recorded run passes crossings.
-- Spacing at short edges: the lane's and the top's GDS break the kit's M1 to M3 spacing (gaps under 18 nm), M4 and V5 rules wherever the lane's detailed route was left with violations, and the top's markers of this kind lie inside its lanes (runs/short_edge_spacing.rst). The flow's deck drops a gap that touches a short edge, and sign-off draws a sample of its windows on dies this large, so the recorded sign-offs above do not show them. Each level's sign-off now also runs the own deck `rules/short_edge_spacing.drc` (every gap under 18 nm on M1 to M3, the whole layout); the recorded runs predate it. On a lane built with padded cells (a trial, reverted, since its router left 924 violations against 714) it found 2 M1, 20 M2 and 189 M3 gaps, every one at a router violation; on the recorded lane it has not run, since that build was gone. They stay open under each level's drc in `signoff/pending` until the lane's route is clean. That trial lane and a top built on it (2026-12-25, runs/short_edge_spacing.rst) are the newest runs, but no figure in this README or in Targets comes from them.
+- Spacing at short edges: the flow's deck drops an M1 to M3 gap under 18 nm that touches an edge of 36 nm or less, and sign-off draws a sample of its windows on dies this large, so the sign-offs before 2026-12-25 did not show the spacing faults (M1 to M3 gaps, M4 bends, M4 and V5 spacing) that the lane's unfinished route left in the lane's GDS and in each lane of the top's (runs/short_edge_spacing.rst). Each level's sign-off now also runs the own deck `rules/short_edge_spacing.drc` (every gap under 18 nm on M1 to M3, the whole layout). With the router run to pass 32 instead of 8 (1375f86), the lane's route leaves 6 violations where it left 714, all on M3, and the own deck marks 8 M3 gaps, all at those 6 (runs/lane_route_passes.rst); the router reports nothing left on M1, M2, M4 or V5, and sign-off's drc with `--seed 2`, whose windows hold the earlier M4 faults' first place, finds no flow-deck marker. The flow's deck has not been run over the whole lane (it did not finish in 49 minutes). On the top built on this lane (2026-12-25, sign-off's drc alone) the own deck marks the lane's 8 gaps in the cell `zfp_lane`, so in each lane, and none in the top's own shapes; the top's recorded sign-off is of the top on the lane before. They stay open under each level's drc in `signoff/pending` until the lane's route is clean.
 - Hand-off views: `make handoff-top` in the run wrote the block's LEF and timing views at SS and FF from the final database and the SDC of each mode, and `check_handoff.py` passed (both SDCs load in plain `sta`: 2 clocks, 368 input and 920 output delay lines each). `make handoff-eco-top` did the same for the ECO revision and passed too. These are the first hand-off views written from final databases.
 - `make scan-en-timing` in the run: every pin that `scan_en` drives ends a timed setup and hold path from the port in the shift mode, on both levels of both revisions (lane 7,648 pins, ECO lane 7,650, top 3,093 and ECO top 3,093); worst shift hold +64.4 ps at FF in the lane and +105.4 ps at FF at the top, setup over 1.1 ns everywhere: PASS.
 - The project's own checks (`make checks` in the run): scan shift through all 8 lane and 40 top chains, the scan-input proof, four-state reset, coverage, channels, outline, SLVT share, east latency and lane trace pass; the lane's clock insertion (421.6 ps against 200) fails, and flat timing fails on the hold misses given under Targets; each check's fault twin fails as it must. The step's status is 2 for those two failures.
@@ -21,7 +21,7 @@ Figures that rest on the SRAMs' typical-only views are estimates. Placement figu
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane: setup +8.7 ps at SS, hold -24.7 ps at FF (45 endpoints), -19.9 ps at TT, -10.1 ps at SS; top: setup +105.4 ps at SS, hold -1.2 ps at FF (1 endpoint). Flat timing across the hierarchy (`make flat-timing`, final parasitics of both levels): func hold at SS -40.2 ps inside the top (a mapper output register to its port) and -0.7 ps inside a lane; func hold at FF -64.1 ps inside the top (to a scan output), -18.5 ps inside a lane and -9.6 ps top to lane (`u_dispatch.tone_data[121]` to lane 0's `tone_address[5]`), which the top's sign-off on the lane's view does not show; setup met in every section | runs/signoff.csv, runs/top_rebuild.rst |
+| core clock at SS, 0.63 V, 100 C | 850 MHz, setup uncertainty 35 ps, hold 8 ps | lane (recorded 2026-12-25, the lane of 1375f86): setup +7.0 ps at SS, hold -26.5 ps at FF (48 endpoints), -21.8 ps at TT, -12.1 ps at SS; top (on the lane before): setup +105.4 ps at SS, hold -1.2 ps at FF (1 endpoint). Flat timing across the hierarchy (`make flat-timing` of the make signoff run, final parasitics of both levels, the lane before): func hold at SS -40.2 ps inside the top (a mapper output register to its port) and -0.7 ps inside a lane; func hold at FF -64.1 ps inside the top (to a scan output), -18.5 ps inside a lane and -9.6 ps top to lane (`u_dispatch.tone_data[121]` to lane 0's `tone_address[5]`), which the top's sign-off on the lane's view does not show; setup met in every section | runs/signoff.csv, runs/lane_route_passes.rst, runs/top_rebuild.rst |
 | lane clock insertion at SS | at most 200 ps at the latest register (the plan's) | 421.6 ps latest, 363.7 ps mean, skew 98.4 ps at SS (`make clock-tree`). Missed after three attempts: the best, an own H-tree with clock gates cloned to clusters of 40 registers (`make lane-cts-trial LANE_CTS_TRUNK=1`, commit 0c2159e), read 233.8 ps latest and 214.7 ps mean on placement parasitics against 328.6 ps for the stock tree on the same placement; it is not in the lane's stage | runs/lane_tree_trials.rst, `make clock-tree` |
 | MAC stream clock | 600 MHz | worst setup at a `mac_clk` register +446.1 ps at SS (from `mac_rst_n`), the top's sign-off in the run | `timing/func/SS/sta.tsv` of the top's sign-off |
 | sounding of 512 tones | at most 8,400 core cycles | 7,433, the same in every sounding of every run | bench `+test=workload`, `+test=lane_state` |
@@ -68,14 +68,14 @@ The own checks read the final views of both levels (`6_final.odb`, `6_final.v`, 
 
 `make signoff` runs the lane's SLVT-twin ECO after its route, and the ECO revision's steps (`eco-lane`, `eco-lane-views`, `eco-top`, `handoff-eco-top` and the sign-off of both ECO configurations) after the base levels. Its steps take more than a working session on this machine (in the run above: the lane's detailed route 1 h 22 min, the ECO lane 54 min, the top's detailed route 36 min, each sign-off 40 to 55 min; runs/signoff_make.rst gives every step's wall time and peak memory), so `make signoff SIGNOFF_RESUME=1` goes on with a stopped run in the same folders. Each step that ends with status 0 leaves a stamp (`scripts/signoff_stamp.sh`: the git hashes of the files it may read, as they stand in the working tree, and its recipe as make expands it); a resumed sitting keeps a step whose last run passed and whose stamp is unchanged, unless a step before it was done again on changed inputs or failed, and does every other step again. Steps that do not read one another run side by side, four at a time, except where memory forbids it: the two detailed routes after the lane's (the ECO lane's, about 35 GB, and the top's, 18 GB) run one after the other, and so do the two lane sign-offs (about 11 GB each). A failing step is recorded and leaves the later ones to run.
 
-Scripts of earlier ECOs and trials stay in the tree outside `make signoff` and CI, each behind its own target; none has run on the layout of the rebuild started on 2026-12-23 at 20:52 UTC, and each is named with the commit that last changed it: the top's timing ECO on its routed database (`make top-route-eco`: `flow/top/eco_port_skew.tcl` 49dc832, `flow/common/routed_eco.tcl` aa9c9a5, `flow/common/eco_timing.tcl` 0019a00; runs/route_eco.rst), the top's grid laid again on a routed top (`make top-pdn-eco`, `flow/top/pdn_eco.tcl` 071345b; runs/top_ir_grid.rst), more router passes on the routed lane (`make lane-route-more`, `flow/lane/route_more.tcl` c803d3a; runs/lane_route.rst), the lane's tree trials (`make lane-cts-trial`, `flow/lane/cts_trial.tcl` and `clock_trunk.tcl` 0c2159e; runs/lane_tree_trials.rst), the frozen top timed with other lane views (`make eco-top-check`, `eco/top_check.tcl` d4306e7; runs/eco_lane.rst), the trial clamp on the placed lane (`make eco-trial-clamp`, `eco/trial_clamp.tcl` 89e66e3; runs/r3_trial_clamp.rst) and the feedback SRAM pin-access trial (`make top-r7-column`, `make top-r7-row`, `flow/top/r7_trial.tcl` 6727602; runs/r7_feedback_sram_pin_access.rst).
+Scripts of earlier ECOs and trials stay in the tree outside `make signoff` and CI, each behind its own target; none has run on the layout of the rebuild started on 2026-12-23 at 20:52 UTC, and each is named with the commit that last changed it: the top's timing ECO on its routed database (`make top-route-eco`: `flow/top/eco_port_skew.tcl` 49dc832, `flow/common/routed_eco.tcl` aa9c9a5, `flow/common/eco_timing.tcl` 0019a00; runs/route_eco.rst), the top's grid laid again on a routed top (`make top-pdn-eco`, `flow/top/pdn_eco.tcl` 071345b; runs/top_ir_grid.rst), more router passes on the routed lane (`make lane-route-more`, `flow/lane/route_more.tcl` c803d3a; runs/lane_route.rst), the lane's tree trials (`make lane-cts-trial`, `flow/lane/cts_trial.tcl` and `clock_trunk.tcl` 0c2159e; runs/lane_tree_trials.rst), the frozen top timed with other lane views (`make eco-top-check`, `eco/top_check.tcl` d4306e7; runs/eco_lane.rst), the trial clamp on the placed lane (`make eco-trial-clamp`, `eco/trial_clamp.tcl` 89e66e3; runs/r3_trial_clamp.rst) and the feedback SRAM pin-access trial (`make top-r7-column`, `make top-r7-row`, `flow/top/r7_trial.tcl` 6727602; runs/r7_feedback_sram_pin_access.rst). The route repair of the lane's leftover violations (`make lane-route-repair`, `flow/lane/route_repair.tcl`) ran once, as a trial on a copy of the lane of 1375f86, and was stopped with the six violations it started from (runs/lane_route_passes.rst).
 
 ## Open items
 
 Every check that fails stands in `signoff/pending` with its figure. The main open items and known weaknesses:
 
-- The lane's detailed route is stopped after pass 8 with 714 violations, 328 of them in the crowded window west of the SRAM pins (x 50 to 57 um, y 85 to 112 um) and 231 in the register file's ring; sign-off finds 7 DRC markers in its windows and 81 LVS shorts from them, and the GDS breaks the kit's spacing rules at these places (above, and runs/short_edge_spacing.rst), in every lane of the top too. More passes on the routed wires (`make lane-route-more`) kept 728 of 731 on an earlier layout and then stopped on DRT-1231; one empty site beside every cell in detailed placement left 924 (runs/short_edge_spacing.rst, reverted); a placement that spreads the register file further from the SRAM pins is the other way, and has not been tried.
-- The lane's hold (-24.7 ps at FF on 45 endpoints), clock slew (7 pins) and slew (241 pins at SS) need cells added and so a route ECO on the routed lane. The route ECO of earlier sessions did not converge on the lane (runs/route_eco.rst), so none has been taken.
+- The lane's detailed route leaves 6 violations after pass 32, all on M3 where a register-file wire meets the M3 patch of a supply via stack from an M2 rail to an M5 strap (spacing to VDD or VSS, 2 shorts to VSS); sign-off reads them as 6 router violations, 8 own-deck M3.S.1 gaps and 1 LVS short, and each lane of the top carries them. Attempts at a clean route: a pin-band blockage (731 left), the routability mode off (9,047), more passes from the routed wires (728, then DRT-1231), one empty site beside every cell (924; runs/lane_route.rst, runs/lane_routability.rst, runs/short_edge_spacing.rst), the route to pass 32 (6), and a route of the six nets alone on the routed lane (`make lane-route-repair`, a trial that kept 6; runs/lane_route_passes.rst). Not tried: moving the cells beside those stacks, or changing the stacks' M3 patches.
+- The lane's hold (-26.5 ps at FF on 48 endpoints), clock slew (7 pins) and slew (239 pins at SS) need cells added and so a route ECO on the routed lane. The route ECO of earlier sessions did not converge on the lane (runs/route_eco.rst), so none has been taken.
 - The ECO lane's route restarted from pass 0 after a DRT-1231 stop and left 1,951 router violations (963 rule violations and 313 shorts at sign-off, 102 LVS shorts); its new register read misses setup by 85.6 ps at SS and an ECO cell's input slews 1.26 ns, because the ECO round repairs drive and hold on placement estimates only and repairs no setup (runs/eco_route_rebuild.rst).
 - The top: hold -1.2 ps at FF on one scan input path, port skew 93.4 ps at SS (`u_dispatch.channel[0][0]` late) against 58.8 ps, clock slew 121.7 ps at TT on 33 pins and slew on 4 pins; `scan_in[0]` reaches its first scan flop with no port buffer, since the top's chains are stitched after the placer buffers the ports. No timing ECO has run on this routed top (`make top-route-eco` exists, see below). Flat timing shows hold misses that the top's own sign-off on the lane's views does not: -9.6 ps at FF from `u_dispatch.tone_data[121]` into lane 0, and -64.1 ps and -40.2 ps to the top's scan and mapper output ports.
 - The top's tree builder is kept from balancing against the lanes' insertion; the lanes' registers are then clocked after the top's by the lanes' own insertion, and the top's clock skew at SS reads 443.9 ps over 2,071 sinks with the lanes' registers counted (`make clock-tree`). The top's detailed placement does not repeat exactly between runs on the same inputs (runs/top_rebuild.rst), so a top trial's figures hold only for its own placement.
@@ -88,4 +88,4 @@ Every check that fails stands in `signoff/pending` with its figure. The main ope
 - `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
 - The static-IR feed points (`signoff/zfp_top.sources.toml`, `signoff/zfp_lane.sources.toml`) are generated from the floorplan databases by `make power-sources` and committed; `make signoff` does not write them again, so a floorplan change needs that target and a commit first. The lane's feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
 - `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`, and the choice between placement estimates and extraction by database name is written four times (`flow/lane/write_views.tcl`, `flow/handoff/block_views.tcl`, `flow/handoff/write_sdc.tcl`, `tests/scan_en/scan_en_timing.tcl`); shared procedures in `flow/common` are left for the next lane layout run, since `flow/common` is in the lane steps' stamps.
-- CI: the last CI run on record passed in 1,319 s, over its 20-minute aim; `make rules-check` took 6.5 s alone (working checkout at ef0660c, 2026-12-25); CI has not run since it was added.
+- CI: the last CI run on record passed in 1,707 s (at the landing of 81586a3, 2026-12-25), over its 20-minute aim; `make rules-check` took 6.5 s alone (working checkout at ef0660c, 2026-12-25).
