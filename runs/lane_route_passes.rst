@@ -75,6 +75,8 @@ Sign-off of the lane
 - Passed, among others: bench, coverage, mutants (29 of 30), gatesim, equiv, rtl, crossings, placement, macros, grid, ir (0.39%), power (58.14 mW), parasitics, sdc, constrained, exceptions.
 - 13 figures written to runs/signoff.csv: setup slack 0.007038 ns, hold slack -0.026453 ns, power 58.1425 mW, wire 976,330 um, the rest as before.
 
+Sign-off's drc alone with another draw of windows, ``signoff run signoff/zfp_lane.toml --only drc --seed 2 -j 6 --out build/signoff/lane_drc_seed2`` (23:18 to 23:26 UTC; this draw was named, where the earlier faults were reported, as one whose windows hold the place (23.456, 126.912) um of an M4.AUX.3 fault; the window bounds were not read from the run): the same 8 own-deck gaps and no flow-deck marker in its windows; SIGNOFF PARTIAL, drc open. The flow's deck has not run over the whole lane.
+
 Picture of the routed lane from its GDS (``make lane-route-picture``): runs/zfp_lane_route_passes.png.
 
 Top on this lane
