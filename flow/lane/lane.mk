@@ -81,7 +81,9 @@ lane-grt: $(LANE_RESULTS)/5_1_grt.odb
 # violations with each pass, in 3 to 5 minutes a pass on 12 threads, and
 # left 714 of them (runs/short_edge_spacing.rst); they break the kit's
 # spacing rules in the GDS. On an earlier placement 14 passes ran four and a
-# half hours (runs/lane_route.rst).
+# half hours (runs/lane_route.rst). Run to pass 32 (1375f86), the router
+# left 6, all on M3 beside supply via stacks, after 2 h 16 min at 38.9 GB
+# peak (runs/lane_route_passes.rst), so nothing large runs beside it.
 # LANE_DRT_PASSES bounds the routes that start from a routed lane (more
 # passes, the timing ECO's route and the ECO lane's route).
 # What the last pass leaves goes to sign-off's drc and is listed there.
