@@ -10,7 +10,7 @@ Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access
 - `zfp_top`: SIGNOFF OPEN, 24 checks pass (lock among them), recorded. Open: slack (setup met at every corner, +105.4 ps at SS; hold -1.2 ps at FF on one scan input path), clocks (port skew 93.4 ps at SS against 58.8 ps, 3 of 403 port registers; clock slew 121.7 ps at TT on 33 pins), electrical (slew 0.345 ns at SS on 4 pins; `scan_in[0]` reaches a scan flop with no port buffer), drc (2 markers, the lane's own marker in lane 2) and levels (the lane is OPEN). Routing (no router violation), lvs, ir, crossings, bench, coverage and mutants pass. The run's own `signoff-run-top` failed only its record check (its figures differ from the top recorded before) with the same open items. The top's tree no longer balances the lane pins against the lanes' insertion (runs/top_tree_insertion.rst): 4,758 hold buffers at the tree step where the stock balancing needed about 19,000 and left -132 ps.
 - `zfp_lane_eco`: SIGNOFF OPEN, 21 checks pass, recorded (from the patched copy, where the lock check has no lock to compare and is not applicable). Open: routing (963 rule violations and 313 shorts; the router left 1,951 after a DRT-1231 restart), drc (12 markers), lvs (102 shorts), slack (setup -85.6 ps at SS on the clamp's new register read; hold -24.9 ps at FF as in the lane), clocks (as in the lane) and electrical (slew 1.26 ns at SS at an ECO cell, 338 pins over). frozen, bench, coverage, mutants, equiv and crossings pass. In the run's own `eco-lane-signoff`, frozen failed on one removed hold buffer missing from the except list, which `make eco-frozen-except` writes from the ECO's report; the recorded run has the list written again.
 - `zfp_top_eco`: SIGNOFF OPEN, 22 checks pass, recorded. Open as the base top: slack, clocks, electrical; drc (besides the lane's own markers, 1,855 M4.AUX.3, 17,084 M4.S.1 and 33,296 M4.W.3 markers at lane edges that the base top does not have, cause not found, with the same gds/cells difference as lvs) and levels (the ECO lane is OPEN); and lvs, whose gds/cells item reads that `zfp_lane` is not drawn as in its library, cause not found (signoff/pending). The run's own `eco-top-signoff` also failed crossings, since the ECO configuration lacked the base's entry for the lanes' scan inputs; the entry is added, with the scan-input proof run on the ECO lane's netlist, and the recorded run passes crossings.
-- Spacing at short edges: the flow's deck drops an M1 to M3 gap under 18 nm that touches an edge of 36 nm or less, and sign-off draws a sample of its windows on dies this large, so the sign-offs before 2026-12-25 did not show the spacing faults (M1 to M3 gaps, M4 bends, M4 and V5 spacing) that the lane's unfinished route left in the lane's GDS and in each lane of the top's (runs/short_edge_spacing.rst). Each level's sign-off now also runs the own deck `rules/short_edge_spacing.drc` (every gap under 18 nm on M1 to M3, the whole layout). With the router run to pass 32 instead of 8 (1375f86), the lane's route leaves 6 violations where it left 714, all on M3, and the own deck marks 8 M3 gaps, all at those 6 (runs/lane_route_passes.rst); the router reports nothing left on M1, M2, M4 or V5, and sign-off's drc with `--seed 2` (a draw named, where the earlier faults were reported, as holding the first M4 fault's place; not read from the run) finds no flow-deck marker. The flow's deck has not been run over the whole lane (it did not finish in 49 minutes). On the top built on this lane (2026-12-25, sign-off's drc alone) the own deck marks the lane's 8 gaps in the cell `zfp_lane`, so in each lane, and none in the top's own shapes; the top's recorded sign-off is of the top on the lane before. They stay open under each level's drc in `signoff/pending` until the lane's route is clean.
+- Spacing at short edges: the flow's deck drops an M1 to M3 gap under 18 nm that touches an edge of 36 nm or less, and sign-off draws a sample of its windows on dies this large, so the sign-offs before 2026-12-25 did not show the spacing faults (M1 to M3 gaps, M4 bends, M4 and V5 spacing) that the lane's unfinished route left in the lane's GDS and in each lane of the top's (runs/short_edge_spacing.rst). Each level's sign-off now also runs the own deck `rules/short_edge_spacing.drc` (every gap under 18 nm on M1 to M3, the whole layout). With the router run to pass 32 instead of 8 (1375f86), the lane's route leaves 6 violations where it left 714, all on M3, and the own deck marks 8 M3 gaps, all at those 6 (runs/lane_route_passes.rst); the router reports nothing left on M1, M2, M4 or V5, and sign-off's drc with `--seed 2` (a draw named, where the earlier faults were reported, as holding the first M4 fault's place; not read from the run) finds no flow-deck marker. The flow's deck has not been run over the whole lane (it did not finish in 49 minutes). On the top built on this lane (2026-12-25, sign-off's drc alone) the own deck marks the lane's 8 gaps in the cell `zfp_lane`, so in each lane, and none in the top's own shapes, and the flow deck's 286 windows (`--seed 1`) hold no marker; the top's recorded sign-off is of the top on the lane before. They stay open under each level's drc in `signoff/pending` until the lane's route is clean.
 - Hand-off views: `make handoff-top` in the run wrote the block's LEF and timing views at SS and FF from the final database and the SDC of each mode, and `check_handoff.py` passed (both SDCs load in plain `sta`: 2 clocks, 368 input and 920 output delay lines each). `make handoff-eco-top` did the same for the ECO revision and passed too. These are the first hand-off views written from final databases.
 - `make scan-en-timing` in the run: every pin that `scan_en` drives ends a timed setup and hold path from the port in the shift mode, on both levels of both revisions (lane 7,648 pins, ECO lane 7,650, top 3,093 and ECO top 3,093); worst shift hold +64.4 ps at FF in the lane and +105.4 ps at FF at the top, setup over 1.1 ns everywhere: PASS.
 - The project's own checks (`make checks` in the run): scan shift through all 8 lane and 40 top chains, the scan-input proof, four-state reset, coverage, channels, outline, SLVT share, east latency and lane trace pass; the lane's clock insertion (421.6 ps against 200) fails, and flat timing fails on the hold misses given under Targets; each check's fault twin fails as it must. The step's status is 2 for those two failures.
