@@ -84,7 +84,7 @@ Top on this lane
 
 The top was built on this lane in the same checkout (``make -o lane-views -o lane-place top-place``, ``top-cts``, ``top-grt``, ``top-route``, ``top-final``; 22:31 to 23:23 UTC): 5,467 hold buffers at the tree step, global route without overflow at 5.90% of the resources, 250,302 um; detailed route on 6 threads in 33 min (17.6 GB peak), violations after each pass 4,601, 729, 600, 38, 8, 8 and 0. Its full sign-off has not run; the top's recorded sign-off stays that of the top built on the lane before (runs/top_rebuild.rst).
 
-Sign-off's drc alone, ``signoff run signoff/zfp_top.toml --only drc --seed 1 -j 10 --out build/signoff/top_drc_seed1`` (``--seed 1`` draws windows that hold the first of the earlier top faults' places, (175.641, 127.590) um): the own deck over the whole top marks 8 M3.S.1 gaps, all in the cell ``zfp_lane``, at the lane's own 8 places (``scripts/drc_near.py`` against the lane's router report: 8 of 8 within 0.5 um), so in each of the four lanes, and none in the top's own shapes or where its wires meet a lane's. The flow deck's 286 of 1,430 windows hold no judged marker; gds/wires and gds/cells pass. 23:29 to 00:02 UTC::
+Sign-off's drc alone, ``signoff run signoff/zfp_top.toml --only drc --seed 1 -j 10 --out build/signoff/top_drc_seed1`` (``--seed 1`` was named, where the earlier top faults were reported, as a draw whose windows hold the first of their places, (175.641, 127.590) um; the window bounds were not read from the run): the own deck over the whole top marks 8 M3.S.1 gaps, all in the cell ``zfp_lane``, at the lane's own 8 places (``scripts/drc_near.py`` against the lane's router report: 8 of 8 within 0.5 um), so in each of the four lanes, and none in the top's own shapes or where its wires meet a lane's. The flow deck's 286 of 1,430 windows hold no judged marker; gds/wires and gds/cells pass. 23:29 to 00:02 UTC::
 
    SIGNOFF PARTIAL zfp_top (not signed off): 0 passed; open: drc; not run: lock, design, bench, ...
 

@@ -88,4 +88,4 @@ Every check that fails stands in `signoff/pending` with its figure. The main ope
 - `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
 - The static-IR feed points (`signoff/zfp_top.sources.toml`, `signoff/zfp_lane.sources.toml`) are generated from the floorplan databases by `make power-sources` and committed; `make signoff` does not write them again, so a floorplan change needs that target and a commit first. The lane's feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
 - `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`, and the choice between placement estimates and extraction by database name is written four times (`flow/lane/write_views.tcl`, `flow/handoff/block_views.tcl`, `flow/handoff/write_sdc.tcl`, `tests/scan_en/scan_en_timing.tcl`); shared procedures in `flow/common` are left for the next lane layout run, since `flow/common` is in the lane steps' stamps.
-- CI: the last CI run on record passed in 1,707 s (at the landing of 81586a3, 2026-12-25), over its 20-minute aim; `make rules-check` took 6.5 s alone (working checkout at ef0660c, 2026-12-25).
+- CI: the last CI run on record passed in 1,707 s (on 81586a3, 2026-12-25), over its 20-minute aim; `make rules-check` took 6.5 s alone (working checkout at ef0660c, 2026-12-25).
