@@ -90,3 +90,4 @@ Sign-off's drc alone, ``signoff run signoff/zfp_top.toml --only drc --seed 1 -j 
 
 The recorded top's sign-off (on the lane before, with the default draw of windows) had found 2 M4.S.2 markers, the lane's own, in its 286 windows (runs/top_rebuild.rst).
 
+Picture of that top from its GDS with the lanes merged (``make top-route-picture``): runs/zfp_top_route_passes.png.

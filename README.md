@@ -2,7 +2,7 @@
 
 Loches-ZFP is the regularized zero-forcing precoder solver of one Wi-Fi 7 access point radio: four users, four transmit chains, 512 tones. Channel feedback arrives as packets on a 128-bit AXI4-Stream, four solver lanes form each tone's loaded Gram matrix, factor it and solve for the precoders, and the TX spatial mapper reads them by tone address on the east port, 8 cycles after the request. It is built in ASAP7 at 850 MHz with OpenROAD-flow-scripts and the project's own Tcl hooks, as a top level `zfp_top` around four hardened lanes `zfp_lane`.
 
-![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7 (the top of the make signoff run of 2026-12-24, runs/top_rebuild.rst)](runs/zfp_top_route_rebuild.png)
+![top level after its final stage, drawn from its GDS with the four lanes merged: feedback SRAMs at the west (empty cells, no layout), four lanes, mapper port strip at the east; M2 to M7 (the top of the make signoff run of 2026-12-24, runs/top_rebuild.rst, whose sign-off is the recorded one; the top built on the lane of 1375f86 is drawn in runs/zfp_top_route_passes.png)](runs/zfp_top_route_rebuild.png)
 
 **Status: not signed off.** The RTL is frozen at `0ef10ca` (design plan, section "RTL freeze"). The lane was built again from synthesis in the working checkout at 1375f86 on 2026-12-25, its detailed route now run to pass 32 (runs/lane_route_passes.rst, picture runs/zfp_lane_route_passes.png), and its sign-off is recorded from that build. The top was built on that lane in the same checkout the same evening, and only sign-off's drc has run on it (below). The top's and the ECO revision's recorded sign-offs are those of one `make signoff` run, started on 2026-12-23 at 20:52 UTC from a clean clone of 37fcc10 and resumed by stamps on a68a351, 188d0ca, 2eee5fc and 7291407 (runs/signoff_make.rst, which lists what each sitting kept, did again, and what was done to the run from outside), built on the lane of that run, whose route stopped after pass 8 (runs/lane_rebuild_scan_en.rst, picture runs/zfp_lane_route_rebuild.png): the top from the sittings of 2eee5fc and 7291407 (runs/top_rebuild.rst), the ECO revision from the same sittings (runs/eco_route_rebuild.rst). Recorded sign-offs are in runs/signoff.csv: the lane from the working checkout at 76257f9 (2026-12-25), the top, the ECO lane and the ECO top from the working checkout at 7291407 and 48489ba, with the sign-off configurations and pending rows of the commit that records them. Every miss has its row in `signoff/pending`.
 
@@ -87,5 +87,5 @@ Every check that fails stands in `signoff/pending` with its figure. The main ope
 - Mutants: both draws pass (lane and top 29 of 30). The survivors are taken as equivalent at the ports by reasoning, not by a proof.
 - `+test=resets_alone` waits for a reset shorter than the specification's minimum to cross before it sends, since such a pulse cannot be seen in time by a synchronized reset.
 - The static-IR feed points (`signoff/zfp_top.sources.toml`, `signoff/zfp_lane.sources.toml`) are generated from the floorplan databases by `make power-sources` and committed; `make signoff` does not write them again, so a floorplan change needs that target and a commit first. The lane's feed points are taken on `u_lane0`, while `u_lane2` and `u_lane3` get one VDD strap fewer.
-- `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`, and the choice between placement estimates and extraction by database name is written four times (`flow/lane/write_views.tcl`, `flow/handoff/block_views.tcl`, `flow/handoff/write_sdc.tcl`, `tests/scan_en/scan_en_timing.tcl`); shared procedures in `flow/common` are left for the next lane layout run, since `flow/common` is in the lane steps' stamps.
+- `flow/top/grt_repair.tcl` repeats most of `flow/lane/grt_repair.tcl`, and the choice between placement estimates and extraction by database name is written four times (`flow/lane/write_views.tcl`, `flow/handoff/block_views.tcl`, `flow/handoff/write_sdc.tcl`, `tests/scan_en/scan_en_timing.tcl`); shared procedures in `flow/common` are left for the next lane layout run, since `flow/common` is in the lane steps' stamps. The router's argument list is written three times too (`flow/common/eco_timing.tcl`, `flow/lane/route_more.tcl`, `flow/lane/route_repair.tcl`), for the same reason; one procedure in `flow/common/routed_eco.tcl` should serve them.
 - CI: the last CI run on record passed in 1,707 s (on 81586a3, 2026-12-25), over its 20-minute aim; `make rules-check` took 6.5 s alone (working checkout at ef0660c, 2026-12-25).
